@@ -28,7 +28,7 @@ include flow/checks.mk
 include flow/backend.mk
 
 # the whole sign-off: every stage to gds, the command, then the project's own checks
-signoff: final views
+signoff: final views check-power-sources
 	signoff run signoff/ubr.toml -j $(NUM_THREADS)
 	$(MAKE) --no-print-directory checks CHECK_DB=$(FINAL_DIR)/ubr.odb
 

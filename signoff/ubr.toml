@@ -1,4 +1,4 @@
-include = "signoff/ubr.limits.toml"
+include = ["signoff/ubr.limits.toml", "signoff/ubr.power.toml"]
 design = "design.json"
 patience = 4
 
