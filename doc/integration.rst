@@ -21,14 +21,23 @@ Views
      - Timing views at SS and FF, each written in a session with one corner loaded, from constraints without a
        driving cell on the clock.
    * - netlist
-     - The final Verilog netlist, scan chains stitched.
+     - The final Verilog netlist, with sixteen scan chains from ``scan_in`` to ``scan_out``; each chain visits the
+       flip-flops of one clock leaf in a row, so the chip must not reorder them without the block's clock tree.
    * - SPEF
-     - Parasitics of the final layout at SS and FF.
+     - Parasitics of the final layout at SS and FF. The kit has one set of extraction rules, so both files hold the
+       same extraction.
    * - SDC
      - ``constraints/ubr_func.sdc`` and ``constraints/ubr_shift.sdc``.
 
 The Makefile builds each view under ``build/flow/views/``. SRAM figures rest on the kit's typical-only SRAM views
 and are estimates.
+
+Timing
+------
+
+The block holds no hardened block of its own: it is one flat netlist with eight SRAM macros. Its flat timing, which
+the sign-off command reads on the final layout in each mode and at each corner, is therefore the timing of this
+level, and the Liberty views serve only the chip's timing.
 
 Clock and reset
 ---------------
@@ -54,7 +63,8 @@ Power
 -----
 
 The block's supply pins are its M7 straps. M8 and M9 are left to the chip's grid. The chip is assumed to cross the
-M7 straps with M8 straps at a pitch of 24 um, and the static IR drop of the block is analyzed with sources at those
+M7 straps with M8 straps at a pitch of 24 um for each rail (VDD at 6 um plus multiples of 24 um from the block's
+lower edge, VSS at 18 um plus multiples of 24 um), and the static IR drop of the block is analyzed with sources at those
 crossings, counting 3 mW per staging SRAM and 2 mW per table SRAM, to a limit of 3% per rail. The limit is the
 block's share: the chip's own drop adds to it.
 

@@ -1,7 +1,8 @@
 # Included after flow.mk, whose settings and stage outputs it uses.
 
-# the stitched placement once scan stitching has run, else the plain one
-BACKEND_INPUT ?= $(if $(wildcard $(FLOW_DIR)/stitched.odb),$(FLOW_DIR)/stitched.odb,$(PLACE_DB))
+# the tree is built on the placed database; the scan chains are stitched
+# on the tree, leaf by leaf, and repair starts from the stitched database
+BACKEND_INPUT ?= $(PLACE_DB)
 BACKEND_DIR ?= $(FLOW_DIR)
 BACKEND_LOGS ?= build/backend/logs
 BACKEND_STAMPS ?= $(BACKEND_DIR)/stamps
@@ -13,11 +14,14 @@ CTS_CLUSTER_SIZE ?= 16
 CTS_CLUSTER_DIAMETER ?= 20
 CTS_MACRO_TOLERANCE ?= 8
 # port registers further than this from the mean at the slow corner are
-# hung again; the specification allows 5% of the period
+# hung again, unless more than the branch limit share one gated branch;
+# the specification allows 5% of the period
 CTS_PORT_TOLERANCE ?= 25
-# leaf nets split above this clock pin slew at the slow corner, which is
-# about 55 ps at the typical one
-CTS_SINK_SLEW_PS ?= 52
+CTS_PORT_BRANCH_LIMIT ?= 4
+# leaf nets split above this clock pin slew at the slow corner on placed
+# wires; routed wires add up to a third at the typical corner, whose limit
+# is 60 ps
+CTS_SINK_SLEW_PS ?= 45
 
 # repair margins in ps, and a bound on setup repair, which otherwise
 # keeps working on paths that it cannot mend
@@ -30,14 +34,17 @@ REPAIR_SETUP_ITERATIONS ?= 3000
 GROUTE_ADJUSTMENT ?= 0.25
 GROUTE_MIN_SETUP_PS ?= -60
 
+# rounds of routing again the nets that detailed routing leaves markers on
+DROUTE_REPAIR_ROUNDS ?= 2
+
 KLAYOUT ?= klayout
 FINAL_GDS_FILES = $(foreach vt,$(FLOW_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
 FINAL_LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(FLOW_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
 
-export BACKEND_INPUT BACKEND_DIR CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_TOLERANCE CTS_PORT_TOLERANCE CTS_SINK_SLEW_PS
-export SETUP_MARGIN_PS HOLD_MARGIN_PS REPAIR_SETUP_ITERATIONS GROUTE_ADJUSTMENT GROUTE_MIN_SETUP_PS SHIFT_SDC
+export BACKEND_INPUT BACKEND_DIR STITCH_DB CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_TOLERANCE CTS_PORT_TOLERANCE CTS_PORT_BRANCH_LIMIT CTS_SINK_SLEW_PS
+export SETUP_MARGIN_PS HOLD_MARGIN_PS REPAIR_SETUP_ITERATIONS DROUTE_REPAIR_ROUNDS GROUTE_ADJUSTMENT GROUTE_MIN_SETUP_PS SHIFT_SDC
 
 # save_image renders without a display
 BACKEND_ENV = OUT_DIR=$(abspath $(BACKEND_DIR)) QT_QPA_PLATFORM=offscreen
@@ -76,16 +83,19 @@ views-sdc: $(VIEWS_DIR)/ubr_func.sdc $(VIEWS_DIR)/ubr_shift.sdc
 
 # stamps: content hashes of each stage's inputs and settings
 $(BACKEND_STAMPS)/cts_tree: flow/cts.tcl $(BACKEND_SCRIPTS) $(FUNC_SDC) $(BACKEND_INPUT) backend-always
-	$(call backend_stamp,FLOW_VT=$(FLOW_VT) DONT_USE_CELLS=$(DONT_USE_CELLS) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) CTS_MACRO_TOLERANCE=$(CTS_MACRO_TOLERANCE) CTS_PORT_TOLERANCE=$(CTS_PORT_TOLERANCE) CTS_SINK_SLEW_PS=$(CTS_SINK_SLEW_PS))
+	$(call backend_stamp,FLOW_VT=$(FLOW_VT) DONT_USE_CELLS=$(DONT_USE_CELLS) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) CTS_MACRO_TOLERANCE=$(CTS_MACRO_TOLERANCE) CTS_PORT_TOLERANCE=$(CTS_PORT_TOLERANCE) CTS_PORT_BRANCH_LIMIT=$(CTS_PORT_BRANCH_LIMIT) CTS_SINK_SLEW_PS=$(CTS_SINK_SLEW_PS))
 
-$(BACKEND_STAMPS)/cts: flow/cts_repair.tcl flow/clock_report.tcl $(BACKEND_SCRIPTS) $(FUNC_SDC) $(BACKEND_DIR)/cts_tree.odb backend-always
+$(BACKEND_STAMPS)/stitch: flow/scan_stitch.tcl flow/common.tcl $(BACKEND_DIR)/cts_tree.odb backend-always
+	$(call backend_stamp,FLOW_VT=$(FLOW_VT))
+
+$(BACKEND_STAMPS)/cts: flow/cts_repair.tcl flow/clock_report.tcl $(BACKEND_SCRIPTS) $(FUNC_SDC) $(STITCH_DB) backend-always
 	$(call backend_stamp,FLOW_VT=$(FLOW_VT) DONT_USE_CELLS=$(DONT_USE_CELLS) SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) REPAIR_SETUP_ITERATIONS=$(REPAIR_SETUP_ITERATIONS))
 
 $(BACKEND_STAMPS)/groute: flow/groute.tcl $(BACKEND_SCRIPTS) $(FUNC_SDC) $(BACKEND_DIR)/cts.odb backend-always
 	$(call backend_stamp,GROUTE_ADJUSTMENT=$(GROUTE_ADJUSTMENT) GROUTE_MIN_SETUP_PS=$(GROUTE_MIN_SETUP_PS) SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) REPAIR_SETUP_ITERATIONS=$(REPAIR_SETUP_ITERATIONS))
 
 $(BACKEND_STAMPS)/droute: flow/droute.tcl $(BACKEND_SCRIPTS) $(BACKEND_DIR)/groute.ok backend-always
-	$(call backend_stamp,NUM_THREADS=$(NUM_THREADS))
+	$(call backend_stamp,NUM_THREADS=$(NUM_THREADS) DROUTE_REPAIR_ROUNDS=$(DROUTE_REPAIR_ROUNDS))
 
 $(BACKEND_STAMPS)/final: flow/finish.tcl flow/final_timing.tcl $(BACKEND_SCRIPTS) $(BACKEND_DIR)/droute.odb backend-always
 	$(call backend_stamp,FLOW_VT=$(FLOW_VT))
@@ -94,6 +104,12 @@ $(BACKEND_STAMPS)/final: flow/finish.tcl flow/final_timing.tcl $(BACKEND_SCRIPTS
 $(BACKEND_DIR)/cts_tree.odb: $(BACKEND_STAMPS)/cts_tree
 	@mkdir -p $(BACKEND_LOGS)
 	$(call backend_run,cts_tree,flow/cts.tcl)
+
+$(STITCH_DB) $(SCAN_CHAINS) &: $(BACKEND_STAMPS)/stitch
+	@mkdir -p $(BACKEND_LOGS)
+	$(BACKEND_ENV) STITCH_INPUT=$(BACKEND_DIR)/cts_tree.odb STITCH_DB=$(STITCH_DB) SCAN_CHAINS=$(SCAN_CHAINS) \
+	  $(OPENROAD_RUN) -log $(BACKEND_LOGS)/scan_stitch.log flow/scan_stitch.tcl > $(BACKEND_LOGS)/scan_stitch.out 2>&1 || \
+	  { tail -5 $(BACKEND_LOGS)/scan_stitch.out; exit 1; }
 
 $(BACKEND_DIR)/cts.odb: $(BACKEND_STAMPS)/cts
 	@mkdir -p $(BACKEND_LOGS)
@@ -184,3 +200,18 @@ backend-summary:
 	done; true
 
 backend-always:
+
+# IR feed points at the assumed chip M8 crossings of the M7 straps: the
+# committed file is written from the power grid, and checked against it
+# before sign-off
+POWER_SOURCES = signoff/ubr.power.toml
+.PHONY: power-sources check-power-sources
+power-sources: $(PDN_DB) scripts/power_sources.py
+	PYTHONPATH=scripts $(ODB_PYTHON) scripts/power_sources.py --db $(PDN_DB) --out $(POWER_SOURCES)
+
+check-power-sources: $(PDN_DB) scripts/power_sources.py
+	@mkdir -p $(CHECK_DIR)
+	PYTHONPATH=scripts $(ODB_PYTHON) scripts/power_sources.py --db $(PDN_DB) --out $(CHECK_DIR)/ubr.power.toml
+	@cmp -s $(CHECK_DIR)/ubr.power.toml $(POWER_SOURCES) || \
+	  { echo "check-power-sources: FAIL, $(POWER_SOURCES) differs from the power grid; run make power-sources"; exit 1; }
+	@echo "check-power-sources: PASS"

@@ -13,15 +13,9 @@ ODB_PYTHON := openroad -exit -no_init -no_splash -python
 .PHONY: check-fails check-scan-fails check-reset-x-fails check-utilization-fails check-slvt-fails
 .PHONY: check-latency-fails check-floorplan-fails
 
-# scan chains by location on the placed database
+# scan chains by location and clock leaf, on the database with the clock
+# tree: the rule is in backend.mk, after the tree's
 scan-stitch: $(STITCH_DB)
-
-$(STITCH_DB): flow/scan_stitch.tcl flow/common.tcl $(PLACE_DB)
-	@mkdir -p $(FLOW_LOGS)
-	OUT_DIR=$(abspath $(FLOW_DIR)) PLACE_DB=$(PLACE_DB) STITCH_DB=$(STITCH_DB) SCAN_CHAINS=$(SCAN_CHAINS) \
-	  $(OPENROAD_RUN) -log $(FLOW_LOGS)/scan_stitch.log flow/scan_stitch.tcl
-
-$(SCAN_CHAINS): $(STITCH_DB)
 
 checks: check-scan check-reset-x check-utilization check-slvt check-latency check-floorplan
 

@@ -77,18 +77,25 @@ puts [format "CLOCK %s gate_lead_max_ps %.1f" $corner $worst_lead]
 puts "CLOCK $corner branch_spread_ps [ps [expr {[tcl::mathfunc::max {*}$branch_means] - [tcl::mathfunc::min {*}$branch_means]}]]"
 
 # sram clock pins against the mean
+set late_sum 0.0
+dict for {pin corners} $pins {
+  set late_sum [expr {$late_sum + [get_property $pin arrival_max_rise]}]
+}
+set late_mean [expr {$late_sum / [dict size $pins]}]
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
+  # late arrivals on both sides: the early arrival at a macro's clock pin
+  # can read infinite, and the tree's derates are the same throughout
   set pin [get_pins [$inst getName]/clk]
   set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "INF" || $arrival eq ""} {
+  if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
     puts "CLOCK $corner macro [$inst getName] unclocked"
     continue
   }
   puts [format "CLOCK %s macro %-40s arrival_minus_mean_ps %6.1f slew_ps %5.1f" $corner [$inst getName] \
-    [expr {$arrival - [ps $mean]}] [get_property $pin slew_max]]
+    [expr {$arrival - $late_mean}] [get_property $pin slew_max]]
 }
 
 # registers on port paths; ports held by case analysis carry no path
@@ -133,6 +140,13 @@ dict for {pin_name time} $port_registers {
     incr outside
     puts [format "CLOCK %s port_register %s offset_ps %.1f" $corner $pin_name [ps $offset]]
   }
+}
+set ranked {}
+dict for {pin_name time} $port_registers {
+  lappend ranked [list [expr {abs($time - $mean)}] $pin_name [expr {$time - $mean}]]
+}
+foreach item [lrange [lsort -real -decreasing -index 0 $ranked] 0 4] {
+  puts [format "CLOCK %s port_register_worst %s offset_ps %.1f" $corner [lindex $item 1] [ps [lindex $item 2]]]
 }
 puts "CLOCK $corner port_registers [dict size $port_registers] worst_offset_ps [ps $worst] outside_limit [expr {$outside}] limit_ps [ps $limit]"
 

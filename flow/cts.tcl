@@ -189,7 +189,10 @@ proc tree_nets {root} {
       if {[$output getNet] eq "NULL"} {
         continue
       }
-      set arrival [get_property [get_pins [$inst getName]/A] arrival_max_rise]
+      set arrival [late_arrival [get_pins [$inst getName]/A]]
+      if {![finite $arrival]} {
+        continue
+      }
       lassign [$output getAvgXY] ok x y
       lappend found [list [$output getNet] $arrival $x $y]
       lappend todo [$output getNet]
@@ -198,20 +201,57 @@ proc tree_nets {root} {
   return $found
 }
 
+# late clock arrival, with a pin that no clock reaches reading infinite.
+# Every part of the tree takes the same derates, so matching late arrivals
+# also matches the arrivals midway between early and late that the port
+# budgets count from; the early arrival at a macro's clock pin can read
+# infinite.
+proc late_arrival {pin} {
+  sta::worst_slack_cmd max
+  set late [get_property $pin arrival_max_rise]
+  if {![finite $late]} {
+    return 1e30
+  }
+  return $late
+}
+
+# mean late arrival at the register clock pins, gates and macros aside
+proc register_mean {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]] || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      continue
+    }
+    set late [late_arrival $pin]
+    if {[finite $late]} {
+      set sum [expr {$sum + $late}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+proc finite {value} {
+  return [expr {[string is double -strict $value] && abs($value) < 1e20}]
+}
+
 proc sink_arrival {pin} {
   estimate_parasitics -placement
-  return [get_property [get_pins $pin] arrival_max_rise]
+  return [late_arrival [get_pins $pin]]
 }
 
 # sinks hung at the mean
 # Each sram gets a tree buffer beside its clock pin, fed from the free
 # tree net whose arrival brings the pin nearest the registers' mean. Port
-# registers far from the mean are hung the same way, from a net of their
-# own gated branch. The buffers are legalized before any choice, so that
-# the arrivals are measured from their final rows.
-lassign [::clock_arrival::measure clk] name pins means
-set target [sta::time_sta_ui [lindex [dict values $means] 0]]
-puts [format "register mean arrival %.1f ps" $target]
+# registers far from the mean are hung the same way from their own
+# branch; the builder delays the small free-running subtree to match the
+# gated branches and overshoots. The buffers are legalized before any
+# choice, so that the arrivals are measured from their final rows.
+estimate_parasitics -placement
+set target [register_mean]
+puts [format "register mean late arrival %.1f ps" $target]
 set tolerance $::env(CTS_MACRO_TOLERANCE)
 set buffer_master [[ord::get_db] findMaster $cts_buffer]
 
@@ -263,11 +303,13 @@ proc port_register_clocks {} {
   return [dict values $clocks]
 }
 
-proc hang_buffer {iterm index} {
+# a buffer for a sink, fed from the given net from the start
+proc hang_buffer {iterm source root index} {
   set block [ord::get_db_block]
   lassign [$iterm getAvgXY] ok pin_x pin_y
-  set root [branch_root [$iterm getNet]]
-  $iterm disconnect
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
   set net [odb::dbNet_create $block clk_hang_$index]
   $net setSigType CLOCK
   $iterm connect $net
@@ -275,22 +317,59 @@ proc hang_buffer {iterm index} {
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm Y] connect $net
+  [$buffer findITerm A] connect $source
   return [list $iterm $buffer $root]
 }
+
+# The port registers are found, and every net measured, before any buffer
+# exists: a buffer left floating while timing is updated stays unsearched
+# once connected.
+set port_limit $::env(CTS_PORT_TOLERANCE)
+set off_by_branch {}
+foreach iterm [port_register_clocks] {
+  set arrival [late_arrival [get_pins [[$iterm getInst] getName]/CLK]]
+  if {abs($arrival - $target) <= $port_limit} {
+    continue
+  }
+  puts [format "port register %s at %+.1f ps from the mean" [[$iterm getInst] getName] [expr {$arrival - $target}]]
+  # a buffer hung inside a gated branch can only add delay: a late
+  # register there stays where it is
+  set root [branch_root [$iterm getNet]]
+  if {$root ne $clock_net && $arrival > $target} {
+    puts "  late inside the gated branch [$root getName]: left in place"
+    continue
+  }
+  dict lappend off_by_branch $root $iterm
+}
+set free_nets [tree_nets $clock_net]
 
 set hung {}
 set index 0
 foreach iterm $macro_clocks {
-  $iterm connect $clock_net
-  lappend hung [hang_buffer $iterm $index]
+  lassign [$iterm getAvgXY] ok pin_x pin_y
+  set start {}
+  set start_cost 1e30
+  foreach candidate $free_nets {
+    lassign $candidate net arrival x y
+    set cost [expr {abs($arrival + 40.0 - $target) + 0.05 * (abs($x - $pin_x) + abs($y - $pin_y)) / double([$block getDbUnitsPerMicron])}]
+    if {$cost < $start_cost} {
+      set start_cost $cost
+      set start $net
+    }
+  }
+  lappend hung [hang_buffer $iterm $start $clock_net $index]
   incr index
 }
-set port_limit $::env(CTS_PORT_TOLERANCE)
-foreach iterm [port_register_clocks] {
-  set arrival [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]
-  if {abs($arrival - $target) > $port_limit} {
-    puts [format "port register %s at %+.1f ps from the mean" [[$iterm getInst] getName] [expr {$arrival - $target}]]
-    lappend hung [hang_buffer $iterm $index]
+
+# a gated branch whose port registers are mostly off is left whole, since
+# a buffer each would load its nets and move the rest
+dict for {root iterms} $off_by_branch {
+  if {$root ne $clock_net && [llength $iterms] > $::env(CTS_PORT_BRANCH_LIMIT)} {
+    puts "branch [$root getName]: [llength $iterms] port registers off the mean, left in place"
+    continue
+  }
+  foreach iterm $iterms {
+    lappend hung [hang_buffer $iterm [$iterm getNet] $root $index]
     incr index
   }
 }
@@ -312,22 +391,26 @@ proc hang_sink {iterm buffer root target tolerance} {
       lappend taken [[$other findITerm A] getNet]
     }
   }
-  set tried {}
-  if {$current eq "NULL"} {
-    set best [list NULL 1e30]
-    set offset 40.0
-  } else {
-    set reached [sink_arrival $sink_pin]
-    set best [list $current [expr {$reached - $target}]]
-    set offset [expr {$reached - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
-    lappend tried $current
+  set spare 0
+  foreach candidate $candidates {
+    if {[lindex $candidate 0] ni $taken} {
+      incr spare
+    }
   }
+  set reached [sink_arrival $sink_pin]
+  set best [list $current [expr {[finite $reached] ? $reached - $target : 1e30}]]
+  set offset 40.0
+  set source_arrival [late_arrival [get_pins [$buffer getName]/A]]
+  if {[finite $reached] && [finite $source_arrival]} {
+    set offset [expr {$reached - $source_arrival}]
+  }
+  set tried [list $current]
   for {set trial 0} {$trial < 6 && abs([lindex $best 1]) > $tolerance} {incr trial} {
     set choice {}
     set choice_cost 1e30
     foreach candidate $candidates {
       lassign $candidate source arrival x y
-      if {$source in $tried || ($source in $taken && [llength $taken] < [llength $candidates])} {
+      if {$source in $tried || ($source in $taken && $spare > 0)} {
         continue
       }
       set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
@@ -342,11 +425,12 @@ proc hang_sink {iterm buffer root target tolerance} {
     }
     lassign $choice source arrival
     lappend tried $source
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
-    }
+    $input disconnect
     $input connect $source
     set reached [sink_arrival $sink_pin]
+    if {![finite $reached]} {
+      continue
+    }
     set offset [expr {$reached - $arrival}]
     set error [expr {$reached - $target}]
     if {abs($error) < abs([lindex $best 1])} {
@@ -354,18 +438,9 @@ proc hang_sink {iterm buffer root target tolerance} {
     }
   }
 
-  # a branch without buffers feeds the hung buffer from its root
   lassign $best source error
-  if {[$input getNet] ne "NULL"} {
-    $input disconnect
-  }
-  if {$source eq "NULL"} {
-    set source $root
-    $input connect $source
-    set error [expr {[sink_arrival $sink_pin] - $target}]
-  } else {
-    $input connect $source
-  }
+  $input disconnect
+  $input connect $source
   puts [format "%s on %s: %+.1f ps from the register mean" $sink_pin [$source getName] $error]
   return [expr {$source ne $current}]
 }
@@ -389,10 +464,10 @@ if {[catch {check_placement -verbose} result]} {
 }
 estimate_parasitics -placement
 foreach hang $hung {
-  set iterm [lindex $hang 0]
+  lassign $hang iterm buffer
   set sink_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   puts [format "%s arrival %.1f ps, register mean %.1f ps" $sink_pin \
-    [get_property [get_pins $sink_pin] arrival_max_rise] $target]
+    [late_arrival [get_pins $sink_pin]] $target]
 }
 
 # port delays now follow the mean register arrival

@@ -1,7 +1,8 @@
 source $::env(FLOW_HOME_DIR)/backend.tcl
 set_thread_count $::env(NUM_THREADS)
 
-read_db $::env(BACKEND_DIR)/cts_tree.odb
+# the tree with the scan chains stitched along its leaves
+read_db $::env(STITCH_DB)
 read_both_corners
 set_flow_dont_use
 read_func_sdc_after_tree
