@@ -27,10 +27,17 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/backend.mk
 
-# the whole sign-off: every stage to gds, the command, then the project's own checks
-signoff: final views check-power-sources
-	signoff run signoff/ubr.toml -j $(NUM_THREADS)
-	$(MAKE) --no-print-directory checks CHECK_DB=$(FINAL_DIR)/ubr.odb
+# the whole sign-off: every stage to gds, the command, then the hand-off
+# views and the project's own checks, which run whatever the verdict; the
+# target fails if the command or a check does. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+signoff: final check-power-sources
+	@status=0; \
+	signoff run signoff/ubr.toml -j $(NUM_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_DB=$(FINAL_DIR)/ubr.odb SCAN_CHECK_DB=$(FINAL_DIR)/ubr.odb || status=1; \
+	exit $$status
 
 # the test command of the repository
 test: model function flow-ci

@@ -34,8 +34,12 @@ REPAIR_SETUP_ITERATIONS ?= 3000
 GROUTE_ADJUSTMENT ?= 0.25
 GROUTE_MIN_SETUP_PS ?= -60
 
-# rounds of routing again the nets that detailed routing leaves markers on
-DROUTE_REPAIR_ROUNDS ?= 2
+
+# repair margins in ps of the ECO on the routed database, whose
+# parasitics are extracted
+ECO_SETUP_MARGIN_PS ?= 5
+ECO_HOLD_MARGIN_PS ?= 5
+ECO_SPEF = $(BACKEND_DIR)/eco.spef
 
 KLAYOUT ?= klayout
 FINAL_GDS_FILES = $(foreach vt,$(FLOW_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
@@ -44,7 +48,7 @@ FINAL_LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
 
 export BACKEND_INPUT BACKEND_DIR STITCH_DB CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_TOLERANCE CTS_PORT_TOLERANCE CTS_PORT_BRANCH_LIMIT CTS_SINK_SLEW_PS
-export SETUP_MARGIN_PS HOLD_MARGIN_PS REPAIR_SETUP_ITERATIONS DROUTE_REPAIR_ROUNDS GROUTE_ADJUSTMENT GROUTE_MIN_SETUP_PS SHIFT_SDC
+export SETUP_MARGIN_PS HOLD_MARGIN_PS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_SPEF REPAIR_SETUP_ITERATIONS GROUTE_ADJUSTMENT GROUTE_MIN_SETUP_PS SHIFT_SDC
 
 # save_image renders without a display
 BACKEND_ENV = OUT_DIR=$(abspath $(BACKEND_DIR)) QT_QPA_PLATFORM=offscreen
@@ -68,11 +72,12 @@ endef
 
 BACKEND_SCRIPTS = flow/backend.tcl flow/common.tcl
 
-.PHONY: backend-always cts groute droute final views views-lef views-netlist views-liberty views-spef views-sdc backend-summary
+.PHONY: backend-always cts groute droute eco final views views-lef views-netlist views-liberty views-spef views-sdc backend-summary
 
 cts: $(BACKEND_DIR)/cts.odb
 groute: $(BACKEND_DIR)/groute.ok
 droute: $(BACKEND_DIR)/droute.odb
+eco: $(BACKEND_DIR)/eco.odb
 final: $(FINAL_DIR)/ubr.odb $(FINAL_DIR)/ubr.def $(FINAL_DIR)/ubr.gds
 views: views-lef views-netlist views-liberty views-spef views-sdc
 views-lef: $(VIEWS_DIR)/ubr.lef
@@ -95,9 +100,12 @@ $(BACKEND_STAMPS)/groute: flow/groute.tcl $(BACKEND_SCRIPTS) $(FUNC_SDC) $(BACKE
 	$(call backend_stamp,GROUTE_ADJUSTMENT=$(GROUTE_ADJUSTMENT) GROUTE_MIN_SETUP_PS=$(GROUTE_MIN_SETUP_PS) SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) REPAIR_SETUP_ITERATIONS=$(REPAIR_SETUP_ITERATIONS))
 
 $(BACKEND_STAMPS)/droute: flow/droute.tcl $(BACKEND_SCRIPTS) $(BACKEND_DIR)/groute.ok backend-always
-	$(call backend_stamp,NUM_THREADS=$(NUM_THREADS) DROUTE_REPAIR_ROUNDS=$(DROUTE_REPAIR_ROUNDS))
+	$(call backend_stamp,NUM_THREADS=$(NUM_THREADS))
 
-$(BACKEND_STAMPS)/final: flow/finish.tcl flow/final_timing.tcl $(BACKEND_SCRIPTS) $(BACKEND_DIR)/droute.odb backend-always
+$(BACKEND_STAMPS)/eco: flow/eco.tcl flow/eco_extract.tcl $(BACKEND_SCRIPTS) $(FUNC_SDC) $(BACKEND_DIR)/droute.odb backend-always
+	$(call backend_stamp,FLOW_VT=$(FLOW_VT) DONT_USE_CELLS=$(DONT_USE_CELLS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) REPAIR_SETUP_ITERATIONS=$(REPAIR_SETUP_ITERATIONS) NUM_THREADS=$(NUM_THREADS))
+
+$(BACKEND_STAMPS)/final: flow/finish.tcl flow/final_timing.tcl $(BACKEND_SCRIPTS) $(BACKEND_DIR)/eco.odb backend-always
 	$(call backend_stamp,FLOW_VT=$(FLOW_VT))
 
 # stages
@@ -135,6 +143,12 @@ $(BACKEND_DIR)/groute.ok: $(BACKEND_STAMPS)/groute
 $(BACKEND_DIR)/droute.odb: $(BACKEND_STAMPS)/droute
 	@mkdir -p $(BACKEND_LOGS)
 	$(call backend_run,droute,flow/droute.tcl)
+
+# timing repair on the routed database: a scripted ECO stage
+$(BACKEND_DIR)/eco.odb: $(BACKEND_STAMPS)/eco
+	@mkdir -p $(BACKEND_LOGS)
+	$(call backend_run,eco_extract,flow/eco_extract.tcl)
+	$(call backend_run,eco,flow/eco.tcl)
 
 $(FINAL_DIR)/ubr.odb $(FINAL_DIR)/ubr.def &: $(BACKEND_STAMPS)/final
 	@mkdir -p $(BACKEND_LOGS) $(FINAL_DIR)
@@ -191,7 +205,7 @@ backend-summary:
 	    "$$(grep -o 'Elapsed (wall clock) time (h:mm:ss or m:ss): .*' $$log | cut -d' ' -f8)" \
 	    "$$(grep -o 'Maximum resident set size (kbytes): .*' $$log | cut -d' ' -f6)"; \
 	done
-	@for log in cts_repair groute droute final_timing_SS final_timing_FF; do \
+	@for log in cts_repair groute droute eco final_timing_SS final_timing_FF; do \
 	  test -f $(BACKEND_LOGS)/$$log.log && grep -h '^STAGE' $(BACKEND_LOGS)/$$log.log; \
 	done; true
 	@for log in $(BACKEND_LOGS)/clock_*.log; do \

@@ -1,7 +1,7 @@
 source $::env(FLOW_HOME_DIR)/backend.tcl
 set_thread_count $::env(NUM_THREADS)
 
-read_db $::env(BACKEND_DIR)/droute.odb
+read_db $::env(BACKEND_DIR)/eco.odb
 
 # fill every row, in both vt flavours as the cells beside them
 set fillers {}
