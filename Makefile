@@ -35,7 +35,7 @@ SIGNOFF_ARGS ?=
 signoff: final check-power-sources
 	@status=0; \
 	signoff run signoff/ubr.toml -j $(NUM_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory views final-image || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_DB=$(FINAL_DIR)/ubr.odb SCAN_CHECK_DB=$(FINAL_DIR)/ubr.odb || status=1; \
 	exit $$status
 

@@ -229,3 +229,10 @@ check-power-sources: $(PDN_DB) scripts/power_sources.py
 	@cmp -s $(CHECK_DIR)/ubr.power.toml $(POWER_SOURCES) || \
 	  { echo "check-power-sources: FAIL, $(POWER_SOURCES) differs from the power grid; run make power-sources"; exit 1; }
 	@echo "check-power-sources: PASS"
+
+# picture of the routed block, from its gds
+.PHONY: final-image
+final-image: $(FINAL_DIR)/ubr.png
+$(FINAL_DIR)/ubr.png: $(FINAL_DIR)/ubr.gds flow/final_image.py
+	IMAGE_GDS=$(FINAL_DIR)/ubr.gds IMAGE_PNG=$@ $(PYTHON_EXE) flow/final_image.py > $(BACKEND_LOGS)/final_image.log 2>&1 || \
+	  { tail -5 $(BACKEND_LOGS)/final_image.log; exit 1; }
