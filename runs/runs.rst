@@ -3,7 +3,8 @@ Runs
 
 Every run that decided something, in order. Timing is setup at the slow corner, hold the worst hold slack, in ``func`` with 30 ps of setup
 uncertainty and 5% derates. Before the clock tree the clock is ideal and hold is not judged. Area is the design area
-that OpenROAD reports (cells, taps and macros).
+that OpenROAD reports (cells, taps and macros). From detailed route 2 on, timing is read on extracted parasitics: the
+project's own extraction for detailed route 2 and ECO 1, the sign-off command's for the sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -54,6 +55,90 @@ that OpenROAD reports (cells, taps and macros).
      - 0
      - not run
      - not read
+   * - placement 3
+     - 3acdd0e scripts
+     - detailed placement
+     - -11.0
+     - -19.4
+     - not run
+     - not run
+     - not run
+     - 28,991
+   * - clock tree 2, first try (chains before the tree)
+     - c054f62 without the leaf order
+     - clock tree
+     - -9.1
+     - -9.1
+     - -23.6 (FF), -21.5 (SS)
+     - not run
+     - not run
+     - 30,535
+   * - clock tree 2
+     - 956fe89
+     - clock tree
+     - -8.0
+     - -8.0
+     - 8.3 (FF), 18.1 (SS)
+     - not run
+     - not run
+     - 29,957
+   * - global route 2
+     - 956fe89
+     - global route
+     - -14.1
+     - -190.8
+     - 6.1 (FF), 24.7 (SS)
+     - 0
+     - not run
+     - 29,996
+   * - detailed route 1
+     - 956fe89
+     - stopped in its reroute round
+     - not read
+     - not read
+     - not read
+     - 0
+     - 4 at the stop
+     - not read
+   * - detailed route 2
+     - 962e329
+     - detailed route
+     - -14.4 (extracted)
+     - -14.4
+     - -7.2 (FF), -14.0 (SS)
+     - 0
+     - 2
+     - 29,996
+   * - ECO 1
+     - 962e329
+     - ECO, fill, GDS, views
+     - 5.2 (own extraction)
+     - 0
+     - -3.3 (FF, own extraction), 9.7 (SS)
+     - 0
+     - 2
+     - 29,998
+   * - sign-off 1
+     - efb098e
+     - complete sign-off run
+     - +5.2
+     - 0
+     - +4.4 (FF), +20.9 (SS)
+     - 0
+     - 2 (router), 0 (deck)
+     - 29,998
+   * - sign-off 2
+     - fdcd797
+     - complete sign-off run, same databases
+     - +5.2
+     - 0
+     - +4.4 (FF), +20.9 (SS)
+     - 0
+     - 2 (router), 0 (deck)
+     - 29,998
 
-Records: ``first_synthesis.rst``, ``place_1.rst``, ``place_2.rst``, ``groute_1.rst``. The layout picture of placement 2 is
-``place.png``, and the congestion map of the global route ``groute_congestion.png``.
+Records: ``first_synthesis.rst``, ``place_1.rst``, ``place_2.rst``, ``groute_1.rst``, ``cts_2.rst`` (placement 3 and
+both tries of clock tree 2), ``groute_2.rst``, ``droute.rst`` (detailed routes 1 and 2), ``eco_1.rst`` and
+``signoff_1.rst``. Pictures: ``place.png`` (placement 2), ``groute_congestion.png`` (global route 2) and ``routed.png``
+(the routed block of sign-off 1, drawn from its GDS). ``signoff.csv`` holds the main figures of sign-off 1, which the
+sign-off command's record check compares each later run with.
