@@ -41,10 +41,37 @@ hierarchy -check -top ubr
 # always sees all eight
 setattr -set keep 1 t:fakeram_256x64 t:fakeram7_2048x39
 
+# Every flip-flop is named after its own RTL register bit, in its own unit,
+# and mapped to its cell before the generic passes, so that the netlist
+# holds the RTL's registers one for one under their names:
+# - arrays are mapped to word registers at once: later, memory passes drop
+#   constant bits and widen words, and the bits are then named by their new
+#   position (a0_q[0][0] held the RTL's a0_q[0][1]);
+# - after flattening, a net takes the alphabetically first of its names, so
+#   a register was named after the top-level wire it drives
+#   (carrier_det_ref for u_carrier.ref_i_q);
+# - a register whose next state is constant (bit 0 of the odd reference
+#   levels) was removed, and the RTL's register, which starts from any
+#   state in the proof, then had no partner.
+# The kit's flip-flops are plain D types, so enables and synchronous resets
+# stay as gates in front of them whichever step maps them.
+proc name_registers {} {
+  global flop_lib dont_use
+  set ff_types {$dff $adff $dffe $adffe $sdff $sdffe $sdffce $dffsr $dffsre $aldff $aldffe}
+  yosys proc
+  memory_collect
+  memory_map
+  simplemap {*}[lmap type $ff_types {string cat t: $type}]
+  yosys rename -wire t:\$_*DFF*
+  dfflibmap -liberty $flop_lib {*}$dont_use
+  select -assert-none t:\$_*DFF* t:\$_*DLATCH*
+}
+
 proc coarse_and_fine {synth_args} {
   if {$::env(SYNTH_BOOTH)} {
     lappend synth_args -booth
   }
+  name_registers
   synth -top ubr -noabc {*}$synth_args
   chformal -remove
   delete t:\$print
