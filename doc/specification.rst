@@ -387,7 +387,9 @@ Floorplan
 
 The core is sized for 54% utilization of cells and macros at about 1.1 tall to 1 wide. The table memories set the
 height. The staging memories stand in a column on the west edge, mirrored so that their pins face east into the
-core, two above and two below a 35 um gap at mid-height that holds the west pins and the ingress. The table memories
+core, two above and two below a 35 um gap at mid-height that holds the west pins and the ingress. The two memories of each pair stand
+0.48 um (ten M4 tracks) apart, since read-data wires that reach the lowest pins of an abutting upper memory break
+the M4 spacing rule beside the lower memory's top edge. The table memories
 stand upright in the north-east corner, flush with the north and east edges, as two facing pairs (MY, channel, R0),
 so that the pins of each pair share one channel of about 12 um. The channels are kept free of cells except buffers
 and open to the south. The datapath runs east from the staging column through fetch, interpolator and equalizer in
@@ -402,7 +404,7 @@ Sizes and margins
 -----------------
 
 The macros cover 4 x 16.72 x 42.0 + 4 x 20.33 x 166.6 = 16,357 um2. The table group is 4 x 20.33 + 2 x 12 =
-105.3 um wide and 166.6 um tall. The staging column needs 4 x 42.0 + 35 = 203 um of height. At the planned 9,000 um2
+105.3 um wide and 166.6 um tall. The staging column needs 4 x 42.0 + 35 + 2 x 0.48 = 204 um of height. At the planned 9,000 um2
 of cells after scan, 54% utilization gives a core of (9,000 + 16,357) / 0.54 = 46,957 um2, about 207 um wide and
 227 um tall, which leaves about 60 um below the table group for the east side of the datapath. The first full
 synthesis replaced the estimate: with ``EQ_TAPS`` = 4 the cells cover 12,304 um2 after scan, so the floorplan

@@ -38,7 +38,7 @@ GROUTE_MIN_SETUP_PS ?= -60
 # repair margins in ps of the ECO on the routed database, whose
 # parasitics are extracted
 ECO_SETUP_MARGIN_PS ?= 5
-ECO_HOLD_MARGIN_PS ?= 5
+ECO_HOLD_MARGIN_PS ?= 10
 ECO_SPEF = $(BACKEND_DIR)/eco.spef
 
 KLAYOUT ?= klayout

@@ -157,3 +157,91 @@ proc check_supplies {tag args} {
     }
   }
 }
+
+# The table channels carry soft blockages, which the legalizer ignores, so a
+# cell that it shifts can land in a channel. Only buffers and inverters may
+# stand there. legalize runs the legalizer, then moves any other cell in a
+# channel to the channel's mouth and legalizes again with hard copies of
+# the blockages, the buffers and inverters already in the channels held
+# where they are; it fails if a cell is left in a channel.
+proc channel_boxes {} {
+  set boxes {}
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+proc cells_in_channels {boxes} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}
+        || [string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach channel $boxes {
+      lassign $channel x1 y1 x2 y2
+      if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+        lappend found [list $inst $channel]
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc is_buffer_or_inverter {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match BUF* $name] || [string match INV* $name]}]
+}
+
+proc legalize {args} {
+  detailed_placement {*}$args
+  set block [ord::get_db_block]
+  set boxes [channel_boxes]
+  set moved 0
+  set held {}
+  foreach pair [cells_in_channels $boxes] {
+    lassign $pair inst channel
+    if {[is_buffer_or_inverter $inst]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend held $inst
+      }
+      continue
+    }
+    lassign $channel x1 y1 x2 y2
+    set height [[$inst getMaster] getHeight]
+    set halo [expr {round($::env(MACRO_HALO) * [$block getDbUnitsPerMicron])}]
+    $inst setLocation [[$inst getBBox] xMin] [expr {$y1 - $halo - 2 * $height}]
+    puts "legalize: [$inst getName] ([[$inst getMaster] getName]) moved out of a table channel"
+    incr moved
+  }
+  if {!$moved} {
+    return
+  }
+  foreach inst $held {
+    $inst setPlacementStatus FIRM
+  }
+  set hard {}
+  foreach channel $boxes {
+    lappend hard [odb::dbBlockage_create $block {*}$channel]
+  }
+  detailed_placement {*}$args
+  foreach blockage $hard {
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach pair [cells_in_channels $boxes] {
+    lassign $pair inst
+    if {![is_buffer_or_inverter $inst]} {
+      fail "[$inst getName] ([[$inst getMaster] getName]) is still in a table channel after legalizing"
+    }
+  }
+}

@@ -164,7 +164,7 @@ for {set round 0} {$round < 3} {incr round} {
     puts "leaf [$net getName]: $moved registers to clk_leaf_buffer_$split"
     incr split
   }
-  detailed_placement
+  legalize
   estimate_parasitics -placement
 }
 puts "leaf buffers added: $split"
@@ -373,7 +373,7 @@ dict for {root iterms} $off_by_branch {
     incr index
   }
 }
-detailed_placement
+legalize
 
 proc hang_sink {iterm buffer root target tolerance} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -458,7 +458,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 
 # legal places for the tree buffers
-detailed_placement
+legalize
 if {[catch {check_placement -verbose} result]} {
   fail "check_placement: $result"
 }

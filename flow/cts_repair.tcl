@@ -25,7 +25,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
 report_stage_timing hold_repair_shift
 set_case_analysis 0 [get_ports scan_en]
 
-detailed_placement
+legalize
 optimize_mirroring
 if {[catch {check_placement -verbose} result]} {
   fail "check_placement: $result"

@@ -55,7 +55,7 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0} {
   set_case_analysis 1 [get_ports scan_en]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
   set_case_analysis 0 [get_ports scan_en]
-  detailed_placement
+  legalize
   if {[catch {check_placement -verbose} result]} {
     fail "check_placement: $result"
   }

@@ -28,7 +28,7 @@ set core_height [expr {ceil($core_width * $aspect / $row_height) * $row_height}]
 
 # the staging column with its gap must fit; below that the outline grows
 set staging_master [[ord::get_db] findMaster fakeram_256x64]
-set column_height [expr {4 * [$staging_master getHeight] / double($dbu) + $::env(STAGING_GAP) + 0.2}]
+set column_height [expr {4 * [$staging_master getHeight] / double($dbu) + $::env(STAGING_GAP) + 2 * $::env(STAGING_PAIR_GAP) + 0.2}]
 if {$core_height < $column_height} {
   set core_height [expr {ceil($column_height / $row_height) * $row_height}]
   set core_width [expr {ceil($core_height / $aspect / $site_width) * $site_width}]
@@ -78,11 +78,15 @@ set middle [expr {($core_bottom + $core_top) / 2}]
 set pitch 0.048
 set gap_bottom [expr {floor(($middle - $gap / 2.0) / $pitch) * $pitch}]
 set gap_top [expr {ceil(($middle + $gap / 2.0) / $pitch) * $pitch}]
+# the two macros of each pair stand a few M4 tracks apart: abutting, the
+# read-data wires that reach the upper macro's lowest pins ran beside the
+# lower macro's top edge and broke the M4 spacing rule there
+set pair_gap [expr {ceil($::env(STAGING_PAIR_GAP) / $pitch) * $pitch}]
 set rows [list \
-  [expr {$gap_bottom - 2 * $staging_height}] \
+  [expr {$gap_bottom - 2 * $staging_height - $pair_gap}] \
   [expr {$gap_bottom - $staging_height}] \
   $gap_top \
-  [expr {$gap_top + $staging_height}]]
+  [expr {$gap_top + $staging_height + $pair_gap}]]
 foreach inst $staging y $rows {
   place_on_tracks $inst $core_left $y MY
 }

@@ -25,7 +25,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
 set_case_analysis 1 [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
 set_case_analysis 0 [get_ports scan_en]
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
 if {[catch {check_placement -verbose} result]} {
   fail "check_placement: $result"

@@ -288,7 +288,7 @@ puts [format "scan stitch: %d flops in %d chains, %.0f um manhattan, %d tie cell
   $total $chains $total_length $removed_ties $added]
 
 if {$added} {
-  detailed_placement
+  legalize
   if {[catch {check_placement -verbose} result]} {
     fail "check_placement: $result"
   }
