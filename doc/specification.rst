@@ -392,11 +392,10 @@ of each pair stand 0.48 um (ten M4 tracks) apart, since read-data wires that rea
 upper memory break the M4 spacing rule beside the lower memory's top edge. The table memories stand upright in the
 north-east corner, flush with the north and east edges, as two facing pairs (MY, channel, R0), so that the pins of
 each pair share one channel of about 12 um. The channels are kept free of cells except buffers and inverters, and
-are open to the
-south. The datapath runs east from the staging column through fetch, interpolator and equalizer in the west half,
-then turns south-east under the table group through gain, carrier loop and egress to the east pins, which lie below
-the table group. The table interface sits in the strip south of the table group. ``clk`` and ``scan_en`` enter on
-the south edge.
+are open to the south. The datapath runs east from the staging column through fetch, interpolator and equalizer in
+the west half, then turns south-east under the table group through gain, carrier loop and egress to the east pins,
+which lie below the table group. The table interface sits in the strip south of the table group. ``clk`` and
+``scan_en`` enter on the south edge.
 
 Signal routing uses M1 to M7, and M8 and M9 are left to the chip's grid. The block's grid has M1 rails, a mesh on M5
 and M6, and M7 straps that are the supply pins. M5 to M7 run freely over every macro.
