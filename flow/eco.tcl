@@ -39,7 +39,53 @@ foreach net [$block getNets] {
   }
 }
 
-# the worst slacks at either corner decide whether anything is done
+# input ports whose net reaches a cell other than a buffer: the scan inputs
+# are stitched after the port buffers were placed, and only those that hold
+# repair buffered have a buffer in front of their first flip-flop
+proc unbuffered_inputs {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend found $bterm
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# a buffer at the port's pin takes over the port's loads
+proc buffer_input {bterm index} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_[string map {VT {}} [lindex $::env(FLOW_VT) 0]]]
+  set net [$bterm getNet]
+  set buffer [odb::dbInst_create $block $master eco_port_buffer_$index]
+  set load_net [odb::dbNet_create $block eco_port_net_$index]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $load_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $load_net
+  set core [$block getCoreArea]
+  set pin [$bterm getBBox]
+  set x [expr {max([$core xMin], min(([$pin xMin] + [$pin xMax]) / 2, [$core xMax] - [$master getWidth]))}]
+  set y [expr {max([$core yMin], min(([$pin yMin] + [$pin yMax]) / 2, [$core yMax] - [$master getHeight]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "ECO: [$bterm getName] buffered by [$buffer getName]"
+}
+
+# the worst slacks at either corner, slew misses at the liberty limits and
+# unbuffered input ports decide whether anything is done
+set slew_misses [sta::max_slew_violation_count]
+set open_ports [unbuffered_inputs]
+puts "ECO before: $slew_misses pins over their slew limit, [llength $open_ports] input ports without a buffer"
 set setup [expr {min([sta::worst_slack -corner slow -max], [sta::worst_slack -corner fast -max])}]
 set hold [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
 set_case_analysis 1 [get_ports scan_en]
@@ -47,8 +93,15 @@ set shift_hold [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slac
 set_case_analysis 0 [get_ports scan_en]
 puts [format "ECO before: setup %.1f ps, hold %.1f ps (func), %.1f ps (shift)" $setup $hold $shift_hold]
 
-if {$setup < 0 || $hold < 0 || $shift_hold < 0} {
+if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses || [llength $open_ports]} {
   global_route -start_incremental
+  set index 0
+  foreach bterm $open_ports {
+    buffer_input $bterm $index
+    incr index
+  }
+  # slew on the extracted wires, with a margin against the limits
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT)
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 \
     -max_iterations $::env(REPAIR_SETUP_ITERATIONS) -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
@@ -100,6 +153,7 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0} {
   # markers are judged by the sign-off command's routing check, as after
   # detailed routing
   puts "STAGE eco drc_markers [drc_markers $drc_report]"
+  puts "ECO after: [sta::max_slew_violation_count] pins over their slew limit (new wires estimated), [llength [unbuffered_inputs]] input ports without a buffer"
 } else {
   puts "ECO: nothing to repair"
 }

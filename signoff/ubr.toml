@@ -32,8 +32,3 @@ reason = "scan flip-flops are swapped in and the sixteen chains are stitched aft
 [[fault]]
 patch = "tests/faults/ready_waits_for_valid.patch"
 fails = "bench"
-
-[[allow]]
-what = "constant_output"
-names = ["e_rpt_data[0]", "e_rpt_data[63]"]
-reason = "report word bit 0 is reserved as 0, and bit 63 is the top bit of the code, whose values are 0 to 5 (interface document, East words, Report)"
