@@ -148,8 +148,36 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses || [llength $open
   puts "ECO: [dict size $touched] nets touched, $unwired wires removed"
   global_route -end_incremental -allow_congestion
 
+  # the router can stop on a pin without an access point (DRT-1231) on a
+  # net that was not touched; the wires of that pin's instance go too, and
+  # the route runs again, at most three times in all
   set drc_report $::env(BACKEND_DIR)/eco_drc.rpt
-  detailed_route -output_drc $drc_report -verbose 1
+  for {set round 1} {1} {incr round} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [lsort -unique [lmap {line pin} \
+      [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {set pin}]]
+    if {![llength $pins] || $round >= 3} {
+      fail "detailed_route in round $round: $message"
+    }
+    foreach pin $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        fail "DRT-1231 names $pin, whose instance is not in the database"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          puts "ECO: wires of [$net getName] removed after DRT-1231 on $pin"
+        }
+      }
+    }
+  }
   # markers are judged by the sign-off command's routing check, as after
   # detailed routing
   puts "STAGE eco drc_markers [drc_markers $drc_report]"
