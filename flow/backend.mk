@@ -148,8 +148,14 @@ $(BACKEND_DIR)/droute.odb: $(BACKEND_STAMPS)/droute
 # timing repair on the routed database: a scripted ECO stage
 $(BACKEND_DIR)/eco.odb: $(BACKEND_STAMPS)/eco
 	@mkdir -p $(BACKEND_LOGS)
-	$(call backend_run,eco_extract,flow/eco_extract.tcl)
-	$(call backend_run,eco,flow/eco.tcl)
+	ECO_INPUT=$(BACKEND_DIR)/droute.odb ECO_SPEF=$(ECO_SPEF) \
+	  $(call backend_run,eco_extract,flow/eco_extract.tcl)
+	ECO_INPUT=$(BACKEND_DIR)/droute.odb ECO_SPEF=$(ECO_SPEF) ECO_OUTPUT=$(BACKEND_DIR)/eco_1.odb ECO_TAG=eco \
+	  $(call backend_run,eco,flow/eco.tcl)
+	ECO_INPUT=$(BACKEND_DIR)/eco_1.odb ECO_SPEF=$(BACKEND_DIR)/eco_2.spef \
+	  $(call backend_run,eco_extract_2,flow/eco_extract.tcl)
+	ECO_INPUT=$(BACKEND_DIR)/eco_1.odb ECO_SPEF=$(BACKEND_DIR)/eco_2.spef ECO_OUTPUT=$@ ECO_TAG=eco_2 \
+	  $(call backend_run,eco_2,flow/eco.tcl)
 
 $(FINAL_DIR)/ubr.odb $(FINAL_DIR)/ubr.def &: $(BACKEND_STAMPS)/final
 	@mkdir -p $(BACKEND_LOGS) $(FINAL_DIR)

@@ -4,8 +4,11 @@ set_thread_count $::env(NUM_THREADS)
 # Timing repair on the routed database, with the parasitics extracted from
 # its wires (one extraction serves both corners: the kit has one set of
 # rules). Only the nets whose pins change, or whose cells move or change,
-# lose their wires and are routed again; the rest keep theirs.
-read_db $::env(BACKEND_DIR)/droute.odb
+# lose their wires and are routed again; the rest keep theirs. The stage
+# runs twice: on the routed database, then on the first round's result
+# with its own extraction, since the wires that the first round routes
+# change the timing that it repaired on estimates.
+read_db $::env(ECO_INPUT)
 read_both_corners
 set_flow_dont_use
 read_func_sdc_after_tree
@@ -14,7 +17,7 @@ set_layer_limits
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
-report_stage_timing eco_before
+report_stage_timing $::env(ECO_TAG)_before
 set block [ord::get_db_block]
 
 # what each instance and net looks like before the repair
@@ -79,6 +82,57 @@ proc buffer_input {bterm index} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts "ECO: [$bterm getName] buffered by [$buffer getName]"
+}
+
+# detailed route; on DRT-1231 the named pins' instances lose their wires and
+# the route runs again, at most three times in all
+proc route_eco {drc_report} {
+  set block [ord::get_db_block]
+  for {set round 1} {1} {incr round} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [lsort -unique [lmap {line pin} \
+      [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {set pin}]]
+    if {![llength $pins] || $round >= 3} {
+      fail "detailed_route in round $round: $message"
+    }
+    foreach pin $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        fail "DRT-1231 names $pin, whose instance is not in the database"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          puts "ECO: wires of [$net getName] removed after DRT-1231 on $pin"
+        }
+      }
+    }
+  }
+}
+
+# the nets that the router's markers name
+proc marker_nets {report} {
+  set names {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      # split on blanks: as a tcl list, the escaped brackets of a name would
+      # lose their backslashes
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[string match net:* $source]} {
+          lappend names [string range $source 4 end]
+        }
+      }
+    }
+  }
+  close $file
+  return [lsort -unique $names]
 }
 
 # the worst slacks at either corner, slew misses at the liberty limits and
@@ -150,37 +204,30 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses || [llength $open
 
   # the router can stop on a pin without an access point (DRT-1231) on a
   # net that was not touched; the wires of that pin's instance go too, and
-  # the route runs again, at most three times in all
-  set drc_report $::env(BACKEND_DIR)/eco_drc.rpt
-  for {set round 1} {1} {incr round} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    set pins [lsort -unique [lmap {line pin} \
-      [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {set pin}]]
-    if {![llength $pins] || $round >= 3} {
-      fail "detailed_route in round $round: $message"
-    }
-    foreach pin $pins {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst eq "NULL"} {
-        fail "DRT-1231 names $pin, whose instance is not in the database"
+  # the route runs again, at most three times in all. Markers left by a
+  # route (shorts where new wires met old ones) take the wires of every net
+  # they name with them, and the route runs again, at most twice.
+  set drc_report $::env(BACKEND_DIR)/$::env(ECO_TAG)_drc.rpt
+  route_eco $drc_report
+  for {set round 1} {$round <= 2 && [drc_markers $drc_report]} {incr round} {
+    set names [marker_nets $drc_report]
+    set unwired 0
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        fail "the router's report names net $name, which is not in the database"
       }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          puts "ECO: wires of [$net getName] removed after DRT-1231 on $pin"
-        }
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unwired
       }
     }
+    puts "ECO: [drc_markers $drc_report] markers on [llength $names] nets, $unwired wires removed, routed again"
+    route_eco $drc_report
   }
   # markers are judged by the sign-off command's routing check, as after
   # detailed routing
-  puts "STAGE eco drc_markers [drc_markers $drc_report]"
+  puts "STAGE $::env(ECO_TAG) drc_markers [drc_markers $drc_report]"
   puts "ECO after: [sta::max_slew_violation_count] pins over their slew limit (new wires estimated), [llength [unbuffered_inputs]] input ports without a buffer"
 } else {
   puts "ECO: nothing to repair"
@@ -188,5 +235,5 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses || [llength $open
 
 # timing of the repaired database on placement-estimated parasitics for
 # the new nets is only indicative: sign-off extracts afresh
-report_stage_timing eco
-write_db $::env(BACKEND_DIR)/eco.odb
+report_stage_timing $::env(ECO_TAG)
+write_db $::env(ECO_OUTPUT)
