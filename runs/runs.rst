@@ -136,6 +136,60 @@ project's own extraction for detailed route 2 and ECO 1, the sign-off command's 
      - 0
      - 2 (router), 0 (deck)
      - 29,998
+   * - placement 4 (fresh clone)
+     - c0326f1
+     - detailed placement
+     - -17.2
+     - -31.4
+     - not run
+     - not run
+     - not run
+     - 29,069
+   * - clock tree 3
+     - c0326f1
+     - clock tree, stitching, repair
+     - -3.6
+     - -4.3
+     - 0 (FF and SS)
+     - not run
+     - not run
+     - 29,988
+   * - global route 3
+     - c0326f1
+     - global route
+     - -13.6
+     - -165.2
+     - -9.7 (FF), 24.8 (SS)
+     - 0
+     - not run
+     - 30,022
+   * - detailed route 3
+     - c0326f1
+     - detailed route
+     - +10.9 (extracted)
+     - 0
+     - -30.4 (FF), 7.5 (SS)
+     - 0
+     - 0
+     - 30,022
+   * - ECO 2
+     - c0326f1
+     - ECO, fill, GDS, views
+     - +10.9 (new wires estimated)
+     - 0
+     - 10.0 (FF), 23.0 (SS)
+     - 0
+     - 0
+     - 30,074
+   * - sign-off 3 (fresh clone)
+     - c0326f1
+     - complete sign-off run
+     - +10.1
+     - 0
+     - +1.8 (FF), +21.9 (SS)
+     - 0
+     - 0 (router), 0 (deck)
+     - 30,074
 
 Records: ``first_synthesis.rst``, ``place_1.rst``, ``place_2.rst``, ``groute_1.rst``, ``cts_2.rst`` (placement 3 and
 both tries of clock tree 2), ``groute_2.rst``, ``droute.rst`` (detailed routes 1 and 2), ``eco_1.rst`` and
