@@ -129,7 +129,7 @@ Sign-off 4
 
 ``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`` at a90e6e9 in the same checkout: the ECO and every stage after it
 ran again on the routed database of sign-off 3. The ECO's route stopped once more on the same pin, removed the
-wires of its five nets (its clock, D, SI, QN and one more) and routed again to the end, with 60 markers left (44
+wires of the five nets on that flip-flop and routed again to the end, with 60 markers left (44
 shorts, 9 end-of-line keep-outs, 5 cut spacing, 1 cut short, 1 metal spacing), mostly where new wires met old ones
 at M2. The sign-off command's routing check read none of them (``rules: 0 violations``, ``shorts: 0 shorts``,
 ``router_violations`` 0); the project takes the router's own report as the count, so this database is not clean.
