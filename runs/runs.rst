@@ -208,11 +208,20 @@ project's own extraction for detailed route 2 and ECO 1, the sign-off command's 
      - 0
      - 60 (router, ECO), 0 (command), 0 (deck)
      - 30,086
+   * - ECO 4 (two rounds) and sign-off 5
+     - 887fc4c (flow of 125b9d1)
+     - complete sign-off run, SIGNOFF PASS
+     - +10.3
+     - 0
+     - +10.0 (FF), +26.5 (SS)
+     - 0
+     - 0 (router, second ECO round), 0 (command), 0 (deck)
+     - 30,087
 
 Records: ``first_synthesis.rst``, ``place_1.rst``, ``place_2.rst``, ``groute_1.rst``, ``cts_2.rst`` (placement 3 and
 both tries of clock tree 2), ``groute_2.rst``, ``droute.rst`` (detailed routes 1 and 2), ``eco_1.rst``,
 ``signoff_1.rst`` (sign-offs 1 and 2) and ``signoff_3.rst`` (sign-off 3 from a fresh clone, the ECO stop and
-sign-off 4, with the stages from placement 4 on). Pictures: ``place.png`` (placement 2), ``groute_congestion.png``
-(global route 2) and ``routed.png`` (the routed block of sign-off 4, drawn from its GDS by ``make final-image``).
-``signoff.csv`` holds the main figures of sign-off 4, written by the sign-off command's ``--record``, which the record
+sign-offs 4 and 5, with the stages from placement 4 on). Pictures: ``place.png`` (placement 2), ``groute_congestion.png``
+(global route 2) and ``routed.png`` (the routed block of sign-off 5, drawn from its GDS by ``make final-image``).
+``signoff.csv`` holds the main figures of sign-off 5, written by the sign-off command's ``--record``, which the record
 check compares each later run with.

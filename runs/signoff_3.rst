@@ -157,3 +157,65 @@ One round of the marker cleanup that commit 125b9d1 adds (the wires of the 80 ne
 then a detailed route with 6 threads) ran on a copy of this ECO's database and left 0 markers, in 20 minutes. That
 commit also runs the ECO twice, the second time on its own extraction of the first round's routed result, for
 misses such as this one.
+
+Sign-off 5: SIGNOFF PASS
+------------------------
+
+``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`` in the same checkout at 887fc4c, whose flow is that of commit
+125b9d1: the ECO stage runs twice, and the stages after it follow. The ECO's first round went as in sign-off 4 (the
+DRT-1231 stop and a second route, then 60 markers). Its two marker rounds in the same session removed the wires of
+the 80 nets the markers name and routed again, and both ended with the same 60 markers, so inside one session the
+round does nothing; on a copy of the database in a fresh session it had left 0. The second ECO round, in a session
+of its own on its own extraction of the first round's result, read the hold miss as sign-off 4 had and repaired it:
+
+.. code-block:: text
+
+   STAGE eco_2_before fast setup_wns 0.0 setup_tns 0.0 hold_wns -3.9 hold_tns -3.9
+   ECO before: 0 pins over their slew limit, 0 input ports without a buffer
+   ECO before: setup 10.3 ps, hold -3.9 ps (func), 34.6 ps (shift)
+   ECO: 27 nets touched, 8 wires removed
+   STAGE eco_2 drc_markers 0
+
+Its detailed route checked the whole block again and ended with 0 markers, the first round's 60 included. The first
+round took 65 minutes (about 30 of them in the two marker rounds that changed nothing), the second 18, at up to
+19.2 GB.
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, bench, crossings, equiv, coverage, placement, lvs, grid, power, macros,
+         electrical, parasitics, corners, gatesim, rtl, exceptions, constrained, clocks, sdc, ir, mutants, drc,
+         routing, goals, faults
+   PASS  slack        36 of 36 items passed, 808 s
+   PASS  rtl          7 of 7 items passed, 988 s
+   PASS  routing      6 of 6 items passed, 1717 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ubr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Main figures (the run's report; ``runs/signoff.csv`` holds the recorded ones):
+
+.. code-block:: text
+
+   setup_slack_func_SS_ns 0.010308    hold_slack_func_FF_ns 0.010007   hold_slack_func_SS_ns 0.026481
+   setup_slack_shift_SS_ns 5.045547   hold_slack_shift_FF_ns 0.010007
+   timed_endpoints 55222              port_skew_ns 0.0435    clock_skew_ns 0.0953
+   clock_latency_ns 0.4056            clock_slew_ps 40.6
+   power_mw 82.99 (internal 45.85, switching 15.93, leakage 1.20; clock 8.51, macros 43.21)
+   workload_energy_nj 717.48          ir_drop_pct 1.062      ir_drop_mv 7.43
+   placed_cells 92837                 synth_cells 85346      registers 13404     cell_area_um2 13543
+   core_area_um2 53280.8              utilisation_pct 56.47
+   wire_length_um 521998              vias 923754            router_violations 0
+   drc_violations 0                   drc_stock_markers 37716
+   lines 99.6%  branches 97.7%  mutants 93.3% (control 90.0%)
+
+The command's notes that bear on these figures: the DRC deck ran on 115 of the die's 575 windows, and 37,716
+markers in 16 rules that stock blocks break too were not judged; the SRAMs have no layout in the GDS and were taken
+as their LEF pins; SRAM timing and power are estimates from typical-only views and the stated macro power; the IR
+drop is static, with ideal supplies at the 190 VDD and 190 VSS feed points of ``signoff/ubr.power.toml``; ``rtl``
+and ``equiv`` compare with ``scan_en`` at 0, and 312 of the 40,807 compare points of ``rtl`` rest on random runs.
+The run wrote the record file, so its record check compared nothing; a later run compares against it.
+
+The project's own checks in sign-off 5, on the final database, all passed: ``check_scan`` (16 chains of 837 to 838
+flip-flops, 13,404 in all, shifted at 100 MHz), ``check_reset_x``, ``check_utilization`` (56.47% with taps),
+``check_slvt``, ``check_latency`` (19 cycles from staging read to east port for all 8,048 symbols; carrier loop 8
+cycles) and ``check_floorplan`` on the placed and on the stitched database. ``make signoff`` ended with exit status
+0 after 2 hours 12 minutes in this checkout (ECO, fill, GDS, sign-off run, views, picture and checks).

@@ -4,7 +4,8 @@ Llanquihue-UBR is the timing and carrier recovery block of a DOCSIS 3.0 upstream
 matched-filtered samples of up to eight interleaved bursts from the west, recovers timing, gain and carrier phase
 for each burst with a preamble-aided start and decision-directed loops, and sends decided symbols (QPSK to 64-QAM)
 and one report per burst east to the Reed-Solomon decoder. It is one flat block in the ASAP7 kit, clocked at
-1.024 GHz, with four staging and four modem table SRAMs. The block is not signed off.
+1.024 GHz, with four staging and four modem table SRAMs. The machine's sign-off command passes it: `SIGNOFF PASS`
+in sign-off 5 (`runs/signoff_3.rst`).
 
 ![Routed block: staging SRAMs on the west edge, table SRAMs in the north-east corner, M7 straps over all](runs/routed.png)
 
@@ -16,30 +17,30 @@ findings with their covering runs in `doc/design_review.rst` and the notes for c
 
 The block has been taken through every stage to GDS and through the complete sign-off run in both modes, `func` and
 `shift`, at SS, TT and FF. `make signoff` ran as one uninterrupted command from a fresh clone of commit c0326f1
-(sign-off 3, `runs/signoff_3.rst`); sign-off 4 ran it again in that checkout at a90e6e9, where the ECO stage and
-everything after it were redone. Figures come from sign-off 4 unless the row says otherwise. The block is flat, so
-its flat timing is the timing of this level.
+(sign-off 3, `runs/signoff_3.rst`); sign-offs 4 and 5 ran it again in that checkout, where the ECO stage and
+everything after it were redone, the last at 887fc4c with the flow of 125b9d1. Figures come from sign-off 5 unless
+the row says otherwise. The block is flat, so its flat timing is the timing of this level.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 976.5625 ps in `func`, 10 ns in `shift`, slack not negative in every mode at every corner (5% derates, 30 ps setup and 10 ps hold uncertainty) | setup +10.3 ps (`func`, SS); hold -3.9 ps at FF on one SRAM data input (1 of 27,512 endpoints), +26.5 ps at SS; `shift` setup +5.05 ns; 55,222 endpoints timed. Sign-off 3: setup +10.1 ps, hold +1.8 ps (FF) | sign-off 4 |
-| Throughput | at least 1,000 symbols per 1,000 cycles with eight bursts tracking | 1,000 | sign-off 4, bench run `workload` |
-| Bench | every run passes on the RTL, the synthesized and the final netlist | 12 of 12 runs on the RTL; gate-level runs pass on both netlists from four starts | sign-off 4 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 18 of 20 | sign-off 4 |
-| Coverage | 90% of lines and branches | 99.6% of lines, 97.7% of branches | sign-off 4 |
-| Equivalence with the RTL | final netlist against the RTL (`rtl`) and the synthesized netlist (`equiv`) | both pass; 312 of 40,807 compare points rest on random runs, the rest proved | sign-offs 3 and 4 |
-| Carrier loop latency | at most 8 cycles | 8 cycles | `make check-latency`, sign-off 4 |
-| Staging read to east port | at most 20 cycles, the same for every symbol | 19 cycles for all 8,048 symbols | `make check-latency`, sign-off 4 |
-| Control outputs after reset | never unknown, also with `e_ready` low | none unknown in 4,000 cycles | `make check-reset-x`, sign-off 4 |
-| Clock tree | port registers within 5% of the period (48.8 ps) of the mean arrival, clock pin slew at most 60 ps at TT | port registers within 43.5 ps of the mean; clock pin slew 40.6 ps at TT; mean insertion 405.6 ps at SS, skew 95.3 ps | sign-off 4 |
-| Scan | 16 chains from `scan_in` to `scan_out`, shifted at 100 MHz | 16 chains of 837 or 838 flip-flops shift through on the final database | `make check-scan`, sign-off 4 |
-| Routing | no overflow, no marker, M1 to M7 | overflow 0 at global route; 0 markers after detailed route; the ECO's route of sign-off 4 ended with 60 router markers (sign-off 3: 0), which the command's routing check does not see; no DRC deck violation in the 115 windows that the deck ran on; 522 mm of wire | sign-offs 3 and 4 |
-| Power | from the workload's activity | 83.0 mW over the 8.6 us workload run (internal 45.9, switching 15.9, leakage 1.2; clock 8.5, macros 43.2) | sign-off 4 |
-| Static IR | at most 3% per rail, with sources at the assumed chip M8 crossings (24 um pitch) | 1.06% (7.4 mV), worst rail | sign-off 4 |
-| Utilization | 54% of the core at the floorplan | 53.93% at the floorplan, 56.47% routed with taps (limit 58%) | `make check-utilization`, sign-off 4 |
-| SLVT share | at most 32% of cells | 4.5% of 92,827 cells | `make check-slvt`, sign-off 4 |
-| Size | about 52,000 placed cells | 92,827 placed cells (85,346 synthesized, 13,404 flip-flops) with `EQ_TAPS` = 4 | sign-off 4, `runs/first_synthesis.rst` |
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL` in sign-off 4: 28 checks pass, `slack` fails on the one hold miss. Sign-off 3: 27 pass, `structure` and `electrical` failed (both fixed for sign-off 4) | sign-offs 3 and 4 |
+| Clock | 976.5625 ps in `func`, 10 ns in `shift`, slack not negative in every mode at every corner (5% derates, 30 ps setup and 10 ps hold uncertainty) | setup +10.3 ps (`func`, SS); hold +10.0 ps (FF), +26.5 ps (SS); `shift` setup +5.05 ns, hold +10.0 ps; 55,222 endpoints timed | sign-off 5 |
+| Throughput | at least 1,000 symbols per 1,000 cycles with eight bursts tracking | 1,000 | sign-off 5, bench run `workload` |
+| Bench | every run passes on the RTL, the synthesized and the final netlist | 12 of 12 runs on the RTL; gate-level runs pass on both netlists from four starts | sign-off 5 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 18 of 20 | sign-off 5 |
+| Coverage | 90% of lines and branches | 99.6% of lines, 97.7% of branches | sign-off 5 |
+| Equivalence with the RTL | final netlist against the RTL (`rtl`) and the synthesized netlist (`equiv`) | both pass; 312 of 40,807 compare points of `rtl` rest on random runs, the rest proved | sign-off 5 |
+| Carrier loop latency | at most 8 cycles | 8 cycles | `make check-latency`, sign-off 5 |
+| Staging read to east port | at most 20 cycles, the same for every symbol | 19 cycles for all 8,048 symbols | `make check-latency`, sign-off 5 |
+| Control outputs after reset | never unknown, also with `e_ready` low | none unknown in 4,000 cycles | `make check-reset-x`, sign-off 5 |
+| Clock tree | port registers within 5% of the period (48.8 ps) of the mean arrival, clock pin slew at most 60 ps at TT | port registers within 43.5 ps of the mean; clock pin slew 40.6 ps at TT; mean insertion 405.6 ps at SS, skew 95.3 ps | sign-off 5 |
+| Scan | 16 chains from `scan_in` to `scan_out`, shifted at 100 MHz | 16 chains of 837 or 838 flip-flops shift through on the final database | `make check-scan`, sign-off 5 |
+| Routing | no overflow, no marker, M1 to M7 | overflow 0 at global route; 0 router markers after detailed route and after the second ECO round; no DRC deck violation in the 115 windows that the deck ran on; 522 mm of wire | sign-offs 3 and 5 |
+| Power | from the workload's activity | 83.0 mW over the 8.6 us workload run (internal 45.9, switching 15.9, leakage 1.2; clock 8.5, macros 43.2) | sign-off 5 |
+| Static IR | at most 3% per rail, with sources at the assumed chip M8 crossings (24 um pitch) | 1.06% (7.4 mV), worst rail | sign-off 5 |
+| Utilization | 54% of the core at the floorplan | 53.93% at the floorplan, 56.47% routed with taps (limit 58%) | `make check-utilization`, sign-off 5 |
+| SLVT share | at most 32% of cells | 4.4% of 92,837 cells | `make check-slvt`, sign-off 5 |
+| Size | about 52,000 placed cells | 92,837 placed cells (85,346 synthesized, 13,404 flip-flops) with `EQ_TAPS` = 4 | sign-off 5, `runs/first_synthesis.rst` |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` in sign-off 5: 29 checks pass, none open; `record` not compared, since the run wrote the record file. Sign-off 3 (fresh clone): `SIGNOFF FAIL`, `structure` and `electrical`; sign-off 4: `SIGNOFF FAIL`, `slack` (hold -3.9 ps) | sign-offs 3, 4 and 5 |
 
 ## Closed and open
 
@@ -54,18 +55,22 @@ flip-flop after its RTL register bit and keeps registers with a constant next st
 0.48 um apart and detailed route leaves no marker, and no cell other than a buffer or inverter is left in a table
 channel after the clock tree.
 
+Closed since sign-off 4: the hold miss, by a second ECO round on its own extraction of the first round's result;
+that round's route also left none of the first round's 60 markers. `signoff/pending` is empty.
+
 Open:
 
-- **Not signed off.** `slack`: in sign-off 4 one table SRAM data input misses hold by 3.9 ps at FF (both modes).
-  The ECO repaired hold with a 10 ps margin on estimated wires for what it added, and the routed wires took the
-  margin. The ECO stage now runs twice, the second round on its own extraction of the first round's result
-  (commit 125b9d1); that version has not finished a sign-off run yet.
-- The ECO's route in sign-off 4 ended with 60 router markers (44 of them shorts) that the sign-off command's routing
-  check did not report. The ECO now removes the wires of the nets that markers name and routes again, which left 0
-  markers on a copy of that database; the full stage with it has not finished yet.
+- The ECO's first round ends with 60 router markers, and its marker rounds in the same session change nothing (a
+  fresh session cleared them on a copy of the database); the second round clears them now, but the first round's
+  marker rounds cost about 30 minutes and should move to a session of their own or go. The sign-off command's
+  routing check did not report those 60 markers on the database of sign-off 4, so the project counts markers from
+  the router's reports.
+- The ECO's first route stops once on DRT-1231 at the same flip-flop in each of its three runs since the slew
+  repair came in (the stopped run and sign-offs 4 and 5), and is routed again.
+- Sign-off 5 ran with `--record`, so the record check has not yet compared a run against its figures.
 - The registers spread over 95 ps of clock arrival at SS across the gated branches; hold repair pays for it with
   thousands of buffers, and port registers sit up to 43.5 ps from the mean (limit 48.8 ps).
-- The block is 78% above the planned 52,000 cells (92,827 placed, 85,346 synthesized). The state of eight contexts,
+- The block is 78% above the planned 52,000 cells (92,837 placed, 85,346 synthesized). The state of eight contexts,
   the pipeline registers and the hold buffers account for it; no function was cut.
 - Two mutants survive that change nothing at the ports (an equalizer saturation compare bit that no value can
   reach, and the reset of a written-beat counter that is cleared again before any use). Two control mutants
@@ -94,8 +99,10 @@ design, bench, coverage, mutant and fault checks, and the flow through global pl
 
 `make signoff` rebuilds every result from the committed files: all stages to GDS, the complete sign-off run, the
 hand-off views, the picture of the routed block and the project's own checks. From a fresh clone of c0326f1 it ran
-as one command in 2 hours 36 minutes with 8 threads, at up to 19.1 GB of memory (sign-off 3, `runs/signoff_3.rst`);
-the ECO stage has grown since (two rounds), which adds to that.
+as one command in 2 hours 36 minutes with 8 threads, at up to 19.1 GB of memory (sign-off 3, `runs/signoff_3.rst`).
+The ECO stage has grown since: in sign-off 5 its two rounds took 83 minutes where sign-off 3's one took 18, so a run
+from a fresh clone now takes about 3 hours 40 minutes. That version has run from the routed database on, not from a
+fresh clone.
 
 | Command | Result |
 |---|---|
@@ -103,7 +110,7 @@ the ECO stage has grown since (two rounds), which adds to that.
 | `make cases` | regenerates `tests/cases/` and `rtl/ubr_sine_table.sv` from the model |
 | `make bench`, `make function` | sign-off function checks |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | flow stages, each saving a database under `build/flow/` |
-| `make cts`, `make groute`, `make droute`, `make eco`, `make final` | clock tree (with scan stitching on the tree), global route, detailed route, ECO on the routed database, fill with database, DEF and GDS |
+| `make cts`, `make groute`, `make droute`, `make eco`, `make final` | clock tree (with scan stitching on the tree), global route, detailed route, ECO in two rounds on the routed database (the second on its own extraction of the first), fill with database, DEF and GDS |
 | `make views` | LEF, Liberty (SS, FF), netlist, SPEF (SS, FF), SDC under `build/flow/views/` |
 | `make checks`, `make check-fails` | the project's own checks, and each on a bad input |
 | `make power-sources` | the IR feed points in `signoff/ubr.power.toml`, from the power grid |
