@@ -38,7 +38,7 @@ the row says otherwise. The block is flat, so its flat timing is the timing of t
 | Power | from the workload's activity | 83.0 mW over the 8.6 us workload run (internal 45.9, switching 15.9, leakage 1.2; clock 8.5, macros 43.2) | sign-off 5 |
 | Static IR | at most 3% per rail, with sources at the assumed chip M8 crossings (24 um pitch) | 1.06% (7.4 mV), worst rail | sign-off 5 |
 | Utilization | 54% of the core at the floorplan | 53.93% at the floorplan, 56.47% routed with taps (limit 58%) | `make check-utilization`, sign-off 5 |
-| SLVT share | at most 32% of cells | 4.4% of 92,837 cells | `make check-slvt`, sign-off 5 |
+| SLVT share | at most 32% of cells | 4.45% of 92,837 cells (4,129 SLVT) | `make check-slvt`, sign-off 5 |
 | Size | about 52,000 placed cells | 92,837 placed cells (85,346 synthesized, 13,404 flip-flops) with `EQ_TAPS` = 4 | sign-off 5, `runs/first_synthesis.rst` |
 | Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` in sign-off 5: 29 checks pass, none open; `record` not compared, since the run wrote the record file. Sign-off 3 (fresh clone): `SIGNOFF FAIL`, `structure` and `electrical`; sign-off 4: `SIGNOFF FAIL`, `slack` (hold -3.9 ps) | sign-offs 3, 4 and 5 |
 
