@@ -407,9 +407,14 @@ The macros cover 4 x 16.72 x 42.0 + 4 x 20.33 x 166.6 = 16,357 um2. The table gr
 105.3 um wide and 166.6 um tall. The staging column needs 4 x 42.0 + 35 + 2 x 0.48 = 204 um of height. At the planned 9,000 um2
 of cells after scan, 54% utilization gives a core of (9,000 + 16,357) / 0.54 = 46,957 um2, about 207 um wide and
 227 um tall, which leaves about 60 um below the table group for the east side of the datapath. The first full
-synthesis replaced the estimate: with ``EQ_TAPS`` = 4 the cells cover 12,304 um2 after scan, so the floorplan
-script sizes the core to (12,304 + 16,357) / 0.54 = 53,084 um2, 219.7 um wide and 241.7 um tall, and the strip
-below the table group grows to about 75 um.
+synthesis replaced the estimate, and the outline was fixed at RTL freeze from the netlist of that time. Its
+cells cover 12,378 um2 after scan, so 54% utilization asks for (12,378 + 16,357) / 0.54 = 53,213 um2. At 1.1 tall
+to 1 wide that is 219.95 um wide, rounded up to whole 0.054 um sites as 219.996 um, and 219.996 x 1.1 = 242.0 um
+tall, rounded up to whole 0.27 um rows as 242.190 um. The core of 53,281 um2 holds the frozen netlist at 53.93%,
+and with a margin of 1.08 um on each side the die is 222.156 x 244.350 um, or 54,284 um2 against the limit of
+54,300 um2. The strip below the table group is about 75 um tall. Later netlists are placed in this outline rather
+than sizing their own, and the utilization check reports their figure against the 54% start and the routed
+ceiling.
 
 A stage has 976.6 ps. Setup uncertainty takes 30 ps, the scan flip-flop's clock-to-output about 80 ps and its setup
 about 25 ps, and the 5% derate about 45 ps of the rest, which leaves about 780 ps of logic at the slow corner. Stages

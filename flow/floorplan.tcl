@@ -5,7 +5,9 @@ read_db $::env(SCAN_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# outline from the scan netlist and the macros
+# fixed outline
+# The outline was set at RTL freeze from the cells and macros at 54%
+# utilization, so a later netlist is judged against it rather than resized.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -17,29 +19,23 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization $::env(CORE_UTILIZATION)
-set aspect $::env(CORE_ASPECT)
-set site_width 0.054
-set row_height 0.270
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, target utilization %.1f%%" $cell_area $macro_area [expr {100 * $utilization}]]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $aspect / $row_height) * $row_height}]
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+set margin $::env(CORE_MARGIN)
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+puts [format "floorplan: core %.3f x %.3f um (%.1f um2), utilization %.2f%%, die %.3f x %.3f um (%.1f um2)" \
+  $core_width $core_height [expr {$core_width * $core_height}] \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $die_width $die_height \
+  [expr {$die_width * $die_height}]]
 
-# the staging column with its gap must fit; below that the outline grows
+# the staging column with its gap must fit
 set staging_master [[ord::get_db] findMaster fakeram_256x64]
 set column_height [expr {4 * [$staging_master getHeight] / double($dbu) + $::env(STAGING_GAP) + 2 * $::env(STAGING_PAIR_GAP) + 0.2}]
 if {$core_height < $column_height} {
-  set core_height [expr {ceil($column_height / $row_height) * $row_height}]
-  set core_width [expr {ceil($core_height / $aspect / $site_width) * $site_width}]
-  puts [format "floorplan: outline raised to %.3f um tall to hold the staging column" $core_height]
+  fail [format "the staging column needs %.3f um, the core is %.3f um tall" $column_height $core_height]
 }
-set margin 1.08
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "floorplan: core %.3f x %.3f um (%.1f um2), utilization %.2f%%, die %.3f x %.3f um" \
-  $core_width $core_height [expr {$core_width * $core_height}] \
-  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -54,3 +54,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_symbols_per_kcycle"
 min = 1000
+
+# outline fixed at RTL freeze: 54% starting utilization of cells and macros,
+# 1.1 tall to 1 wide, a die of 222.156 x 244.350 um
+[[goal]]
+figure = "die_area_um2"
+max = 54300
