@@ -55,7 +55,7 @@
       "+test=offsets",
       "+test=acquisition",
       "+test=modulations",
-      "+test=seven"
+      "+test=seven +then=compare"
     ]
   },
   "spec": "doc/specification.rst",

@@ -21,6 +21,7 @@ CASES = REPO / "tests" / "cases"
 NOISE = 0.003
 NO_RESET = 0xFFFFFFFF
 GROUPS_ENDING_TOGETHER = 5
+RESET_SHORT_BURST = 120
 
 
 # profiles: modulation, preamble, loop gains and transmit amplitude per level
@@ -556,15 +557,18 @@ def case_stall():
 def case_reset():
     rng = np.random.default_rng(7)
     old = modem_set(40, [0, 2, 1, 0, 3, 0, 2, 1], seed=8, spacing=5)
-    pre = [burst_for(modem, 0x21 + index, 400, rng) for index, modem in enumerate(old)]
+    counts = [400] * 7 + [RESET_SHORT_BURST]
+    pre = [burst_for(modem, 0x21 + index, count, rng) for index, (modem, count) in enumerate(zip(old, counts))]
     stream = Stream()
     stream.configure([0, 1, 2, 3], old)
     cursors = [Cursor(plan) for plan in pre]
 
-    # eight bursts with most of a ring each, so all eight track and fill the pipeline when the block stops
+    # seven bursts with most of a ring each, so they track and fill the pipeline when the block stops, and a short
+    # one that is complete in the same rounds and ends first
     for length in (20, 40, 40, 20):
         for cursor in cursors:
-            cursor.emit(stream, length)
+            if cursor.remaining:
+                cursor.emit(stream, length)
 
     new = modem_set(900, [0, 2, 3, 1], seed=9, spacing=3)
     cut_target = new[0]
@@ -572,27 +576,32 @@ def case_reset():
                 fmt.config_data(cut_target.entry_value().to_beats()[0])])
     reset_point = len(stream)
 
-    # after reset: rest of the cut packet, sample beats, continuations of bursts no longer open
+    # after reset: a continuation of a burst no longer open as the first beat, the rest of the cut packet, sample
+    # beats and a second such continuation
+    cursors[0].emit(stream, 10)
     stream.raw(fmt.config_data(beat) for beat in cut_target.entry_value().to_beats()[1:])
     stream.raw(cursors[3].plan.beats[cursors[3].next:cursors[3].next + 5])
     cursors[3].next += 5
-    cursors[0].emit(stream, 10)
     cursors[1].emit(stream, 10, last=True)
     stream.configure([0, 1, 2, 3], new)
     plans = [burst_for(modem, tag, count, rng) for modem, tag, count in
              zip(new, (0x21, 0x30, 0x31, 0x32), (260, 300, 180, 240))]
     plans[0].note = "tag of a burst open at reset"
     round_robin(stream, plans, lengths=(15, 8))
-    return Case("reset", "reset in mid-traffic: eight bursts tracking with 120 beats each and a modem entry write "
-                "cut after its first data beat; after reset the stream continues mid-packet with the rest of that "
-                "write, sample beats and two continuation descriptors of bursts that are no longer open (error 3), "
-                "then new configuration and four new bursts.", stream, plans, reset_point,
+    return Case("reset", "reset in mid-traffic: seven bursts tracking with 120 beats each, an eighth burst of "
+                f"{RESET_SHORT_BURST} symbols that ends before the reset, and a modem entry write cut after its "
+                "first data beat; after reset the stream starts with a continuation descriptor of a burst that is no "
+                "longer open (error 3), then the rest of the cut write, sample beats, a second such continuation, new "
+                "configuration and four new bursts.", stream, plans, reset_point,
                 notes=["Expected symbols and reports cover only the beats after the reset point. Every profile, "
                        "loop gain set and entry used after reset is configured after it, so the outcome does not "
                        "depend on writes that were in flight at the reset.",
                        "The bench holds e_ready high after the reset point until a symbol has left in each of 24 "
-                       "cycles in a row, so that every pipeline stage holds a symbol, and then holds it low for 12 "
-                       "cycles before and during the reset."])
+                       "cycles in a row and then until the short burst's last symbol has left, so that the other "
+                       "seven bursts hold seven of the eight slots of the pipeline. It then holds e_ready low for 12 "
+                       "cycles before and during the reset, so that the short burst's done report is offered and not "
+                       "taken when reset comes. The first beat after the reset is offered in the first cycle in "
+                       "which rst_n is high."])
 
 
 def case_config():

@@ -32,3 +32,7 @@ reason = "scan flip-flops are swapped in and the sixteen chains are stitched aft
 [[fault]]
 patch = "tests/faults/ready_waits_for_valid.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/integrator_stage_ignores_ready.patch"
+fails = "bench"

@@ -17,6 +17,11 @@ module ubr_tb;
   localparam int FULL_FLOW_CYCLES = 24;
   localparam int FULL_FLOW_LIMIT = 2000;
   localparam int NO_ENTRY = -1;
+  localparam int EVENT_MAX = SYM_MAX + RPT_MAX;
+  localparam int COMPARE_PASSES = 3;
+  localparam int START_WINDOW = 24;
+  localparam int END_LEAD = 4;
+  localparam int RESET_LEAD = 6;
 
   logic clk;
   logic rst_n;
@@ -80,6 +85,7 @@ module ubr_tb;
 
   // run settings
   string test;
+  string then_test;
   string case_name;
   string cases_dir;
   real period_ns;
@@ -107,12 +113,51 @@ module ubr_tb;
   int contract_run;
   int frozen_west;
   int beats_since_reset;
+  int first_beat_wait;
   logic sym_pending;
   logic [15:0] sym_pending_data;
   logic rpt_pending;
   logic [63:0] rpt_pending_data;
   logic sym_valid_before;
   logic rpt_valid_before;
+
+  // unstalled pass of the comparison: symbols and done reports chained per tag, error reports in order
+  logic [63:0] ref_word [EVENT_MAX];
+  logic ref_report [EVENT_MAX];
+  logic ref_first [EVENT_MAX];
+  int ref_next [EVENT_MAX];
+  int ref_time [EVENT_MAX];
+  int ref_total;
+  int ref_head [256];
+  int ref_tail [256];
+  logic [63:0] ref_error [RPT_MAX];
+  int ref_error_total;
+  int ref_report_time [RPT_MAX];
+  int ref_report_total;
+
+  // stalled passes against it
+  logic recording;
+  logic comparing;
+  int pass_index;
+  int pass_seed;
+  logic [31:0] pass_west_state;
+  int compare_head [256];
+  int compare_events;
+  int compare_errors;
+  longint last_symbol_cycle [256];
+
+  // e_ready lows that each stalled pass must contain
+  int target_time [EVENT_MAX];
+  int target_total;
+  int target_next;
+  int last_fall_advance;
+  longint last_low_cycle;
+  int start_lows;
+  int end_lows;
+  logic rpt_held;
+  longint held_report_cycle;
+  int queued_report_lows;
+  int reset_end_lows;
 
   // counts
   int sym_seen;
@@ -185,6 +230,10 @@ module ubr_tb;
   task automatic summary();
     $display("run %s, case %s: %0d cycles, %0d of %0d beats, %0d of %0d symbols in %0d bursts, %0d of %0d reports",
              test, case_name, cycle, wptr, beat_total, sym_seen, sym_total, bursts_started, rpt_seen, rpt_total);
+    if (comparing) begin
+      $display("pass %0d, seed %0d: %0d of %0d symbols and done reports, %0d of %0d error reports compared",
+               pass_index, pass_seed, compare_events, ref_total, compare_errors, ref_error_total);
+    end
   endtask
 
   // $finish ends the run only after this time step, so the caller is held here
@@ -212,33 +261,47 @@ module ubr_tb;
   endfunction
 
   // settings and case files
+  task automatic check_test(string name);
+    case (name)
+      "workload", "rate655", "stall", "reset", "config", "entry", "errors", "offsets", "acquisition",
+      "modulations", "seven", "compare": ;
+      default: begin
+        $display("unknown test %s", name);
+        finish_fail();
+      end
+    endcase
+  endtask
+
+  // the comparison replays the stall case unless told otherwise
+  function automatic string default_case(string name);
+    return name == "compare" ? "stall" : name;
+  endfunction
+
+  task automatic seed_generators(int value);
+    ready_state = 32'h9e3779b9 ^ (32'(value) * 32'h85ebca6b);
+    west_state = 32'h7f4a7c15 ^ (32'(value) * 32'hc2b2ae35);
+    junk_state = 32'h2545f491 ^ (32'(value) * 32'h27d4eb2f);
+    if (ready_state == 0 || west_state == 0 || junk_state == 0) begin
+      $display("seed %0d gives a zero generator state", value);
+      finish_fail();
+    end
+  endtask
+
   task automatic read_settings();
     test = "";
     if (!$value$plusargs("test=%s", test)) begin
       $display("no +test given");
       finish_fail();
     end
-    case (test)
-      "workload", "rate655", "stall", "reset", "config", "entry", "errors", "offsets", "acquisition",
-      "modulations", "seven": ;
-      default: begin
-        $display("unknown test %s", test);
-        finish_fail();
-      end
-    endcase
-    case_name = test;
+    check_test(test);
+    then_test = "";
+    if ($value$plusargs("then=%s", then_test)) check_test(then_test);
+    case_name = default_case(test);
     void'($value$plusargs("case=%s", case_name));
     cases_dir = "tests/cases";
     void'($value$plusargs("cases=%s", cases_dir));
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
-    ready_state = 32'h9e3779b9 ^ (32'(seed) * 32'h85ebca6b);
-    west_state = 32'h7f4a7c15 ^ (32'(seed) * 32'hc2b2ae35);
-    junk_state = 32'h2545f491 ^ (32'(seed) * 32'h27d4eb2f);
-    if (ready_state == 0 || west_state == 0 || junk_state == 0) begin
-      $display("seed %0d gives a zero generator state", seed);
-      finish_fail();
-    end
     period_ns = 0.9765625;
     void'($value$plusargs("period_ns=%f", period_ns));
     if (period_ns <= 0.0) begin
@@ -405,15 +468,8 @@ module ubr_tb;
     cycle = 0;
     last_progress = 0;
     error_count = 0;
-    wptr = 0;
-    west_stop = 0;
-    west_enable = 1'b0;
-    west_first = 1'b0;
     west_pending = 1'b0;
     rst_drive = 1'b0;
-    ready_force = 1'b0;
-    ready_forced_value = 1'b0;
-    checking = 1'b0;
     judging = 1'b0;
     rst_low_run = 0;
     since_release = 0;
@@ -421,12 +477,43 @@ module ubr_tb;
     contract_run = 0;
     frozen_west = 0;
     beats_since_reset = 0;
+    first_beat_wait = 0;
     sym_pending = 1'b0;
     sym_pending_data = 16'h0;
     rpt_pending = 1'b0;
     rpt_pending_data = 64'h0;
     sym_valid_before = 1'b0;
     rpt_valid_before = 1'b0;
+    clear_run();
+  endtask
+
+  // state of one test, cleared again when a second test follows in the same run
+  task automatic clear_run();
+    wptr = 0;
+    west_stop = 0;
+    west_enable = 1'b0;
+    west_first = 1'b0;
+    ready_force = 1'b0;
+    ready_forced_value = 1'b0;
+    checking = 1'b0;
+    recording = 1'b0;
+    comparing = 1'b0;
+    pass_index = 0;
+    pass_seed = 0;
+    pass_west_state = 32'h0;
+    ref_total = 0;
+    ref_error_total = 0;
+    ref_report_total = 0;
+    compare_events = 0;
+    compare_errors = 0;
+    target_total = 0;
+    target_next = 0;
+    for (int t = 0; t < 256; t++) begin
+      ref_head[t] = NO_ENTRY;
+      ref_tail[t] = NO_ENTRY;
+      compare_head[t] = NO_ENTRY;
+      last_symbol_cycle[t] = -1;
+    end
     sym_seen = 0;
     rpt_seen = 0;
     done_reports = 0;
@@ -458,10 +545,81 @@ module ubr_tb;
     ready_target_phase = 0;
     west_gap_left = 0;
     rate_credit = 0;
+    clear_pass_statistics();
     clear_progress();
   endtask
 
-  // e_ready pattern, never reads the outputs
+  task automatic clear_pass_statistics();
+    last_fall_advance = -1;
+    last_low_cycle = -1;
+    start_lows = 0;
+    end_lows = 0;
+    rpt_held = 1'b0;
+    held_report_cycle = -1;
+    queued_report_lows = 0;
+    reset_end_lows = 0;
+  endtask
+
+  // low of random length
+  function automatic logic start_low();
+    int unsigned draw;
+    draw = ready_random(100);
+    if (draw < 40) ready_left = 1;
+    else if (draw < 65) ready_left = 2 + ready_random(3);
+    else if (draw < 85) ready_left = 5 + ready_random(16);
+    else if (draw < 95) ready_left = 21 + ready_random(60);
+    else ready_left = 150 + ready_random(250);
+    ready_target_phase = (ready_target_phase + 3 + 2 * ready_random(4)) % 8;
+    ready_level = 1'b0;
+    ready_left--;
+    return 1'b0;
+  endfunction
+
+  // a fall is due once the pipeline has advanced to a target
+  function automatic logic target_due();
+    logic due;
+    due = 1'b0;
+    while (target_next < target_total && target_time[target_next] <= advance_count) begin
+      target_next++;
+      due = 1'b1;
+    end
+    return due;
+  endfunction
+
+  task automatic add_target(int time_value);
+    if (target_total < EVENT_MAX) begin
+      target_time[target_total] = time_value;
+      target_total++;
+    end
+  endtask
+
+  // falls aimed, in pipeline cycles of the unstalled pass, at burst starts, burst ends and report runs
+  task automatic build_targets();
+    target_total = 0;
+    for (int i = 0; i < ref_total; i++) begin
+      if (!ref_report[i] && ref_first[i]) add_target(ref_time[i] - int'(ready_random(START_WINDOW)));
+      if (!ref_report[i] && ref_word[i][6]) add_target(ref_time[i] - int'(ready_random(END_LEAD + 1)));
+    end
+    for (int i = 1; i < ref_report_total; i++) begin
+      if (ref_report_time[i] - ref_report_time[i - 1] <= 2) begin
+        add_target(ref_report_time[i - 1] - int'(ready_random(START_WINDOW)));
+      end
+    end
+    for (int i = 1; i < target_total; i++) begin
+      int value;
+      int j;
+      value = target_time[i];
+      j = i - 1;
+      while (j >= 0 && target_time[j] > value) begin
+        target_time[j + 1] = target_time[j];
+        j--;
+      end
+      target_time[j + 1] = value;
+    end
+    target_next = 0;
+  endtask
+
+  // e_ready pattern, never reads the outputs of the pass it drives
   function automatic logic ready_pattern();
     logic level;
     case (test)
@@ -495,6 +653,32 @@ module ubr_tb;
           ready_level = 1'b0;
           ready_left--;
           level = 1'b0;
+        end
+      end
+      "compare": begin
+        if (pass_index == 0) begin
+          level = 1'b1;
+        end else if (ready_toggle_left > 0) begin
+          ready_toggle_left--;
+          if (target_due()) begin
+            ready_toggle_left = 0;
+            level = start_low();
+          end else begin
+            level = ready_random(3) != 0;
+          end
+        end else if (ready_left > 0) begin
+          ready_left--;
+          level = ready_level;
+          if (ready_level && target_due()) level = start_low();
+        end else if (ready_level == 1'b0) begin
+          ready_level = 1'b1;
+          ready_left = ready_random(8) == 0 ? 60 + ready_random(200) : ready_random(40);
+          if (ready_random(4) == 0) ready_toggle_left = 50 + ready_random(250);
+          level = 1'b1;
+        end else if (target_due() || advance_count % 8 == ready_target_phase) begin
+          level = start_low();
+        end else begin
+          level = 1'b1;
         end
       end
       default: begin
@@ -531,8 +715,12 @@ module ubr_tb;
           offer = rate_credit >= 3072 && west_random(4) != 0;
         end
       end
-      "stall": begin
-        if (west_gap_left > 0) begin
+      "stall", "compare": begin
+        if (test == "compare" && !e_ready) begin
+          // the comparison draws west gaps only in advancing cycles, so that they meet every pass at the same
+          // point of its pipeline schedule and the aimed falls of e_ready land where the unstalled pass had its events
+          offer = 1'b0;
+        end else if (west_gap_left > 0) begin
           west_gap_left--;
           offer = 1'b0;
         end else if (west_random(300) == 0) begin
@@ -669,6 +857,117 @@ module ubr_tb;
     end
   endtask
 
+  // record of the unstalled pass
+  task automatic record_event(logic is_report, logic [63:0] word);
+    int tag;
+    int index;
+    if (ref_total >= EVENT_MAX || ref_error_total >= RPT_MAX || ref_report_total >= RPT_MAX) begin
+      fail("unstalled pass: more output than the bench can record");
+      return;
+    end
+    if (is_report) begin
+      ref_report_time[ref_report_total] = advance_count;
+      ref_report_total++;
+    end
+    if (is_report && word[63:60] != 4'd0) begin
+      ref_error[ref_error_total] = word;
+      ref_error_total++;
+      return;
+    end
+    tag = is_report ? int'(word[59:52]) : int'(word[15:8]);
+    index = ref_total;
+    ref_word[index] = word;
+    ref_report[index] = is_report;
+    ref_first[index] = !is_report && (ref_tail[tag] == NO_ENTRY || ref_report[ref_tail[tag]]);
+    ref_next[index] = NO_ENTRY;
+    ref_time[index] = advance_count;
+    if (ref_tail[tag] == NO_ENTRY) ref_head[tag] = index;
+    else ref_next[ref_tail[tag]] = index;
+    ref_tail[tag] = index;
+    ref_total++;
+  endtask
+
+  // a stalled pass against the record: per tag in order, error reports in stream order
+  task automatic compare_symbol(logic [15:0] word);
+    int tag;
+    int index;
+    tag = int'(word[15:8]);
+    index = compare_head[tag];
+    sym_seen++;
+    if (index == NO_ENTRY) begin
+      fail($sformatf("pass %0d: tag %02h: extra symbol %04h", pass_index, tag, word));
+      return;
+    end
+    compare_head[tag] = ref_next[index];
+    compare_events++;
+    if (ref_report[index]) begin
+      fail($sformatf("pass %0d: tag %02h: symbol %04h where the unstalled pass sent the report %s", pass_index, tag,
+                     word, report_fields(ref_word[index])));
+    end else if (ref_word[index][15:0] != word) begin
+      fail($sformatf("pass %0d: tag %02h: symbol %04h, the unstalled pass sent %04h", pass_index, tag, word,
+                     ref_word[index][15:0]));
+    end
+    if (ref_first[index]) begin
+      bursts_started++;
+      if (last_fall_advance >= 0 && advance_count - last_fall_advance <= START_WINDOW) start_lows++;
+    end
+  endtask
+
+  task automatic compare_report(logic [63:0] word);
+    int tag;
+    int index;
+    rpt_seen++;
+    if (word[63:60] != 4'd0) begin
+      if (compare_errors >= ref_error_total) begin
+        fail($sformatf("pass %0d: extra error report %s", pass_index, report_fields(word)));
+      end else if (ref_error[compare_errors] != word) begin
+        fail($sformatf("pass %0d: error report %0d is %s, the unstalled pass sent %s", pass_index, compare_errors,
+                       report_fields(word), report_fields(ref_error[compare_errors])));
+      end
+      compare_errors++;
+      return;
+    end
+    tag = int'(word[59:52]);
+    index = compare_head[tag];
+    if (index == NO_ENTRY) begin
+      fail($sformatf("pass %0d: tag %02h: extra report %s", pass_index, tag, report_fields(word)));
+      return;
+    end
+    compare_head[tag] = ref_next[index];
+    compare_events++;
+    if (!ref_report[index]) begin
+      fail($sformatf("pass %0d: tag %02h: report %s where the unstalled pass sent the symbol %04h", pass_index, tag,
+                     report_fields(word), ref_word[index][15:0]));
+    end else if (ref_word[index] != word) begin
+      fail($sformatf("pass %0d: tag %02h: report %s, the unstalled pass sent %s", pass_index, tag, report_fields(word),
+                     report_fields(ref_word[index])));
+    end
+    if (last_symbol_cycle[tag] >= 0 && last_low_cycle >= last_symbol_cycle[tag] - END_LEAD) end_lows++;
+  endtask
+
+  function automatic logic compare_arrived();
+    return wptr == beat_total && compare_events == ref_total && compare_errors == ref_error_total;
+  endfunction
+
+  task automatic compare_final_checks();
+    int missing;
+    missing = 0;
+    for (int t = 0; t < 256; t++) begin
+      for (int i = compare_head[t]; i != NO_ENTRY; i = ref_next[i]) begin
+        if (missing < 5) begin
+          fail($sformatf("pass %0d: tag %02h: %s of the unstalled pass never arrived", pass_index, t,
+                         ref_report[i] ? report_fields(ref_word[i]) : $sformatf("symbol %04h", ref_word[i][15:0])));
+        end
+        missing++;
+      end
+    end
+    if (compare_errors != ref_error_total) begin
+      fail($sformatf("pass %0d: %0d error reports never arrived", pass_index, ref_error_total - compare_errors));
+    end
+    if (e_sym_valid || e_rpt_valid) fail($sformatf("pass %0d: an output is still offered at the end", pass_index));
+    if (wptr != beat_total) fail($sformatf("pass %0d: only %0d of %0d beats accepted", pass_index, wptr, beat_total));
+  endtask
+
   // sample the outputs late in the cycle: the next rising edge transfers what is seen here
   task automatic sample();
     logic west_transfer;
@@ -753,6 +1052,7 @@ module ubr_tb;
       beats_since_reset = 0;
     end
 
+    if (west_transfer && beats_since_reset == 0) first_beat_wait = since_release;
     if (west_transfer) begin
       wptr++;
       beats_since_reset++;
@@ -762,15 +1062,34 @@ module ubr_tb;
     end
     west_pending = w_valid && !w_ready && rst_n;
 
+    // lows that the stalled passes must contain
+    if (comparing && rst_n) begin
+      if (since_release >= 1 && since_release <= 3 && !e_ready) reset_end_lows++;
+      if (e_rpt_valid && !e_ready) rpt_held = 1'b1;
+    end
+
     if (sym_transfer && judging) begin
       last_progress = cycle;
       if (checking) check_symbol(e_sym_data);
+      else if (comparing) compare_symbol(e_sym_data);
       else discarded_sym++;
+      if (recording) record_event(1'b0, {48'h0, e_sym_data});
+      if (e_sym_data[6]) last_symbol_cycle[e_sym_data[15:8]] = cycle;
     end
     if (rpt_transfer && judging) begin
       last_progress = cycle;
+      if ((recording || comparing) && e_rpt_data[63:60] == 4'd0 && last_symbol_cycle[e_rpt_data[59:52]] == cycle) begin
+        fail($sformatf("tag %02h: done report in the same cycle as its last symbol", e_rpt_data[59:52]));
+      end
       if (checking) check_report(e_rpt_data);
+      else if (comparing) compare_report(e_rpt_data);
       else discarded_rpt++;
+      if (recording) record_event(1'b1, e_rpt_data);
+      if (comparing) begin
+        if (held_report_cycle == cycle - 1) queued_report_lows++;
+        held_report_cycle = rpt_held ? cycle : -1;
+        rpt_held = 1'b0;
+      end
     end
     sym_pending = judging && rst_n && e_sym_valid && !e_ready;
     sym_pending_data = e_sym_data;
@@ -783,9 +1102,11 @@ module ubr_tb;
     if (rst_n && since_release > 0) begin
       if (!e_ready) begin
         ready_low_cycles++;
+        last_low_cycle = cycle;
         if (window_start >= 0 && window_end < 0) window_ready_low = 1'b1;
         if (ready_low_run == 1) begin
           ready_falls++;
+          last_fall_advance = advance_count;
           fall_phase[advance_count % 8]++;
           fall_offset[int'((cycle - release_cycle) % 8)]++;
         end
@@ -856,6 +1177,21 @@ module ubr_tb;
     $display("reset point: symbols left in %0d cycles in a row, %0d cycles after the last beat", run, waited);
   endtask
 
+  // e_ready held high until a burst's last symbol leaves, so that the caller can lower it before the report is taken
+  task automatic wait_burst_end();
+    int waited;
+    waited = 0;
+    while (!(e_sym_valid && e_ready && e_sym_data[6])) begin
+      step();
+      waited++;
+      if (waited >= FULL_FLOW_LIMIT) begin
+        $display("cycle %0d: no burst ended within %0d cycles of full flow", cycle, FULL_FLOW_LIMIT);
+        finish_fail();
+      end
+    end
+    $display("reset point: tag %02h ended %0d cycles after full flow", e_sym_data[15:8], waited);
+  endtask
+
   function automatic logic all_arrived();
     if (wptr != beat_total || error_index != error_total) return 1'b0;
     return sym_seen == sym_total && done_reports == done_total;
@@ -901,21 +1237,127 @@ module ubr_tb;
     end
   end
 
-  // run
-  initial begin
-    init_state();
-    read_settings();
+  function automatic longint case_cycles();
+    return 10000 + 3 * longint'(beat_total) + 3 * longint'(sym_total) + 100 * longint'(rpt_total);
+  endfunction
+
+  // the same west beats with random e_ready, after a reset that e_ready spans
+  task automatic compare_pass(int number);
+    int hold;
+    ready_force = 1'b1;
+    ready_forced_value = 1'b0;
+    repeat (RESET_LEAD) step();
+
+    pass_index = number;
+    pass_seed = 16 * seed + number;
+    seed_generators(pass_seed);
+    ready_left = 0;
+    ready_toggle_left = 0;
+    ready_level = 1'b1;
+    ready_target_phase = 0;
+    ready_low_cycles = 0;
+    ready_falls = 0;
+    ready_single_lows = 0;
+    ready_long_lows = 0;
+    ready_max_low = 0;
+    for (int p = 0; p < 8; p++) fall_phase[p] = 0;
+    clear_pass_statistics();
+    bursts_started = 0;
+    sym_seen = 0;
+    rpt_seen = 0;
+    wptr = 0;
+    west_enable = 1'b0;
+    west_stop = beat_total;
+    for (int t = 0; t < 256; t++) begin
+      compare_head[t] = ref_head[t];
+      last_symbol_cycle[t] = -1;
+    end
+    compare_events = 0;
+    compare_errors = 0;
+    build_targets();
+    comparing = 1'b1;
+
+    reset_block(RESET_CYCLES);
+    west_state = pass_west_state;
+    west_enable = 1'b1;
+    traffic_start = cycle;
+    cycle_limit = cycle + 3 * case_cycles();
+    hold = 3 + int'(ready_random(24));
+    repeat (hold) step();
+    ready_force = 1'b0;
+
+    while (!compare_arrived()) step();
+    repeat (DRAIN_CYCLES) step();
+    compare_final_checks();
+
+    $display("pass %0d, seed %0d: %0d cycles, %0d symbols and %0d reports as in the unstalled pass", pass_index,
+             pass_seed, cycle - traffic_start, sym_seen, rpt_seen);
+    $display("pass %0d: e_ready %0d falls, %0d aimed at events, %0d cycles low, %0d single-cycle lows", pass_index,
+             ready_falls, target_total, ready_low_cycles, ready_single_lows);
+    $display("pass %0d: %0d lows of 100 cycles or more, longest %0d, low for %0d cycles after reset", pass_index,
+             ready_long_lows, ready_max_low, hold);
+    $display("pass %0d: falls by slot phase %0d %0d %0d %0d %0d %0d %0d %0d", pass_index, fall_phase[0], fall_phase[1],
+             fall_phase[2], fall_phase[3], fall_phase[4], fall_phase[5], fall_phase[6], fall_phase[7]);
+    $display("pass %0d: of %0d bursts, %0d with a fall in the %0d advancing cycles before the first symbol left",
+             pass_index, bursts_started, start_lows, START_WINDOW);
+    $display("pass %0d: %0d bursts with e_ready low at their end, %0d held reports with another queued behind",
+             pass_index, end_lows, queued_report_lows);
+    for (int p = 0; p < 8; p++) begin
+      if (fall_phase[p] == 0) fail($sformatf("pass %0d: no fall of e_ready in slot phase %0d", pass_index, p));
+    end
+    if (ready_single_lows == 0 || ready_long_lows == 0) begin
+      fail($sformatf("pass %0d: the e_ready pattern lacks single-cycle or long lows", pass_index));
+    end
+    if (start_lows == 0) fail($sformatf("pass %0d: no fall of e_ready at a burst start", pass_index));
+    if (end_lows == 0) fail($sformatf("pass %0d: no low of e_ready at a burst end", pass_index));
+    if (queued_report_lows == 0) fail($sformatf("pass %0d: no low of e_ready while reports were queued", pass_index));
+    if (reset_end_lows != 3) fail($sformatf("pass %0d: e_ready was not low through the end of reset", pass_index));
+    comparing = 1'b0;
+  endtask
+
+  // an unstalled pass against the model, recorded, then stalled passes against the record
+  task automatic compare_test();
+    west_stop = beat_total;
+    checking = 1'b1;
+    recording = 1'b1;
+    pass_west_state = west_state;
+    west_enable = 1'b1;
+    traffic_start = cycle;
+    while (!all_arrived()) step();
+    repeat (DRAIN_CYCLES) step();
+    final_checks();
+    checking = 1'b0;
+    recording = 1'b0;
+    $display("pass 0, e_ready high: %0d cycles, %0d symbols and %0d reports recorded", cycle - traffic_start, sym_seen,
+             rpt_seen);
+    if (error_count != 0) finish_fail();
+    for (int number = 1; number <= COMPARE_PASSES; number++) begin
+      compare_pass(number);
+      if (error_count != 0) finish_fail();
+    end
+  endtask
+
+  task automatic run_test();
+    clear_run();
+    seed_generators(seed);
     load_case();
     build_lists();
-    cycle_limit = 10000 + 3 * longint'(beat_total) + 3 * longint'(sym_total) + 100 * longint'(rpt_total);
-    if (test == "stall" || test == "rate655") cycle_limit = 2 * cycle_limit;
+    cycle_limit = cycle + case_cycles();
+    if (test == "stall" || test == "rate655") cycle_limit = cycle + 2 * case_cycles();
     $display("run %s, case %s: %0d beats, %0d symbols in %0d bursts, %0d done and %0d error reports, period %0.4f ns",
              test, case_name, beat_total, sym_total, burst_total, done_total, error_total, period_ns);
-    #1;
-    -> clock_start;
 
-    // power-up reset
+    // power-up reset, or the reset between two tests
     reset_block(RESET_CYCLES);
+    if (test == "compare") begin
+      compare_test();
+    end else begin
+      case_test();
+    end
+    summary();
+  endtask
+
+  task automatic case_test();
     west_stop = reset_point == NO_ENTRY ? beat_total : reset_point;
     checking = reset_point == NO_ENTRY;
 
@@ -929,13 +1371,20 @@ module ubr_tb;
     west_enable = 1'b1;
     traffic_start = cycle;
 
-    // reset in mid-traffic with the block frozen and every pipeline stage holding a symbol
+    // reset in mid-traffic with the block frozen, bursts in the pipeline and a done report queued
     if (reset_point != NO_ENTRY) begin
       while (wptr < reset_point) step();
       west_enable = 1'b0;
       wait_full_flow();
+      wait_burst_end();
       ready_forced_value = 1'b0;
       repeat (12) step();
+      if (!e_rpt_valid || e_rpt_data[63:60] != 4'd0 || !e_sym_valid) begin
+        fail($sformatf("reset point: a done report and a symbol must wait at the reset, seen report %b %016h symbol %b",
+                       e_rpt_valid, e_rpt_data, e_sym_valid));
+      end
+      $display("reset point: reset with the report %s and the symbol %04h waiting", report_fields(e_rpt_data),
+               e_sym_data);
       reset_block(RESET_CYCLES);
       west_enable = 1'b1;
       west_stop = beat_total;
@@ -945,6 +1394,9 @@ module ubr_tb;
       ready_force = 1'b0;
       $display("reset at beat %0d: %0d symbols and %0d reports before it were not compared", reset_point,
                discarded_sym, discarded_rpt);
+      while (wptr == reset_point) step();
+      $display("reset point: beat %0d, offered from the first cycle after reset, accepted %0d cycles after rst_n rose",
+               reset_point, first_beat_wait);
     end
 
     while (!all_arrived()) step();
@@ -990,14 +1442,24 @@ module ubr_tb;
     $display("west: %0d gap cycles while beats were waiting", west_gap_cycles);
     $display("reports by code: done %0d, errors 1:%0d 2:%0d 3:%0d 4:%0d 5:%0d", error_codes[0], error_codes[1],
              error_codes[2], error_codes[3], error_codes[4], error_codes[5]);
-    $display("FIGURE cycles %0d", cycle);
-    if (error_count != 0) begin
-      finish_fail();
-    end else begin
-      summary();
-      $display("BENCH PASS");
-      $finish;
+    if (error_count != 0) finish_fail();
+  endtask
+
+  // run
+  initial begin
+    init_state();
+    read_settings();
+    #1;
+    -> clock_start;
+    run_test();
+    if (then_test != "") begin
+      test = then_test;
+      case_name = default_case(test);
+      run_test();
     end
+    $display("FIGURE cycles %0d", cycle);
+    $display("BENCH PASS");
+    $finish;
   end
 
 endmodule
