@@ -28,19 +28,31 @@ include flow/checks.mk
 include flow/backend.mk
 
 # the whole sign-off: every stage to gds, the command, then the hand-off
-# views and the project's own checks, which run whatever the verdict; the
+# views, the stall and carrier loop path reports and the project's own checks, which run whatever the verdict; the
 # target fails if the command or a check does. SIGNOFF_ARGS=--record
 # renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff: final check-power-sources
 	@status=0; \
 	signoff run signoff/ubr.toml -j $(NUM_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory views final-image || status=1; \
+	$(MAKE) --no-print-directory views final-image path-reports || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_DB=$(FINAL_DIR)/ubr.odb SCAN_CHECK_DB=$(FINAL_DIR)/ubr.odb || status=1; \
 	exit $$status
 
-# the test command of the repository
-test: model function flow-ci
+# the test command of the repository: the function checks and the flow
+# through global placement are independent, so they run side by side on
+# the machine's 15 cores with their thread counts pinned
+CI_FUNCTION_JOBS ?= 7
+CI_FLOW_THREADS ?= 8
+.PHONY: ci-function ci-flow
+test: model
+	$(MAKE) --no-print-directory -j2 -Otarget ci-function ci-flow
+
+ci-function:
+	$(MAKE) --no-print-directory function NUM_THREADS=$(CI_FUNCTION_JOBS)
+
+ci-flow:
+	$(MAKE) --no-print-directory flow-ci NUM_THREADS=$(CI_FLOW_THREADS)
 
 clean:
 	rm -rf build/*

@@ -22,6 +22,10 @@ CTS_PORT_BRANCH_LIMIT ?= 4
 # wires; routed wires add up to a third at the typical corner, whose limit
 # is 60 ps
 CTS_SINK_SLEW_PS ?= 45
+# gated branches are aligned on this quantile of their register means at
+# the slow corner, to within half a delay buffer or this tolerance in ps
+CTS_GATE_QUANTILE ?= 0.95
+CTS_GATE_TOLERANCE ?= 4
 
 # repair margins in ps, and a bound on setup repair, which otherwise
 # keeps working on paths that it cannot mend
@@ -48,7 +52,7 @@ FINAL_LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(FLOW_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
 
-export BACKEND_INPUT BACKEND_DIR STITCH_DB CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_TOLERANCE CTS_PORT_TOLERANCE CTS_PORT_BRANCH_LIMIT CTS_SINK_SLEW_PS
+export BACKEND_INPUT BACKEND_DIR STITCH_DB CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_TOLERANCE CTS_PORT_TOLERANCE CTS_PORT_BRANCH_LIMIT CTS_SINK_SLEW_PS CTS_GATE_QUANTILE CTS_GATE_TOLERANCE
 export SETUP_MARGIN_PS HOLD_MARGIN_PS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_SPEF REPAIR_SETUP_ITERATIONS GROUTE_ADJUSTMENT GROUTE_MIN_SETUP_PS SHIFT_SDC
 
 # save_image renders without a display
@@ -89,7 +93,7 @@ views-sdc: $(VIEWS_DIR)/ubr_func.sdc $(VIEWS_DIR)/ubr_shift.sdc
 
 # stamps: content hashes of each stage's inputs and settings
 $(BACKEND_STAMPS)/cts_tree: flow/cts.tcl $(BACKEND_SCRIPTS) $(FUNC_SDC) $(BACKEND_INPUT) backend-always
-	$(call backend_stamp,FLOW_VT=$(FLOW_VT) DONT_USE_CELLS=$(DONT_USE_CELLS) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) CTS_MACRO_TOLERANCE=$(CTS_MACRO_TOLERANCE) CTS_PORT_TOLERANCE=$(CTS_PORT_TOLERANCE) CTS_PORT_BRANCH_LIMIT=$(CTS_PORT_BRANCH_LIMIT) CTS_SINK_SLEW_PS=$(CTS_SINK_SLEW_PS))
+	$(call backend_stamp,FLOW_VT=$(FLOW_VT) DONT_USE_CELLS=$(DONT_USE_CELLS) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) CTS_MACRO_TOLERANCE=$(CTS_MACRO_TOLERANCE) CTS_PORT_TOLERANCE=$(CTS_PORT_TOLERANCE) CTS_PORT_BRANCH_LIMIT=$(CTS_PORT_BRANCH_LIMIT) CTS_SINK_SLEW_PS=$(CTS_SINK_SLEW_PS) CTS_GATE_QUANTILE=$(CTS_GATE_QUANTILE) CTS_GATE_TOLERANCE=$(CTS_GATE_TOLERANCE))
 
 $(BACKEND_STAMPS)/stitch: flow/scan_stitch.tcl flow/common.tcl $(BACKEND_DIR)/cts_tree.odb backend-always
 	$(call backend_stamp,FLOW_VT=$(FLOW_VT))
@@ -243,3 +247,14 @@ final-image: $(FINAL_DIR)/ubr.png
 $(FINAL_DIR)/ubr.png: $(FINAL_DIR)/ubr.gds flow/final_image.py
 	IMAGE_GDS=$(FINAL_DIR)/ubr.gds IMAGE_PNG=$@ $(PYTHON_EXE) flow/final_image.py > $(BACKEND_LOGS)/final_image.log 2>&1 || \
 	  { tail -5 $(BACKEND_LOGS)/final_image.log; exit 1; }
+
+# worst stall and carrier loop paths of the final database on its
+# extraction, one corner a session
+.PHONY: path-reports
+path-reports: $(FINAL_DIR)/ubr.odb $(VIEWS_DIR)/ubr_SS.spef $(VIEWS_DIR)/ubr_FF.spef flow/path_report.tcl
+	@mkdir -p $(BACKEND_LOGS) $(BACKEND_DIR)/reports
+	for corner in SS FF; do \
+	  REPORT_DB=$(FINAL_DIR)/ubr.odb REPORT_SPEF=$(VIEWS_DIR)/ubr_$$corner.spef REPORT_CORNER=$$corner \
+	  REPORT_DIR=$(BACKEND_DIR)/reports $(call backend_run,path_report_$$corner,flow/path_report.tcl); \
+	done
+	@grep -h '^STALL .* gates unit\|^LOOP' $(BACKEND_LOGS)/path_report_SS.log $(BACKEND_LOGS)/path_report_FF.log

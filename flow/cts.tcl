@@ -182,7 +182,7 @@ proc tree_nets {root} {
         continue
       }
       set inst [$iterm getInst]
-      if {![string match BUF* [[$inst getMaster] getName]] || [string match clk_hang_* [$inst getName]]} {
+      if {![string match BUF* [[$inst getMaster] getName]] || [string match clk_hang_* [$inst getName]] || [string match clk_gate_delay_* [$inst getName]]} {
         continue
       }
       set output [$inst findITerm Y]
@@ -241,6 +241,149 @@ proc sink_arrival {pin} {
   estimate_parasitics -placement
   return [late_arrival [get_pins $pin]]
 }
+
+# gated branches
+# The builder balances the gated branches by delay buffers on shared tree
+# nets, from its own wire estimate, and leaves their register means spread
+# over about 80 ps at the slow corner. Each gate whose registers sit off the
+# mean moves to the free tree net whose arrival brings them to it. The
+# gate's own subtree is left as built, and moved loads shift other nets a
+# little, so the moves repeat over a few passes.
+proc gate_branches {} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    set cell [get_cells -of_objects $pin]
+    if {[finite $arrival] && ![string match ICG* [get_property $cell ref_name]] && ![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      dict set arrivals [string map {\\ {}} [get_full_name $pin]] $arrival
+    }
+  }
+  set branches {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set sum 0.0
+    set count 0
+    set todo [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $todo]} {
+      set net [lindex $todo 0]
+      set todo [lrange $todo 1 end]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+          continue
+        }
+        set sink [$iterm getInst]
+        set master [$sink getMaster]
+        set pin_name [string map {\\ {}} [$sink getName]/[[$iterm getMTerm] getName]]
+        if {[string match BUF* [$master getName]]} {
+          lappend todo [[$sink findITerm Y] getNet]
+        } elseif {[$master isSequential] && ![$master isBlock] && [dict exists $arrivals $pin_name]} {
+          set sum [expr {$sum + [dict get $arrivals $pin_name]}]
+          incr count
+        }
+      }
+    }
+    if {$count} {
+      dict set branches [$inst getName] [list [$inst findITerm CLK] [expr {$sum / $count}] \
+        [get_property [get_pins [$inst getName]/CLK] arrival_max_rise] $count]
+    }
+  }
+  set all [dict values $arrivals]
+  return [list $branches [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]]
+}
+
+# a delay buffer between a gate's clock pin and its net
+proc delay_gate {clock_pin index} {
+  set block [ord::get_db_block]
+  lassign [$clock_pin getAvgXY] ok x y
+  set source [$clock_pin getNet]
+  set buffer [odb::dbInst_create $block $::gate_buffer clk_gate_delay_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clk_gate_delay_$index]
+  $net setSigType CLOCK
+  $clock_pin disconnect
+  $clock_pin connect $net
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm A] connect $source
+}
+
+# the driver of a gate's clock net, and the net ahead of it
+proc gate_driver {clock_pin} {
+  set output [[$clock_pin getNet] getFirstOutput]
+  if {$output eq "NULL" || ![string match BUF* [[[$output getInst] getMaster] getName]]} {
+    return {}
+  }
+  return [$output getInst]
+}
+
+proc earlier_gate {clock_pin} {
+  set driver [gate_driver $clock_pin]
+  if {$driver eq {}} {
+    return 0
+  }
+  set source [[$driver findITerm A] getNet]
+  set own [string match clk_gate_delay_* [$driver getName]]
+  $clock_pin disconnect
+  $clock_pin connect $source
+  if {$own && [llength [[[$driver findITerm Y] getNet] getITerms]] == 1} {
+    set net [[$driver findITerm Y] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+  return 1
+}
+
+# The gates are aligned on a register mean near the late end of the
+# branches, so that most branches take delay buffers beside their gate,
+# whose effect is local, and only the few later ones move up the tree.
+set gate_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_$vt_tag]
+set gate_tolerance $::env(CTS_GATE_TOLERANCE)
+set gate_step 15.0
+set delays 0
+set steps {}
+for {set pass 0} {$pass < 8} {incr pass} {
+  estimate_parasitics -placement
+  lassign [gate_branches] branches mean
+  if {$pass == 0} {
+    set ranked {}
+    dict for {gate branch} $branches {
+      lappend ranked [lindex $branch 1]
+    }
+    set ranked [lsort -real $ranked]
+    set gate_target [lindex $ranked [expr {min([llength $ranked] - 1, int($::env(CTS_GATE_QUANTILE) * [llength $ranked]))}]]
+  }
+  set added 0
+  set raised 0
+  set worst 0.0
+  dict for {gate branch} $branches {
+    lassign $branch clock_pin branch_mean
+    set error [expr {$branch_mean - $gate_target}]
+    set worst [expr {max($worst, abs($error))}]
+    # a gate that would undo its last step stays where it is
+    set last [expr {[dict exists $steps $gate] ? [dict get $steps $gate] : 0}]
+    if {$error < -max($gate_tolerance, $gate_step / 2) && $last >= 0} {
+      delay_gate $clock_pin $delays
+      dict set steps $gate 1
+      incr delays
+      incr added
+    } elseif {$error > max($gate_tolerance, $gate_step / 2) && $last <= 0 && [earlier_gate $clock_pin]} {
+      dict set steps $gate -1
+      incr raised
+    }
+  }
+  puts [format "gate pass %d: target %.1f ps, register mean %.1f ps, worst branch %.1f ps off, %d delay buffers added, %d gates moved up" \
+    $pass $gate_target $mean $worst $added $raised]
+  if {!$added && !$raised} {
+    break
+  }
+}
+legalize
 
 # sinks hung at the mean
 # Each sram gets a tree buffer beside its clock pin, fed from the free

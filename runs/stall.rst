@@ -1,0 +1,246 @@
+How the stall closed
+====================
+
+``e_ready`` is captured in one flip-flop of the egress unit, ``u_egress.ready_q``, the registered ready. As the
+specification requires (section Stall), it enables every pipeline, context and loop register of the block in the
+next cycle, from the input registers at the far west edge to the output formatting at the east edge, and it does so
+through clock gates rather than through each flip-flop. Figures are from sign-off 5 (commit 887fc4c, flow of
+125b9d1) unless a row names another run. The sign-off 5 paths were read by ``make path-reports`` on the final
+database of sign-off 5 with its extraction, setup at SS and setup and hold at FF, in ``func``.
+
+The path
+--------
+
+``e_ready`` enters on the east edge and reaches the D input of ``u_egress.ready_q`` through the port buffer and two
+hold buffers. The register's output is the ``advance`` input of every unit, and it reaches the enable (ENA) of 281
+of the block's 282 clock gates through each unit's enable logic. Gates of valid bits, tags, slot counters and other
+control state take the registered ready alone (or reset), and gates of payload registers take it with the stage's
+valid. The one gate that it does not reach, ``u_egress.u_lasts_gate``, counts the last symbols sent whose done
+reports have not left. It belongs to the east output queues, which keep running in a stall and take ``e_ready``
+directly.
+
+At the far west edge the registered ready reaches the gate of the west skid (``u_ingress.u_skid_gate``), which keeps
+accepting beats in a stall and takes the registered ready through the take decision of the head beat. It also
+reaches the sixteen gates of the staging write buffers (``u_ingress.g_wbuf[*].g_entry[*].u_wbuf_gate``), the four
+staging skid gates (``u_staging.g_skid[*].u_skid_gate``, which load when a read is outstanding and the pipeline does
+not advance) and the staging hold gate. Besides the gate enables it reaches 4,839 data endpoints, among them the chip
+enables and addresses of the SRAMs, since a read is issued only in a cycle in which the pipeline advances.
+
+The structure
+-------------
+
+Three choices set the timing of the path.
+
+The registered ready is a single register at the east edge (specification, section Stall). It is a port register,
+and its clock must arrive within 5% of the period (48.8 ps) of the mean register arrival (specification, section
+Sizes and margins). In sign-off 5 it arrives 37.6 ps after the mean at SS. In the final layout it stands at x = 73.5
+um, y = 108.3 um, among the gates that it drives and 148 um west of the ``e_ready`` pin, so it is at the east edge
+in the logic but not in the layout. The long wire lies on the port's own path, which arrives 490 ps into the cycle
+and still meets setup at the register by 209.7 ps at SS.
+
+The register drives 281 gate enables and 4,839 data endpoints rather than the hold multiplexers of all 13,404
+flip-flops.
+
+A gate's clock arrives ahead of its registers' clock by the depth of its branch, 50 to 120 ps in the trial clock
+tree. Sign-off 5's clock report gives a largest lead of 122.2 ps at SS, and 99.2 ps for
+``u_fetch.g_ctx[4].u_win_gate``. The stall path is therefore launched on the late clock of a port register and
+captured on the early clock of a gate, and the gate's setup time (56.5 ps at SS) is about twice a flip-flop's. On
+the worst path of sign-off 5 the register's clock arrives at 469.5 ps and the gate's at 250.9 ps, so 218.6 ps of the
+period are gone before any logic, of which clock reconvergence pessimism gives back 10.7 ps.
+
+What failed and what followed
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 32 12 36
+
+   * - Run
+     - Path
+     - Slack (ps)
+     - What followed
+   * - placement 1 (11487c8), SS, ideal clock
+     - ``e_ready``, 490 ps into the cycle, into the shift selects of 320 report queue registers
+     - -42.7 (129 egress endpoints failing)
+     - Commit 754c5b0 replaced the shift queue by a head register and a three-entry ring, so that ``e_ready``
+       reaches only the head's gate and the pointers. Placement 2 (3acdd0e) had no failing egress endpoint.
+   * - trial clock tree, intermediate RTL
+     - Enables of ``u_preamble.u_acc_gate``, ``u_modem_table.u_queue_gate`` and the fetch state gates
+     - -205 after the tree, -30 after repair
+     - On placement 2 the same repair left -0.8 ps for the whole block. The record of that run recommended driving
+       these enables from registers. The RTL has not changed since 754c5b0, so they are still decoded from the
+       registered ready.
+   * - clock tree 2 (956fe89)
+     - ``e_ready`` into ``u_egress.u_rpt_head_gate``, whose clock leads its registers by 104 ps
+     - -8.0
+     - No change was made for it. Global route 2 repaired setup on the same tree, and its record names other
+       paths as the worst, 7 to 14 ps short.
+   * - clock tree 3 (c0326f1)
+     - Into the enable of ``u_egress.u_rpt_head_gate``, from ``e_ready`` after repair
+     - -87.7 at the start of repair, -3.6 after
+     - Global route 3 repaired setup again, and the path left its ten worst endpoints.
+   * - global route 3 (c0326f1)
+     - ``u_egress.ready_q`` into ``u_fetch.g_ctx[1].u_win_gate``
+     - -13.6
+     - No change was made for it. On the extracted wires of detailed route 3 the block met setup by 10.9 ps.
+   * - sign-off 5
+     - ``u_egress.ready_q`` into ``u_fetch.g_ctx[4].u_win_gate``
+     - +12.3
+     - The port path into ``u_egress.u_rpt_head_gate`` has +50.2 ps.
+
+Clock tree 3 and global route 3 are stages of sign-off 3, whose routed database sign-offs 4 and 5 carried forward.
+Their own lines, from the repair after the tree and from global route:
+
+.. code-block:: text
+
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -87.686 |    -2064.4 |    -1473.9 |     94 | u_egress.u_rpt_head_gate.u_icg/ENA
+   STAGE cts slow setup_wns -3.6 setup_tns -4.3 hold_wns 0.0 hold_tns 0.0
+   u_egress.u_rpt_head_gate.u_icg/ENA (ICGx1_ASAP7_75t_L) 1184.0 1187.6   -3.6 (VIOLATED)
+   u_fetch.g_ctx[1].u_win_gate.u_icg/ENA (ICGx1_ASAP7_75t_L) 1215.0 1228.6  -13.6 (VIOLATED)
+
+Worst paths in sign-off 5
+-------------------------
+
+Worst slack into the gate enables of each unit, from the registered ready, in ``func``. The gate named is the worst
+at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 34 14 14 14
+
+   * - Unit
+     - Gates
+     - Worst gate at SS
+     - SS setup (ps)
+     - FF setup (ps)
+     - FF hold (ps)
+   * - fetch
+     - 42
+     - ``g_ctx[4].u_win_gate``
+     - 12.3
+     - 421.7
+     - 144.3
+   * - timing loop
+     - 62
+     - ``g_ctx[0].u_queue_gate``
+     - 32.8
+     - 468.2
+     - 142.7
+   * - carrier loop
+     - 38
+     - ``g_ctx[6].u_theta_gate``
+     - 44.6
+     - 459.5
+     - 191.0
+   * - equalizer
+     - 23
+     - ``g_ctx[7].u_taps_gate``
+     - 45.3
+     - 424.5
+     - 222.6
+   * - gain
+     - 21
+     - ``g_ctx[0].u_accum_gate``
+     - 63.7
+     - 482.2
+     - 182.2
+   * - modem table
+     - 4
+     - ``u_queue_gate``
+     - 65.4
+     - 462.3
+     - 188.2
+   * - preamble
+     - 7
+     - ``u_acc_gate``
+     - 65.6
+     - 446.2
+     - 164.9
+   * - ingress
+     - 54
+     - ``u_err_data_gate``
+     - 115.5
+     - 484.1
+     - 160.4
+   * - interpolator
+     - 12
+     - ``g_ctl[2].u_ctl_gate``
+     - 247.6
+     - 562.5
+     - 200.2
+   * - egress
+     - 9
+     - ``u_rpt_head_gate``
+     - 275.0
+     - 567.6
+     - 162.9
+   * - staging
+     - 6
+     - ``u_hold_gate``
+     - 323.3
+     - 601.0
+     - 171.1
+   * - context
+     - 3
+     - ``u_control_gate``
+     - 330.0
+     - 624.4
+     - 160.1
+
+The gates at the far west edge have room to spare. At SS the west skid gate has +290.7 ps, the write buffer gates
++178.6 ps or more and the staging skid gates +455.6 ps or more, and at FF the staging skid gates have the least hold
+slack of them, +171.1 ps. Of the data endpoints, the worst at SS is ``u_ingress.room_q[0]`` with +30.1 ps, and the
+worst hold at FF is a staging SRAM's chip enable with +64.6 ps. ``e_ready`` itself reaches five gates of the east
+output queues. Their worst setup at SS is ``u_egress.u_left_gate`` with +48.1 ps, and their worst hold at FF
+``u_egress.u_sym_gate`` with +87.5 ps.
+
+The summary lines and the worst setup path at SS, from ``make path-reports`` in sign-off 5:
+
+.. code-block:: text
+
+   STALL SS registered ready u_egress.ready_q$_DFF_P_ at 73.5 108.3 um, e_ready pin at 222.1 63.2 um, 282 clock gates
+   STALL SS max ready clock 469.5
+   STALL SS max ready input slack 209.7
+   STALL SS max gates reached 281 of 282
+   STALL SS max gates unit u_fetch        endpoints    42 worst_slack    12.3 at u_fetch.g_ctx[4].u_win_gate.u_icg/ENA clock 250.9
+   STALL FF max gates unit u_fetch        endpoints    42 worst_slack   421.7 at u_fetch.g_ctx[4].u_win_gate.u_icg/ENA clock 150.6
+   STALL FF min gates unit u_timing_loop  endpoints    62 worst_slack   142.7 at u_timing_loop.g_issue[0].u_data_gate.u_icg/ENA clock 222.7
+
+   Startpoint: u_egress.ready_q$_DFF_P_
+               (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: u_fetch.g_ctx[4].u_win_gate.u_icg
+             (rising clock gating-check end-point clocked by clk)
+   ...
+                         469.5  469.5   clock network delay (propagated)
+                   14.7    0.0  469.5 ^ u_egress.ready_q$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+        3    3.2   47.1   76.0  545.5 v u_egress.ready_q$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+   ...
+       32   46.1  109.2   54.0 1005.0 ^ place3945/Y (BUFx6f_ASAP7_75t_L)
+                  170.2   47.7 1052.7 ^ _143482_/B (AO21x1_ASAP7_75t_L)
+        1    9.8  126.3   79.2 1131.9 ^ _143482_/Y (AO21x1_ASAP7_75t_L)
+                  127.5    7.5 1139.4 ^ u_fetch.g_ctx[4].u_win_gate.u_icg/ENA (ICGx1_ASAP7_75t_L)
+                               1139.4   data arrival time
+
+                         976.6  976.6   clock clk (rise edge)
+                         250.9 1227.5   clock network delay (propagated)
+                         -30.0 1197.5   clock uncertainty
+                          10.7 1208.2   clock reconvergence pessimism
+                               1208.2 ^ u_fetch.g_ctx[4].u_win_gate.u_icg/CLK (ICGx1_ASAP7_75t_L)
+                         -56.5 1151.7   library setup time
+   ...
+                                 12.3   slack (MET)
+
+Stall test
+----------
+
+The stall test compares the symbols and reports of runs with random ``e_ready`` patterns with those of an unstalled
+run, and its results are given by the sign-off command's bench. The stall runs of sign-off 5 were compared with the
+model's expected output rather than with an unstalled run. The bench ran the stall case twice (seeds 1 and 2), and
+each passed with 4,360 of 4,360 symbols and 67 of 67 reports, after 2,363 and 2,383 falls of ``e_ready``.
+
+Not checked here
+----------------
+
+The target reports no hold at SS, no TT corner and no ``shift`` mode, in which ``scan_en`` opens every gate. Its
+figures are the project's reading of the views' extraction, which in sign-off 5 gave the same worst setup and hold
+as the sign-off command (+10.3 ps setup at SS, +10.0 ps hold at FF).
