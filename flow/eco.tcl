@@ -1,19 +1,17 @@
 source $::env(FLOW_HOME_DIR)/backend.tcl
 set_thread_count $::env(NUM_THREADS)
 
-# Timing repair on the routed database, with the parasitics extracted from
-# its wires (one extraction serves both corners: the kit has one set of
-# rules). Only the nets whose pins change, or whose cells move or change,
-# lose their wires and are routed again; the rest keep theirs. The stage
-# runs twice: on the routed database, then on the first round's result
-# with its own extraction, since the wires that the first round routes
-# change the timing that it repaired on estimates.
+# Only the nets whose pins change, or whose cells move or change, lose their
+# wires and are routed again. The stage runs twice, the second time on the
+# first round's result with its own extraction, since the first round's new
+# wires change the timing that it repaired on estimates.
 read_db $::env(ECO_INPUT)
 read_both_corners
 set_flow_dont_use
 read_func_sdc_after_tree
 set_backend_rc
 set_layer_limits
+# one extraction serves both corners: the kit has one set of rules
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
@@ -84,55 +82,84 @@ proc buffer_input {bterm index} {
   puts "ECO: [$bterm getName] buffered by [$buffer getName]"
 }
 
-# detailed route; on DRT-1231 the named pins' instances lose their wires and
-# the route runs again, at most three times in all
-proc route_eco {drc_report} {
+# nets whose wire crosses a gcell line on one of their own pin shapes above m1
+proc wires_across_pins {} {
   set block [ord::get_db_block]
-  for {set round 1} {1} {incr round} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-      return
+  set grid [$block getGCellGrid]
+  set lines [dict create x [$grid getGridX] y [$grid getGridY]]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
     }
-    set pins [lsort -unique [lmap {line pin} \
-      [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {set pin}]]
-    if {![llength $pins] || $round >= 3} {
-      fail "detailed_route in round $round: $message"
-    }
-    foreach pin $pins {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst eq "NULL"} {
-        fail "DRT-1231 names $pin, whose instance is not in the database"
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          puts "ECO: wires of [$net getName] removed after DRT-1231 on $pin"
+    set shapes {}
+    foreach iterm [$net getITerms] {
+      foreach pair [$iterm getGeometries] {
+        lassign $pair layer rect
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > 1} {
+          lappend shapes [list $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
         }
       }
     }
-  }
-}
-
-# the nets that the router's markers name
-proc marker_nets {report} {
-  set names {}
-  set file [open $report]
-  foreach line [split [read $file] \n] {
-    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-      # split on blanks: as a tcl list, the escaped brackets of a name would
-      # lose their backslashes
-      foreach source [regexp -all -inline {\S+} $sources] {
-        if {[string match net:* $source]} {
-          lappend names [string range $source 4 end]
+    if {![llength $shapes]} {
+      continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set layer NULL
+    set last {}
+    set crossed 0
+    while {!$crossed} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+        set layer [$decoder getLayer]
+        set last {}
+        continue
+      }
+      if {$op == $odb::dbWireDecoder_POINT} {
+        set point [$decoder getPoint]
+      } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [$decoder getPoint_ext] 0 1]
+      } else {
+        set last {}
+        continue
+      }
+      if {[llength $last]} {
+        lassign $last x1 y1
+        lassign $point x2 y2
+        foreach shape $shapes {
+          lassign $shape pin_layer xl yl xh yh
+          if {$pin_layer ne $layer} {
+            continue
+          }
+          if {$y1 == $y2 && $y1 >= $yl && $y1 <= $yh} {
+            set axis x
+            set low [expr {max(min($x1, $x2), $xl)}]
+            set high [expr {min(max($x1, $x2), $xh)}]
+          } elseif {$x1 == $x2 && $x1 >= $xl && $x1 <= $xh} {
+            set axis y
+            set low [expr {max(min($y1, $y2), $yl)}]
+            set high [expr {min(max($y1, $y2), $yh)}]
+          } else {
+            continue
+          }
+          foreach line [dict get $lines $axis] {
+            if {$line >= $low && $line <= $high} {
+              set crossed 1
+            }
+          }
         }
       }
+      set last $point
+    }
+    if {$crossed} {
+      lappend found [$net getName]
     }
   }
-  close $file
-  return [lsort -unique $names]
+  return $found
 }
 
 # the worst slacks at either corner, slew misses at the liberty limits and
@@ -162,7 +189,21 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses || [llength $open
   set_case_analysis 1 [get_ports scan_en]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
   set_case_analysis 0 [get_ports scan_en]
+
+  # only new and resized cells move
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_insts $name]
+        && [dict get $before_insts $name] eq [inst_state $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   legalize
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   if {[catch {check_placement -verbose} result]} {
     fail "check_placement: $result"
   }
@@ -191,6 +232,18 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses || [llength $open
       dict set touched $name 1
     }
   }
+
+  # kept wires that cross a gcell line on a pin of their own net above m1 are
+  # removed as well, because the router stops on such a pin (DRT-1231) when
+  # the worker beyond that line has a marker and none of the pin's access points
+  set crossing 0
+  foreach name [wires_across_pins] {
+    if {![dict exists $touched $name]} {
+      dict set touched $name 1
+      incr crossing
+    }
+  }
+  puts "ECO: $crossing kept nets cross a gcell line on a pin above m1"
   set unwired 0
   foreach name [dict keys $touched] {
     set net [$block findNet $name]
@@ -202,29 +255,8 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses || [llength $open
   puts "ECO: [dict size $touched] nets touched, $unwired wires removed"
   global_route -end_incremental -allow_congestion
 
-  # the router can stop on a pin without an access point (DRT-1231) on a
-  # net that was not touched; the wires of that pin's instance go too, and
-  # the route runs again, at most three times in all. Markers left by a
-  # route (shorts where new wires met old ones) take the wires of every net
-  # they name with them, and the route runs again, at most twice.
   set drc_report $::env(BACKEND_DIR)/$::env(ECO_TAG)_drc.rpt
-  route_eco $drc_report
-  for {set round 1} {$round <= 2 && [drc_markers $drc_report]} {incr round} {
-    set names [marker_nets $drc_report]
-    set unwired 0
-    foreach name $names {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        fail "the router's report names net $name, which is not in the database"
-      }
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr unwired
-      }
-    }
-    puts "ECO: [drc_markers $drc_report] markers on [llength $names] nets, $unwired wires removed, routed again"
-    route_eco $drc_report
-  }
+  detailed_route -output_drc $drc_report -verbose 1
   # markers are judged by the sign-off command's routing check, as after
   # detailed routing
   puts "STAGE $::env(ECO_TAG) drc_markers [drc_markers $drc_report]"
