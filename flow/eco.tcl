@@ -82,6 +82,39 @@ proc buffer_input {bterm index} {
   puts "ECO: [$bterm getName] buffered by [$buffer getName]"
 }
 
+# detailed route; should the router still stop on a pin without an access
+# point (DRT-1231), the named pins' instances lose their wires and the route
+# runs again, at most three times in all, and the log names the pins
+proc route_eco {drc_report} {
+  set block [ord::get_db_block]
+  for {set round 1} {1} {incr round} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [lsort -unique [lmap {line pin} \
+      [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {set pin}]]
+    if {![llength $pins] || $round >= 3} {
+      fail "detailed_route in round $round: $message"
+    }
+    foreach pin $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        fail "DRT-1231 names $pin, whose instance is not in the database"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          puts "ECO: wires of [$net getName] removed after DRT-1231 on $pin"
+        }
+      }
+    }
+  }
+}
+
 # nets whose wire crosses a gcell line on one of their own pin shapes above m1
 proc wires_across_pins {} {
   set block [ord::get_db_block]
@@ -256,7 +289,7 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses || [llength $open
   global_route -end_incremental -allow_congestion
 
   set drc_report $::env(BACKEND_DIR)/$::env(ECO_TAG)_drc.rpt
-  detailed_route -output_drc $drc_report -verbose 1
+  route_eco $drc_report
   # markers are judged by the sign-off command's routing check, as after
   # detailed routing
   puts "STAGE $::env(ECO_TAG) drc_markers [drc_markers $drc_report]"
