@@ -3,7 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before design work, and a second time later. Each row below is a
 fault that a concrete case showed, the fix now in the specification, and the bench run or layout run that covers it.
-Bench runs are named by their ``+test`` plusarg.
+Bench runs are named by their ``+test`` plusarg. The comparison ``compare`` runs in the same bench run as ``seven``,
+after it (``+test=seven +then=compare``). It offers the west stream of the stall case once with ``e_ready`` high,
+checked against the model, and then three times after a reset with random ``e_ready`` patterns, and each of these
+stalled passes must give the symbols and reports of the unstalled one.
 
 .. list-table::
    :header-rows: 1
@@ -27,21 +30,24 @@ Bench runs are named by their ``+test`` plusarg.
      - high
      - The hold register freezes with the pipeline. A one-entry skid per memory catches the read of the last
        advancing cycle and is drained first on resume.
-     - ``stall``, with falls of ``e_ready`` in every slot phase and random patterns.
+     - ``stall``, with falls of ``e_ready`` in every slot phase and random patterns, against the model, and
+       ``compare`` (stalled passes against an unstalled pass). The planted fault in the sign-off configuration that
+       leaves the registered ready out of the clock gate of the carrier loop's integrator stage is caught.
    * - O3
      - A timing correction that lands a fixed number of cycles later reaches symbol n + 1 or n + 2 instead of
        n + 3 when the ring starves, so decisions depend on arrival timing and stalls.
      - high
      - A three-entry correction queue per context advances only on that context's valid symbols. The model defines
        the delay in symbols.
-     - ``rate655`` (starved rings) and ``stall``.
+     - ``rate655`` (starved rings), ``stall`` and ``compare``.
    * - O4
      - Configuration packets and table reads that run while the pipeline is frozen change which symbols use a new
        loop gain or which taps a burst reads.
      - high
      - The whole block freezes on the registered ready, ingress included, behind a two-entry west queue. Each burst
        copies its profile and gains at its first descriptor and reads its entry in stream order.
-     - ``config`` and ``stall`` (configuration interleaved with bursts).
+     - ``config``, ``stall`` and ``compare`` (a loop gain write while two bursts of that profile are open, in
+       stalled passes against an unstalled pass).
    * - O5
      - With the peak at offset 8 the last symbol's window needs samples past the last one sent, so the context
        bubbles forever and never frees.
@@ -54,7 +60,10 @@ Bench runs are named by their ``+test`` plusarg.
        unknown gated clock.
      - high
      - The internal reset forces every clock gate open.
-     - ``reset`` (mid-traffic reset with ``e_ready`` held low) and the four-state reset simulation.
+     - ``reset`` (a mid-traffic reset with ``e_ready`` held low, seven bursts in the pipeline and a done report
+       and a symbol waiting at the east port, then a beat offered in the first cycle after reset ends),
+       ``compare`` (each stalled pass starts with a reset through which ``e_ready`` is low) and the four-state
+       reset simulation.
    * - L2
      - Burst B waits for burst A's write-back on the same entry, B's ring fills, ``w_ready`` falls, and A's remaining
        segments are stuck behind B. A ninth opening waits for a context that never frees.
@@ -112,4 +121,5 @@ Bench runs are named by their ``+test`` plusarg.
      - high
      - Packet starts have their own beat kinds. After reset the parser discards beats until a packet start, and
        continuation descriptors with no open tag give an error report.
-     - ``reset`` (reset after the first data beat of an entry write).
+     - ``reset`` (a reset after the first data beat of an entry write, after which the stream resumes with a
+       continuation descriptor of a closed burst in the first cycle and then the rest of the cut write).

@@ -1,75 +1,228 @@
 Integration notes
 =================
 
-The block is hardened flat as ``ubr`` and is placed in the chip as one macro. These notes give what chip
-integration needs beyond the interface document. Figures that come from a run name it in ``runs/``.
+The block is hardened flat as ``ubr`` and is placed in the chip as one macro of 222.156 x 244.350 um, with its four
+staging and four table SRAMs inside. These notes give what chip integration needs beyond the interface document.
+Figures that come from a run name it, and the run is described in the project's run records.
 
 Views
 -----
 
+Every view but the SDC is built from the final layout in ``build/flow/final/``. ``make views`` builds the LEF, the
+netlist, both Liberty views, both SPEF files and both SDC files, and ``make final`` builds the GDS. ``make signoff``
+builds all of them.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 14 18 38 30
 
    * - View
-     - Contents
+     - Make target
+     - Built by
+     - File
    * - GDS
-     - Layout of the block, standard cells as instances, the SRAM macros as the kit's abstracts.
+     - ``final``
+     - KLayout with ``def2stream.py`` of the OpenROAD flow scripts, from the final DEF that ``flow/finish.tcl``
+       writes
+     - ``build/flow/final/ubr.gds``
    * - LEF
-     - Abstract of the block: outline, pins on M4 and M5, supply straps on M7, obstructions on M1 to M7.
-   * - Liberty
-     - Timing views at SS and FF, each written in a session with one corner loaded, from constraints without a
-       driving cell on the clock.
+     - ``views-lef``
+     - ``flow/view_abstract.tcl`` (OpenROAD ``write_abstract_lef``)
+     - ``build/flow/views/ubr.lef``
    * - netlist
-     - The final Verilog netlist, with sixteen scan chains from ``scan_in`` to ``scan_out``; each chain visits the
-       flip-flops of one clock leaf in a row, so the chip must not reorder them without the block's clock tree.
-   * - SPEF
-     - Parasitics of the final layout at SS and FF. The kit has one set of extraction rules, so both files hold the
-       same extraction.
-   * - SDC
-     - ``constraints/ubr_func.sdc`` and ``constraints/ubr_shift.sdc``.
+     - ``views-netlist``
+     - ``flow/view_abstract.tcl`` (OpenROAD ``write_verilog``), in the same session as the LEF
+     - ``build/flow/views/ubr.v``
+   * - Liberty, SS and FF
+     - ``views-liberty``
+     - ``flow/view_liberty.tcl`` (OpenSTA ``write_timing_model``), one session for each corner
+     - ``build/flow/views/ubr_SS.lib``, ``build/flow/views/ubr_FF.lib``
+   * - SPEF, SS and FF
+     - ``views-spef``
+     - ``flow/view_spef.tcl`` (OpenROAD ``extract_parasitics``)
+     - ``build/flow/views/ubr_SS.spef``, ``build/flow/views/ubr_FF.spef``
+   * - SDC, ``func`` and ``shift``
+     - ``views-sdc``
+     - A copy of the signed-off constraints of each mode
+     - ``build/flow/views/ubr_func.sdc``, ``build/flow/views/ubr_shift.sdc``
 
-The Makefile builds each view under ``build/flow/views/``. SRAM figures rest on the kit's typical-only SRAM views
-and are estimates.
+The GDS holds the standard cells as instances of the kit's cell layouts. The kit ships no layout of the SRAM macros,
+so the GDS holds them as empty cells under their macro names, and sign-off took them as black boxes by their LEF
+pins. The chip must supply the SRAM layouts.
+
+The LEF gives the outline, the signal pins on M4 (west and east edges) and M5 (south edge), the supply pins as the
+M7 straps, and obstructions over M1 to M7.
+
+The netlist is the final Verilog netlist without fill and tap cells. It holds the sixteen scan chains from
+``scan_in`` to ``scan_out``. Each chain visits the flip-flops of one clock leaf in a row, so the chip must not
+reorder them without the block's clock tree.
+
+The Liberty views are timing models of the ``func`` mode only, at SS and FF. Each is written in a session with one
+corner loaded, because with several loaded the fast view takes the slow clock-to-output. They are timed on the
+final SPEF of their corner, with the functional constraints less the input driving cell, which would otherwise count
+into every arc. There is no Liberty view of the ``shift`` mode, whose port budgets are given in its SDC.
+
+The SPEF files hold the parasitics of the final layout. The kit has one set of extraction rules, so the script
+extracts once, writes the SS file and copies it to the FF file. Both files therefore hold the same extraction.
+
+The SDC files are the constraints that sign-off read. They source ``/opt/signoff/sdc.tcl``, the sign-off command's
+procedure that sets every port budget against the register nearest the mean clock arrival. A chip flow that reads
+them needs that file or its own equivalent.
 
 Timing
 ------
 
-The block holds no hardened block of its own: it is one flat netlist with eight SRAM macros. Its flat timing, which
+The block holds no hardened block of its own. It is one flat netlist with eight SRAM macros. Its flat timing, which
 the sign-off command reads on the final layout in each mode and at each corner, is therefore the timing of this
 level, and the Liberty views serve only the chip's timing.
 
-Clock and reset
----------------
+Clock
+-----
 
-``clk`` enters on the south edge and is the only clock. The block's port registers are clocked within 5% of the
-period of the mean clock arrival of all its registers, and the port budgets of the constraints count from that mean
-arrival. The chip must deliver ``clk`` to the pin with the latency that its own tree assumes for the mean arrival
-plus the block's insertion delay, which the Liberty views include. ``rst_n`` is synchronous and is registered at
-the west edge. ``scan_en`` is held at 0 in functional mode and at 1 in shift mode, and is not timed as data in
-either mode.
+``clk`` enters on the south edge and is the only clock. The port budgets of the constraints count from the mean
+clock arrival of all registers of the block, and the port registers are clocked within 5% of the period (48.8 ps) of
+that mean.
+
+The Liberty views are written after the clock tree with propagated clocks and a clock source latency of 0. Every
+arc of a port therefore counts from the ``clk`` pin and includes the block's own insertion delay, and the views
+carry that insertion as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk``. The chip's clock
+tree must deliver ``clk`` to the pin earlier than to its own registers by the block's insertion, so that the block's
+registers are clocked with the chip's. Otherwise the hold checks at the block's inputs grow by the insertion.
+
+The latest run records give these clock figures for the views of sign-off 5 (commit 887fc4c, flow of 125b9d1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Figure
+     - Value
+     - Run
+   * - Clock latency of the registers, as the sign-off command reports it
+     - 405.6 ps
+     - sign-off 5
+   * - Spread of register clock arrival at SS
+     - 95.3 ps
+     - sign-off 5
+   * - Largest offset of a port register from the mean
+     - 43.5 ps
+     - sign-off 5
+   * - Largest clock pin slew at TT
+     - 40.6 ps
+     - sign-off 5
+
+The clock tree has changed since sign-off 5. Clock tree 4 (commit a357929) aligns the gated branches after the tree
+builder. Right after the tree and its repair, on placement parasitics, it gives a mean insertion of 468.6 ps at SS
+where the flow of sign-off 5 gave 439.4 ps, a register spread of 57.9 ps at SS and 42.9 ps at FF, and port registers
+within 16.7 ps of the mean at SS. No run record yet shows routed views from that tree, so the figures of the next
+hand-off will differ from those of sign-off 5.
 
 Ports
 -----
 
 The west inputs are budgeted at 440 ps and ``e_ready`` at 490 ps of the 976.5625 ps period outside the block, the
-outputs at 390 ps. In shift mode every input has 45% and every output 40% of the 10 ns period. Each port is
-characterized with a BUFx2 driver and a 5 fF load.
+outputs at 390 ps. In shift mode every input has 45% and every output 40% of the 10 ns period. The budgets assume a
+BUFx2 driver and a 5 fF load at each port. ``scan_en`` is held at 0 in functional mode and at 1 in shift mode, and
+is not timed as data in either mode.
 
-The decoder's ``e_ready`` must never wait for a valid. The top module asserts this rule (interface document,
-Transfers), and chip simulations should keep that assertion enabled.
+The decoder's ``e_ready`` must never wait for a valid before it is raised (interface document, Transfers). The
+block advances only while its registered ready is high, so a decoder that waits hangs it. The top module carries
+the assertion ``e_ready_not_waiting``, which fails when ``e_ready`` stays low for 1,024 consecutive cycles outside
+reset while ``e_sym_valid`` and ``e_rpt_valid`` are both low. Chip simulations should keep that assertion enabled.
+The sign-off configuration plants a decoder model that raises ``e_ready`` only with a valid, and the bench must
+fail on it.
+
+Reset
+-----
+
+``rst_n`` is a synchronous input, active low, on the west edge. It is timed with the west budget, so the chip must
+drive it from a register on ``clk``. It passes two registers inside the block, the first at the west edge, and no
+flip-flop of the block has an asynchronous reset. Reset clears the control state (queues, parser, contexts, table
+request queue and valid bits) and keeps the modem table, the profiles and the loop gains. The port behaviour is
+given in the interface document (Reset). Edge H is the first edge at which ``rst_n`` is sampled high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Port
+     - During reset
+     - After reset
+   * - ``w_ready``
+     - 0 from the second edge at which ``rst_n`` is sampled low
+     - Can rise after edge H + 1. The first beat can be accepted at edge H + 2, and a beat offered earlier waits.
+   * - ``e_sym_valid``, ``e_rpt_valid``
+     - 0 from the second edge at which ``rst_n`` is sampled low
+     - 0 until new traffic gives a symbol or a report. Words offered and not taken when reset came are lost,
+       because reset clears the output queues.
+   * - ``e_ready``
+     - High or low. A reset while it is low clears the frozen registers too, because the internal reset opens
+       every clock gate.
+     - As in normal operation.
+   * - ``w_valid``, ``w_data``
+     - No beat is accepted while ``w_ready`` is 0.
+     - The parser discards beats until a packet start. A configuration packet that reset cut is lost.
+
+The project's simulations hold ``rst_n`` low for 6 to 16 cycles. Shorter resets have not been simulated.
+
+Scan
+----
+
+Sixteen chains run from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east edge and shift at 100 MHz,
+with ``scan_en`` at 1 opening every clock gate. They are stitched on the database with the clock tree by
+``flow/scan_stitch.tcl`` (make target ``scan-stitch``, also run on the way to ``make cts``), which writes the order
+to ``build/flow/scan_chains.txt``. The file lists for each chain its index, its ports, its length and whether
+``scan_out`` is inverted against ``scan_in``, and for each flip-flop its position from ``scan_in``, its inversion
+and its instance name as in the netlist.
+
+The flip-flops are sorted by height into sixteen bands of equal count, and the chain whose pins lie lowest takes
+the lowest band. Inside a band the chain runs west to east in columns, up and down in turn, and the flip-flops of
+one leaf clock net follow each other in the order in which the path first meets that leaf. Each flip-flop shifts
+from the QN output of the one before, so the state inverts at every hop, and ``scan_out`` is inverted when the chain
+length is odd. In sign-off 5 the chains held 837 or 838 of the 13,404 flip-flops, and the project's scan check
+shifted through every chain on the final database.
 
 Power
 -----
 
-The block's supply pins are its M7 straps. M8 and M9 are left to the chip's grid. The chip is assumed to cross the
-M7 straps with M8 straps at a pitch of 24 um for each rail (VDD at 6 um plus multiples of 24 um from the block's
-lower edge, VSS at 18 um plus multiples of 24 um), and the static IR drop of the block is analyzed with sources at those
-crossings, counting 3 mW per staging SRAM and 2 mW per table SRAM, to a limit of 3% per rail. The limit is the
-block's share: the chip's own drop adds to it.
+The block's supply pins are its M7 straps, 0.544 um wide, one of each rail every 12 um. M8 and M9 are left to the
+chip's grid. The chip is assumed to cross the M7 straps with M8 straps at a pitch of 24 um for each rail (VDD at
+6 um plus multiples of 24 um from the block's lower edge, VSS at 18 um plus multiples of 24 um), and the static IR
+drop of the block is analyzed with ideal sources at those crossings, counting 3 mW per staging SRAM and 2 mW per
+table SRAM, to a limit of 3% per rail. The limit is the block's share, since the chip's own drop adds to it.
+
+The feed points are written into the sign-off power configuration (``signoff/ubr.power.toml``) by
+``scripts/power_sources.py`` (``make power-sources``) from the power grid database, and ``make signoff`` first
+checks that the committed points still match the grid. Sign-off 5 used 190 VDD and 190 VSS feed points and read a
+worst drop of 1.06% (7.4 mV), an estimate for the reason given below. A chip grid at other positions needs the
+analysis run again with its own crossings.
 
 Routing
 -------
 
 Signal routing uses M1 to M7. M5 to M7 run over the SRAMs. The chip must keep its own signals off M1 to M7 over
 the block.
+
+Estimates
+---------
+
+The kit's SRAM macros have only typical timing views, which the constraints derate by 10% each way at every corner,
+and the IR analysis counts each macro at a stated power. The figures below rest on those views or that power and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Rests on
+   * - Slack of every path that starts or ends at an SRAM pin, at SS and FF
+     - the typical SRAM views
+   * - The Liberty views at SS and FF, which load the same typical SRAM view
+     - the typical SRAM views
+   * - Power, 83.0 mW over the workload run in sign-off 5 (43.2 mW of it in the macros)
+     - the typical SRAM views and the stated macro power
+   * - Static IR drop, 1.06% on the worst rail in sign-off 5
+     - the stated macro power of 3 mW per staging and 2 mW per table SRAM
+
+Sign-off took the SRAMs as black boxes by their LEF pins, since the GDS holds no layout for them.

@@ -397,8 +397,8 @@ the west half, then turns south-east under the table group through gain, carrier
 which lie below the table group. The table interface sits in the strip south of the table group. ``clk`` and
 ``scan_en`` enter on the south edge.
 
-Signal routing uses M1 to M7, and M8 and M9 are left to the chip's grid. The block's grid has M1 rails, a mesh on M5
-and M6, and M7 straps that are the supply pins. M5 to M7 run freely over every macro.
+Signal routing uses M1 to M7, and M8 and M9 are left to the chip's grid. The block's grid has M1 and M2 rails, a
+mesh on M5 and M6, and M7 straps that are the supply pins. M5 to M7 run freely over every macro.
 
 Sizes and margins
 -----------------
@@ -423,3 +423,80 @@ views. Sign-off derates them by 10%, but the kit's slow corner is about 1.4 time
 for about 300 ps clock-to-output and 70 ps setup, and every figure that rests on those views is an estimate.
 Registers on port paths must be clocked within 5% of the period (49 ps) of the mean clock arrival of all registers,
 so the tree balances the west and east port registers, which sit about 200 um apart, against the whole block.
+
+Verification
+------------
+
+The Python model is the reference for every symbol and report. Its unit tests check the arithmetic and the stream
+rules, and its case generator writes the bench's cases, each a west stream with the symbols and reports that it must
+give. The self-checking testbench drives ``ubr`` as the upstream source and as the decoder. In every run it checks
+each symbol word and done report against the model, per tag and in order, and the error reports in stream order. It
+also checks the port rules of the interface document: no transfer takes place during reset or before edge H + 2 after
+it, no control output is unknown after reset, an offered word holds until it is taken, nothing is offered before the
+first beat, no new output appears once ``e_ready`` has been low for eight cycles, and at most two beats are accepted
+after the block has stopped. Its own ``e_ready`` must never stay low for 1,024 cycles while both valids are low, and
+a watchdog fails a run that makes no transfer for 3,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - Eight bursts of about 1,000 symbols tracking together with ``e_ready`` high. It measures the throughput while
+       all eight track, which must be at least 1,000 symbols in 1,000 cycles, and gives the activity for power.
+   * - ``rate655``
+     - Eighteen bursts fed at 655 Msym/s with idle gaps and cut segments, so that rings starve at times.
+   * - ``stall``, ``stall`` with seed 2
+     - Random ``e_ready`` patterns with falls in every slot phase and at every cycle offset modulo 8 from reset,
+       single-cycle and long lows, a loop gain write while two bursts of that profile are open, and done reports
+       queued behind one another.
+   * - ``reset``
+     - A reset without traffic followed by a beat in the first cycle after it, then a reset in mid-traffic with
+       ``e_ready`` low, seven bursts in the pipeline, a done report and a symbol waiting and a modem entry write cut
+       after its first data beat. The first beat after that reset is offered in the first cycle and gives an error
+       report.
+   * - ``config``
+     - Configuration writes interleaved with bursts on one entry, a loop gain change between two bursts and a cut
+       profile packet.
+   * - ``entry``
+     - A long and a short burst on one entry at full load, where the short burst's table read waits for the long
+       one's write-back.
+   * - ``errors``
+     - Every error code, a ninth opening, a reused tag, beats that are discarded and a last segment that arrives
+       after the burst's last symbol.
+   * - ``offsets``
+     - Correlation peaks at offsets 0, 7 and 8, the largest stored timing offset, the fractional peak rule and
+       entries 0 and 2047.
+   * - ``acquisition``
+     - Carrier acquisition at the frequency limits of the loop gains and a saturating equalizer output.
+   * - ``modulations``
+     - Every modulation and every profile and loop gain set.
+   * - ``seven``, then ``compare``
+     - Seven bursts, so that one slot is always empty, against the model. Then the comparison of stalled passes
+       against an unstalled pass.
+
+The comparison offers the west stream of the ``stall`` case once with ``e_ready`` high, checks it against the model
+and records every symbol and report. It then offers the same stream three times, each after a reset through which
+``e_ready`` is low, with random ``e_ready`` patterns whose falls are aimed at burst starts, burst ends and queued
+reports. Each stalled pass must give the symbols and done reports of the unstalled pass per tag and in order, and its
+error reports in the same order. West gaps are drawn only in cycles in which the pipeline advances, so that every
+pass meets them at the same point of its schedule.
+
+The sign-off command runs every bench run on the RTL, on the synthesized netlist and on the final netlist, the
+netlists from three random starts and from all ones, with ``scan_en`` held at 0. It requires 90% of the RTL's lines
+and branches to be reached over all runs, and the bench to catch 26 of 30 mutants drawn over all modules and 14 of 20
+in control logic. Two faults are planted in its configuration, and the bench must fail on each: a decoder model that
+raises ``e_ready`` only with a valid, which the top module's ``e_ready`` assertion catches, and a carrier loop stage
+whose clock gate ignores the registered ready, which changes symbols when ``e_ready`` falls.
+
+``make checks`` runs the project's own checks, and ``make signoff`` runs them after the sign-off command. The scan
+check simulates a shift through every chain at 100 MHz on a netlist written from the layout, the final one in ``make
+signoff``. The reset check is a four-state simulation of the RTL in which no control output may be unknown for 4,000
+cycles after reset, with ``e_ready`` at 1 and at 0. The latency check simulates the workload on the RTL and requires
+8 cycles at most around the carrier loop and 20 cycles at most from staging read to east port, the same for every
+symbol. The utilization, SLVT and floorplan checks hold the layout to the 54% starting utilization and the 58%
+ceiling of the placed and routed block, the 32% SLVT share, the pin sides, the macro placement and orientation, the
+table channels, the routing layers and the scan connections. ``make check-fails`` runs each check on a planted bad
+input and requires it to fail for that reason.

@@ -1,7 +1,7 @@
 """Writes the IR analysis feed points of the block: where the chip's M8
 straps are assumed to cross the block's M7 supply straps.
 
-The chip grid is assumed (doc/integration.rst, Power) to run M8 straps
+The chip grid is assumed (integration notes, section Power) to run M8 straps
 across the block at a pitch of 24 um for each rail, VDD straps at
 y = VDD_OFFSET + 24 k and VSS straps at y = VSS_OFFSET + 24 k from the die
 origin. Each crossing of an M8 strap with an M7 strap of the same rail is
