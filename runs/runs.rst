@@ -217,6 +217,15 @@ project's own extraction for detailed route 2 and ECO 1, the sign-off command's 
      - 0
      - 0 (router, second ECO round), 0 (command), 0 (deck)
      - 30,087
+   * - clock tree 4 (gated branches aligned), to global route
+     - a357929
+     - global route
+     - -26.9
+     - -256.4
+     - -0.8 (FF), 21.0 (SS)
+     - 0
+     - not run
+     - not read
 
 Records: ``first_synthesis.rst``, ``place_1.rst``, ``place_2.rst``, ``groute_1.rst``, ``cts_2.rst`` (placement 3 and
 both tries of clock tree 2), ``groute_2.rst``, ``droute.rst`` (detailed routes 1 and 2), ``eco_1.rst``,
