@@ -4,8 +4,9 @@ Llanquihue-UBR is the timing and carrier recovery block of a DOCSIS 3.0 upstream
 matched-filtered samples of up to eight interleaved bursts from the west, recovers timing, gain and carrier phase
 for each burst with a preamble-aided start and decision-directed loops, and sends decided symbols (QPSK to 64-QAM)
 and one report per burst east to the Reed-Solomon decoder. It is one flat block in the ASAP7 kit, clocked at
-1.024 GHz, with four staging and four modem table SRAMs. The machine's sign-off command passes it: `SIGNOFF PASS`
-in sign-off 5 (`runs/signoff_3.rst`).
+1.024 GHz, with four staging and four modem table SRAMs. The machine's sign-off command passed it (`SIGNOFF PASS`)
+in sign-off 5 (`runs/signoff_3.rst`), before the clock tree and ECO changes of this revision; sign-off 6, from a
+fresh clone of commit 301f93c with those changes, has not finished yet.
 
 ![Routed block: staging SRAMs on the west edge, table SRAMs in the north-east corner, M7 straps over all](runs/routed.png)
 
@@ -19,11 +20,15 @@ The block has been taken through every stage to GDS and through the complete sig
 `shift`, at SS, TT and FF. `make signoff` ran as one uninterrupted command from a fresh clone of commit c0326f1
 (sign-off 3, `runs/signoff_3.rst`); sign-offs 4 and 5 ran it again in that checkout, where the ECO stage and
 everything after it were redone, the last at 887fc4c with the flow of 125b9d1. Figures come from sign-off 5 unless
-the row says otherwise. The block is flat, so its flat timing is the timing of this level.
+the row says otherwise. Since then the clock tree aligns its gated branches (clock tree 4, `runs/clock_spread.rst`)
+and the ECO routes in one pass (`runs/eco_route.rst`); those rows name their own runs. The block is flat, so its
+flat timing is the timing of this level.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock | 976.5625 ps in `func`, 10 ns in `shift`, slack not negative in every mode at every corner (5% derates, 30 ps setup and 10 ps hold uncertainty) | setup +10.3 ps (`func`, SS); hold +10.0 ps (FF), +26.5 ps (SS); `shift` setup +5.05 ns, hold +10.0 ps; 55,222 endpoints timed | sign-off 5 |
+| Outline | die of at most 54,300 um2, about 1.1 tall to 1 wide, 54% utilization at the start | 222.156 x 244.350 um (54,284 um2), fixed at RTL freeze | sign-off 5, floorplan of 6ee5868 (the same outline) |
+| Stall test | random `e_ready` patterns give the symbols and reports of an unstalled run | three stalled passes equal the unstalled pass on the RTL and on both netlists (four starts each); a planted fault in one carrier stage's gate is caught | bench of 1a2941c (`+test=seven +then=compare`), on the netlists of sign-off 5 |
 | Throughput | at least 1,000 symbols per 1,000 cycles with eight bursts tracking | 1,000 | sign-off 5, bench run `workload` |
 | Bench | every run passes on the RTL, the synthesized and the final netlist | 12 of 12 runs on the RTL; gate-level runs pass on both netlists from four starts | sign-off 5 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 18 of 20 | sign-off 5 |
@@ -33,6 +38,7 @@ the row says otherwise. The block is flat, so its flat timing is the timing of t
 | Staging read to east port | at most 20 cycles, the same for every symbol | 19 cycles for all 8,048 symbols | `make check-latency`, sign-off 5 |
 | Control outputs after reset | never unknown, also with `e_ready` low | none unknown in 4,000 cycles | `make check-reset-x`, sign-off 5 |
 | Clock tree | port registers within 5% of the period (48.8 ps) of the mean arrival, clock pin slew at most 60 ps at TT | port registers within 43.5 ps of the mean; clock pin slew 40.6 ps at TT; mean insertion 405.6 ps at SS, skew 95.3 ps | sign-off 5 |
+| Clock tree, aligned branches | (as above) | after the tree on placement parasitics: registers spread over 57.9 ps at SS and 42.9 ps at FF (106.6 and 67.9 before), port registers within 16.7 ps (SS) and 13.3 ps (FF) of the mean; 4,498 hold buffers at the tree stage (4,330 before) | clock tree 4 (a357929) |
 | Scan | 16 chains from `scan_in` to `scan_out`, shifted at 100 MHz | 16 chains of 837 or 838 flip-flops shift through on the final database | `make check-scan`, sign-off 5 |
 | Routing | no overflow, no marker, M1 to M7 | overflow 0 at global route; 0 router markers after detailed route and after the second ECO round; no DRC deck violation in the 115 windows that the deck ran on; 522 mm of wire | sign-offs 3 and 5 |
 | Power | from the workload's activity | 83.0 mW over the 8.6 us workload run (internal 45.9, switching 15.9, leakage 1.2; clock 8.5, macros 43.2) | sign-off 5 |
@@ -55,35 +61,48 @@ flip-flop after its RTL register bit and keeps registers with a constant next st
 0.48 um apart and detailed route leaves no marker, and no cell other than a buffer or inverter is left in a table
 channel after the clock tree.
 
-Closed since sign-off 4: the hold miss, by a second ECO round on its own extraction of the first round's result;
-that round's route also left none of the first round's 60 markers. `signoff/pending` is empty.
+Closed since sign-off 4: the hold miss, by a second ECO round on its own extraction of the first round's result.
+
+Closed since sign-off 5: the outline is fixed at its RTL freeze figures and meets the locked die area goal; the
+clock tree aligns the gated branches, which brings the port registers within 17 ps of the mean at SS and FF after the
+tree (`runs/clock_spread.rst`); the ECO route runs in one pass without the DRT-1231 stop or the stale markers, whose
+causes are found (`runs/eco_route.rst`); the stall comparison against an unstalled run, with its planted fault, and
+the mid-traffic reset with an access in the first cycle after reset (`doc/design_review.rst`); the stall and carrier
+loop records (`runs/stall.rst`, `runs/carrier_loop.rst`, on the paths of sign-off 5); CI runs its two parts side by
+side. `signoff/pending` is empty.
 
 Open:
 
-- The ECO's first round ends with 60 router markers, and its marker rounds in the same session change nothing (a
-  fresh session cleared them on a copy of the database); the second round clears them now, but the first round's
-  marker rounds cost about 30 minutes and should move to a session of their own or go. The sign-off command's
-  routing check did not report those 60 markers on the database of sign-off 4, so the project counts markers from
-  the router's reports.
-- The ECO's first route stops once on DRT-1231 at the same flip-flop in each of its three runs since the slew
-  repair came in (the stopped run and sign-offs 4 and 5), and is routed again.
-- Sign-off 5 ran with `--record`, so the record check has not yet compared a run against its figures.
-- The registers spread over 95 ps of clock arrival at SS across the gated branches; hold repair pays for it with
-  thousands of buffers, and port registers sit up to 43.5 ps from the mean (limit 48.8 ps).
+- Sign-off 6, `make signoff` from a fresh clone of 301f93c with the aligned tree and the new ECO, is running; until
+  it ends, no layout with those changes has been signed off, and the figures above that name sign-off 5 are of the
+  earlier tree.
+- Hold buffers stay near 4,500 at the tree stage against an aim of fewer than 2,000. They sit mostly on scan-in hops
+  (2,110 directly in front of SI pins) and SRAM inputs (581), whose views ask for 50 ps of hold, not on the register
+  spread. The delay buffers that align the branches at SS are BUFx2 cells, which leave branches up to about 47 ps
+  apart at FF, so scan hops between branches still miss hold there. Aligning at FF as well, or stitching hops inside
+  one branch, has not been run.
+- Setup after global route is -26.9 ps with the aligned tree (-13.6 ps before), left to detailed route and the ECO.
+- The crossing rule of the ECO lowers the risk of a DRT-1231 stop but the router recreates such crossings (224 after
+  the first round). The in-session retry stays as a fallback; it reuses the router's stale state, so if it acts,
+  only the second round's fresh session clears its markers. A fresh `drt::check_drc` reports 284 violations of five
+  types on every routed database where detailed route counted none; they are not explained.
+- The reset bench checks that nothing is offered from the fourth cycle of a reset, where the interface promises it
+  from the second; one queued report is the most that a reset meets in the bench; the first beat after the power-up
+  reset is not checked.
 - The block is 78% above the planned 52,000 cells (92,837 placed, 85,346 synthesized). The state of eight contexts,
   the pipeline registers and the hold buffers account for it; no function was cut.
 - Two mutants survive that change nothing at the ports (an equalizer saturation compare bit that no value can
   reach, and the reset of a written-beat counter that is cleared again before any use). Two control mutants
   survive for the same reason (a clock gate enable that only adds loads of the same data, and a CORDIC half-step
-  that gives the same phase).
+  that gives the same phase). A planted fault in which the carrier loop's frequency integrator ignores the
+  registered ready cannot be caught at the ports, since it stores the same value again.
 - The per-stage valid and context registers with their clock gates are written out again in the interpolator,
   equalizer, carrier and timing loop units (about 50 lines each); one shared stage module would serve them all.
-- The CI chain takes about 27 minutes, over the aim of 20: global placement with timing-driven repair is 14
-  minutes of it.
 - The case generator's 64-QAM frequency acquisition limit with the cases' loop gains is 94 phase units per symbol
   (QPSK 1,400, 16-QAM 920); the acquisition case documents the limits it uses.
 - SRAM timing and power rest on the kit's typical-only SRAM views and the stated macro power, so they are estimates;
-  the GDS holds the SRAMs as empty cells, which the sign-off command takes as black boxes by their LEF pins.
+  the GDS holds the SRAMs as empty cells, which the sign-off command takes as black boxes by their LEF pins. The SS
+  and FF SPEF views come from one extraction, since the kit has one set of rules.
 - The DRC deck of the sign-off command ran on 115 of the die's 575 windows; the other windows were not checked.
 
 ## Building and testing
@@ -93,16 +112,16 @@ Verilator, Icarus Verilog, KLayout and Python 3 with NumPy and pytest, and the A
 scripts under `$FLOW_HOME/platforms/asap7`. Only `SIGNOFF PASS` from `signoff run signoff/ubr.toml` counts as
 signed off.
 
-The test command is `make test`, which `.ci/run` calls. It runs the model's unit tests, the sign-off command's lock,
-design, bench, coverage, mutant and fault checks, and the flow through global placement with its floorplan check and
-`signoff run --early` on the placed database.
+The test command is `make test`, which `.ci/run` calls. It runs the model's unit tests, then two parts side by side
+with pinned thread counts: the sign-off command's lock, design, bench, coverage, mutant and fault checks (7 jobs),
+and the flow through global placement with its floorplan check and `signoff run --early` on the placed database (8
+threads). A local run of `make test` on 943bcdb, at 3 jobs and 4 threads beside another run, is recorded below.
 
 `make signoff` rebuilds every result from the committed files: all stages to GDS, the complete sign-off run, the
-hand-off views, the picture of the routed block and the project's own checks. From a fresh clone of c0326f1 it ran
-as one command in 2 hours 36 minutes with 8 threads, at up to 19.1 GB of memory (sign-off 3, `runs/signoff_3.rst`).
-The ECO stage has grown since: in sign-off 5 its two rounds took 83 minutes where sign-off 3's one took 18, so a run
-from a fresh clone now takes about 3 hours 40 minutes. That version has run from the routed database on, not from a
-fresh clone.
+hand-off views, the picture of the routed block, the stall and carrier loop path reports and the project's own
+checks. From a fresh clone of c0326f1 it ran as one command in 2 hours 36 minutes with 8 threads, at up to 19.1 GB
+of memory (sign-off 3, `runs/signoff_3.rst`). Sign-off 6, from a fresh clone of 301f93c, is the first run of the
+present flow from a fresh clone.
 
 | Command | Result |
 |---|---|
@@ -114,6 +133,7 @@ fresh clone.
 | `make views` | LEF, Liberty (SS, FF), netlist, SPEF (SS, FF), SDC under `build/flow/views/` |
 | `make checks`, `make check-fails` | the project's own checks, and each on a bad input |
 | `make power-sources` | the IR feed points in `signoff/ubr.power.toml`, from the power grid |
+| `make path-reports` | worst stall and carrier loop paths of the final database, SS and FF, under `build/flow/reports/` |
 | `make signoff` | everything above and the complete sign-off run |
 | `make cell-count` | per-unit cell count at `EQ_TAPS` 4, 5 and 6 |
 | `make flow-ci` | the flow through global placement with its checks and `signoff run --early` |
