@@ -305,7 +305,7 @@ proc delay_gate {clock_pin index} {
   set buffer [odb::dbInst_create $block $::gate_buffer clk_gate_delay_$index]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clk_gate_delay_$index]
+  set net [odb::dbNet_create $block clk_gate_delayed_$index]
   $net setSigType CLOCK
   $clock_pin disconnect
   $clock_pin connect $net
