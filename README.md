@@ -5,8 +5,11 @@ matched-filtered samples of up to eight interleaved bursts from the west, recove
 for each burst with a preamble-aided start and decision-directed loops, and sends decided symbols (QPSK to 64-QAM)
 and one report per burst east to the Reed-Solomon decoder. It is one flat block in the ASAP7 kit, clocked at
 1.024 GHz, with four staging and four modem table SRAMs. The machine's sign-off command passed it (`SIGNOFF PASS`)
-in sign-off 5 (`runs/signoff_3.rst`), before the clock tree and ECO changes of this revision; sign-off 6, from a
-fresh clone of commit 301f93c with those changes, has not finished yet.
+in sign-off 5 (`runs/signoff_3.rst`), before the clock tree and ECO changes of this revision. Sign-off 6, from a
+fresh clone of commit 301f93c with those changes, gave `SIGNOFF FAIL`: its layout meets timing, routing, DRC and
+LVS, but the delay buffers of the clock tree shared their names with their nets, which no Verilog netlist can hold,
+so every check that reads the final netlist stopped (`runs/signoff_6.rst`). The names are fixed in the flow (commit
+1175d31); no fresh clone has run with the fix, so the block with this revision's clock tree is not signed off.
 
 ![Routed block: staging SRAMs on the west edge, table SRAMs in the north-east corner, M7 straps over all](runs/routed.png)
 
@@ -38,7 +41,7 @@ flat timing is the timing of this level.
 | Staging read to east port | at most 20 cycles, the same for every symbol | 19 cycles for all 8,048 symbols | `make check-latency`, sign-off 5 |
 | Control outputs after reset | never unknown, also with `e_ready` low | none unknown in 4,000 cycles | `make check-reset-x`, sign-off 5 |
 | Clock tree | port registers within 5% of the period (48.8 ps) of the mean arrival, clock pin slew at most 60 ps at TT | port registers within 43.5 ps of the mean; clock pin slew 40.6 ps at TT; mean insertion 405.6 ps at SS, skew 95.3 ps | sign-off 5 |
-| Clock tree, aligned branches | (as above) | after the tree on placement parasitics: registers spread over 57.9 ps at SS and 42.9 ps at FF (106.6 and 67.9 before), port registers within 16.7 ps (SS) and 13.3 ps (FF) of the mean; 4,498 hold buffers at the tree stage (4,330 before) | clock tree 4 (a357929) |
+| Clock tree, aligned branches | (as above) | port registers within 21.8 ps of the mean; clock skew 52.5 ps, insertion 432.1 ps at SS, clock pin slew 40.5 ps at TT; setup +7.6 ps (SS), hold +9.7 ps (FF), `shift` setup +5.04 ns; 93,367 placed cells, 5,587 hold buffers and 429 branch delay buffers (sign-off 5: 5,467 and none) | sign-off 6 (301f93c), `slack` and `clocks` passing |
 | Scan | 16 chains from `scan_in` to `scan_out`, shifted at 100 MHz | 16 chains of 837 or 838 flip-flops shift through on the final database | `make check-scan`, sign-off 5 |
 | Routing | no overflow, no marker, M1 to M7 | overflow 0 at global route; 0 router markers after detailed route and after the second ECO round; no DRC deck violation in the 115 windows that the deck ran on; 522 mm of wire | sign-offs 3 and 5 |
 | Power | from the workload's activity | 83.0 mW over the 8.6 us workload run (internal 45.9, switching 15.9, leakage 1.2; clock 8.5, macros 43.2) | sign-off 5 |
@@ -73,9 +76,11 @@ side. `signoff/pending` is empty.
 
 Open:
 
-- Sign-off 6, `make signoff` from a fresh clone of 301f93c with the aligned tree and the new ECO, is running; until
-  it ends, no layout with those changes has been signed off, and the figures above that name sign-off 5 are of the
-  earlier tree.
+- Sign-off 6 (fresh clone of 301f93c) failed gatesim, equiv, rtl, structure, crossings, power, ir and parasitics,
+  all on the name clash of the branch delay buffers; the items stand in `signoff/pending`. The flow names the nets
+  apart since 1175d31, and a check-only run of those eight checks on a copy of sign-off 6's database with the nets
+  renamed is recorded in `runs/signoff_6.rst`. A fresh clone of the fixed flow has not run, so power and IR of the
+  aligned tree are not measured.
 - Hold buffers stay near 4,500 at the tree stage against an aim of fewer than 2,000. They sit mostly on scan-in hops
   (2,110 directly in front of SI pins) and SRAM inputs (581), whose views ask for 50 ps of hold, not on the register
   spread. The delay buffers that align the branches at SS are BUFx2 cells, which leave branches up to about 47 ps
@@ -115,7 +120,9 @@ signed off.
 The test command is `make test`, which `.ci/run` calls. It runs the model's unit tests, then two parts side by side
 with pinned thread counts: the sign-off command's lock, design, bench, coverage, mutant and fault checks (7 jobs),
 and the flow through global placement with its floorplan check and `signoff run --early` on the placed database (8
-threads). A local run of `make test` on 943bcdb, at 3 jobs and 4 threads beside another run, is recorded below.
+threads). A local run of `make test` on 943bcdb from a fresh clone, with an empty `HOME`, at 3 jobs and 4 threads beside
+sign-off 6, passed in 23.9 minutes (the function part in about 14, the flow part in 23.3). The full thread counts, at
+which CI runs against its aim of 20 minutes, were not timed here.
 
 `make signoff` rebuilds every result from the committed files: all stages to GDS, the complete sign-off run, the
 hand-off views, the picture of the routed block, the stall and carrier loop path reports and the project's own
