@@ -231,3 +231,72 @@ The clock tree costs the loop as well. In the worst path of every stage but the 
 register's clock arrives 43 to 86 ps earlier than the launch register's in the tool's accounting with the 5%
 derates, and clock reconvergence pessimism gives back only 18 to 36 ps of it. The registers of consecutive loop
 stages hang on different gated branches, which spread over 95.3 ps of clock arrival at SS in sign-off 5.
+
+Sign-off 6
+----------
+
+Worst slack into each stage's registers in sign-off 6 (commit 301f93c, fresh clone, aligned clock tree), from
+``make path-reports`` on its final database, in ``func``. The latency check of that run printed 8 to 8 cycles over
+8,040 pairs again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 20 38 12 12 11
+
+   * - Cycle
+     - Stage
+     - Worst path at SS
+     - SS setup (ps)
+     - FF setup (ps)
+     - FF hold (ps)
+   * - 1
+     - derotator products
+     - ``cos_q[6]`` to ``prod_ic_high_q[17]``
+     - 8.2
+     - 418.3
+     - 40.9
+   * - 2
+     - derotator sums
+     - ``prod_qc_high_q[1]`` to ``round_q_q[13]``
+     - 29.1
+     - 452.6
+     - 34.8
+   * - 3
+     - slicer
+     - ``round_q_q[13]`` to ``ref_i_q[1]``
+     - 29.0
+     - 454.9
+     - 35.0
+   * - 4
+     - phase detector
+     - ``ref_q_q[1]`` to ``freq_step_q[17]``
+     - 21.5
+     - 447.6
+     - 18.1
+   * - 5
+     - loop filter
+     - ``freq_step_q[3]`` to ``g_ctx[2].freq[16]``
+     - 21.6
+     - 448.2
+     - 28.7
+   * - 6
+     - phase accumulator
+     - ``freq_round_q[2]`` to ``g_ctx[6].theta[14]``
+     - 89.1
+     - 454.9
+     - 15.0
+   * - 7
+     - sine index
+     - ``u_equalizer.g_ctl[1].stage_ctx[0]`` to ``index_q[9]``
+     - 181.5
+     - 501.0
+     - 55.3
+   * - 8
+     - sine table
+     - ``index_q[8]`` to ``sin_q[8]``
+     - 23.4
+     - 426.2
+     - 42.4
+
+The derotator multiply is the tightest stage now, at 8.2 ps from the sine table's ``cos_q`` register, where sign-off 5
+read 21.9 ps from the gain unit's output. Every stage still meets setup at SS and hold at FF.

@@ -24,7 +24,7 @@ parasitics on 417 of those nets:
    FAIL  parasitics   0 of 3 items passed, 653 s
            fail SS: 417 of 92917 loaded nets have no or partial parasitics (unrouted or open?): clk_gate_delay_0, clk_gate_delay_1, clk_gate_delay_2, clk_gate_delay_3, clk_gate_delay_4 and 412 more
 
-The nets are now named ``clk_gate_delayed_N`` (commit after 301f93c). A fresh clone with that change has not run.
+The nets are now named ``clk_gate_delayed_N`` (commit 1175d31). A fresh clone with that change has not run.
 
 What passed
 -----------
@@ -79,7 +79,7 @@ clocks, electrical, routing, DRC, LVS, placement, macros, grid, the constraint c
      - 54,284
      - 54,284
 
-Power and IR were not measured, since their workload simulation reads the final netlist.
+In sign-off 6 itself power and IR were not measured, since their workload simulation reads the final netlist.
 
 Stages
 ------
@@ -127,3 +127,45 @@ Stages
 The ECO took 27 minutes in all, against 83 in sign-off 5. Its first round started from setup +7.4 ps and FF hold
 -21.6 ps on its own extraction, added 146 hold buffers on 560 touched nets and 268 crossing nets, and ended with 0
 markers; the second round found nothing to repair (setup +7.6 ps, FF hold +8.3 ps).
+
+The project's own checks
+------------------------
+
+``make signoff`` stopped its own checks at the first, the scan shift simulation, on the same name clash
+(``netlist.v: error: 'clk_gate_delay_96' has already been declared in this scope``), so the others did not run in
+it. ``make -k checks`` in the same checkout afterwards, with the scan simulation on the renamed copy described below
+and every other check on sign-off 6's own databases, passed all of them:
+
+.. code-block:: text
+
+         16 chains of 837 to 838 flops, 13404 flops, 1677 shift cycles at 100 MHz, every flop compared at 839 cycles
+   check_scan: PASS
+         e_ready held at 0: 4000 cycles after release, 0 with an unknown control output, 0 unknown gate enables; 2 beats accepted, 0 symbols, 0 reports
+   check_reset_x: PASS
+         build/flow/final/ubr.odb: cells 13583 um2, taps 187 um2, utilization 56.19% without taps, 56.54% with them (limit 58.0%)
+   check_utilization: PASS
+         build/flow/final/ubr.odb: 93367 cells, LVT 89275, SLVT 4092, RVT 0; SLVT share 4.38% (limit 32%)
+   check_slvt: PASS
+         staging read to east port: 19 to 19 cycles over 8048 symbols (limit 20, the same for every symbol)
+         carrier loop: 8 to 8 cycles from derotator input to the next symbol's derotator input over 8040 pairs (limit 8); symbols of one context 8 or more cycles apart, 0 read the phase too early
+   check_latency: PASS
+   check_floorplan: PASS   (placed and stitched databases)
+
+Check-only run on a renamed copy
+--------------------------------
+
+To see whether the name clash was the only fault, the 429 nets were renamed to ``clk_gate_delayed_N`` in a copy of
+sign-off 6's final database (an OpenROAD Python script, ``dbNet.rename``, outside the flow; no wire or cell
+changed), and ``signoff run --only gatesim,equiv,rtl,structure,crossings,power,ir,parasitics`` ran on it with the
+checkout of 301f93c. This is not a sign-off run: the flow did not build that database.
+
+.. code-block:: text
+
+   PASS  structure    6 of 6 items passed, 58 s
+   PASS  crossings    2 of 2 items passed, 117 s
+   PASS  equiv        6 of 6 items passed, 160 s
+   PASS  parasitics   3 of 3 items passed, 794 s
+   PASS  gatesim      24 of 24 items passed, 796 s
+   PASS  power        3 of 3 items passed, 799 s
+   PASS  rtl          7 of 7 items passed, 988 s
+

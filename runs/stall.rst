@@ -244,3 +244,85 @@ Not checked here
 The target reports no hold at SS, no TT corner and no ``shift`` mode, in which ``scan_en`` opens every gate. Its
 figures are the project's reading of the views' extraction, which in sign-off 5 gave the same worst setup and hold
 as the sign-off command (+10.3 ps setup at SS, +10.0 ps hold at FF).
+
+Sign-off 6
+----------
+
+Sign-off 6 (commit 301f93c, fresh clone) has the aligned clock tree, which adds delay buffers ahead of the early
+gates, so the gates' clocks come later and nearer their registers'. ``make path-reports`` on its final database read
+the registered ready at 480.1 ps at SS, its input path from ``e_ready`` with 175.3 ps to spare, and 281 of 282 gates
+reached. The worst gate enable per unit, in ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - SS setup (ps)
+     - Gate, SS
+     - FF setup (ps)
+     - FF hold (ps)
+   * - ``u_carrier``
+     - 40.4
+     - ``u_carrier.g_ctx[0].u_freq_gate.u_icg``
+     - 467.9
+     - 171.3
+   * - ``u_context``
+     - 363.6
+     - ``u_context.u_control_gate.u_icg``
+     - 643.3
+     - 154.6
+   * - ``u_egress``
+     - 309.7
+     - ``u_egress.g_rpt_buffer[1].u_rpt_buffer_gate.u_icg``
+     - 586.5
+     - 151.6
+   * - ``u_equalizer``
+     - 34.9
+     - ``u_equalizer.g_ctx[1].u_taps_gate.u_icg``
+     - 414.2
+     - 214.6
+   * - ``u_farrow``
+     - 252.6
+     - ``u_farrow.g_ctl[5].u_ctl_gate.u_icg``
+     - 559.4
+     - 181.5
+   * - ``u_fetch``
+     - 19.3
+     - ``u_fetch.g_ctx[4].u_win_gate.u_icg``
+     - 417.9
+     - 145.6
+   * - ``u_gain``
+     - 41.1
+     - ``u_gain.g_ctx[0].u_accum_gate.u_icg``
+     - 473.3
+     - 172.0
+   * - ``u_ingress``
+     - 110.3
+     - ``u_ingress.u_err_data_gate.u_icg``
+     - 491.3
+     - 142.4
+   * - ``u_modem_table``
+     - 75.6
+     - ``u_modem_table.u_queue_gate.u_icg``
+     - 474.2
+     - 175.4
+   * - ``u_preamble``
+     - 51.0
+     - ``u_preamble.u_snapshot_gate.u_icg``
+     - 440.7
+     - 160.0
+   * - ``u_staging``
+     - 361.6
+     - ``u_staging.u_hold_gate.u_icg``
+     - 620.4
+     - 163.6
+   * - ``u_timing_loop``
+     - 56.8
+     - ``u_timing_loop.g_ctx[0].u_queue_gate.u_icg``
+     - 461.0
+     - 127.2
+
+The worst stall path is again ``u_fetch.g_ctx[4].u_win_gate`` at SS, now with 19.3 ps (12.3 ps in sign-off 5). The
+comparison of stalled passes against an unstalled pass ran in sign-off 6's bench on the RTL and passed; on the
+netlists it passed on the synthesized netlist there, and on the final netlist only in the check-only run on the
+renamed copy of its database (``runs/signoff_6.rst``).

@@ -11,7 +11,7 @@ LVS, but the delay buffers of the clock tree shared their names with their nets,
 so every check that reads the final netlist stopped (`runs/signoff_6.rst`). The names are fixed in the flow (commit
 1175d31); no fresh clone has run with the fix, so the block with this revision's clock tree is not signed off.
 
-![Routed block: staging SRAMs on the west edge, table SRAMs in the north-east corner, M7 straps over all](runs/routed.png)
+![Routed block of sign-off 6 (301f93c): staging SRAMs on the west edge, table SRAMs in the north-east corner, M7 straps over all](runs/routed.png)
 
 The specification is in `doc/specification.rst`, the port-level interface in `doc/interface.rst`, the review
 findings with their covering runs in `doc/design_review.rst` and the notes for chip integration in
@@ -78,9 +78,11 @@ Open:
 
 - Sign-off 6 (fresh clone of 301f93c) failed gatesim, equiv, rtl, structure, crossings, power, ir and parasitics,
   all on the name clash of the branch delay buffers; the items stand in `signoff/pending`. The flow names the nets
-  apart since 1175d31, and a check-only run of those eight checks on a copy of sign-off 6's database with the nets
-  renamed is recorded in `runs/signoff_6.rst`. A fresh clone of the fixed flow has not run, so power and IR of the
-  aligned tree are not measured.
+  apart since 1175d31. On a copy of sign-off 6's database with the nets renamed outside the flow, structure,
+  crossings, equiv, parasitics, gatesim (24 of 24, the comparison run included), power and rtl passed in a
+  check-only run (`runs/signoff_6.rst`); that is evidence, not a sign-off. A fresh clone of the fixed flow has not
+  run. `make signoff` stopped its own checks at the scan simulation on the same clash; all of them passed afterwards
+  (the scan simulation on the renamed copy).
 - Hold buffers stay near 4,500 at the tree stage against an aim of fewer than 2,000. They sit mostly on scan-in hops
   (2,110 directly in front of SI pins) and SRAM inputs (581), whose views ask for 50 ps of hold, not on the register
   spread. The delay buffers that align the branches at SS are BUFx2 cells, which leave branches up to about 47 ps
