@@ -43,13 +43,13 @@ flat timing is the timing of this level.
 | Clock tree | port registers within 5% of the period (48.8 ps) of the mean arrival, clock pin slew at most 60 ps at TT | port registers within 43.5 ps of the mean; clock pin slew 40.6 ps at TT; mean insertion 405.6 ps at SS, skew 95.3 ps | sign-off 5 |
 | Clock tree, aligned branches | (as above) | port registers within 21.8 ps of the mean; clock skew 52.5 ps, insertion 432.1 ps at SS, clock pin slew 40.5 ps at TT; setup +7.6 ps (SS), hold +9.7 ps (FF), `shift` setup +5.04 ns; 93,367 placed cells, 5,587 hold buffers and 429 branch delay buffers (sign-off 5: 5,467 and none) | sign-off 6 (301f93c), `slack` and `clocks` passing |
 | Scan | 16 chains from `scan_in` to `scan_out`, shifted at 100 MHz | 16 chains of 837 or 838 flip-flops shift through on the final database | `make check-scan`, sign-off 5 |
-| Routing | no overflow, no marker, M1 to M7 | overflow 0 at global route; 0 router markers after detailed route and after the second ECO round; no DRC deck violation in the 115 windows that the deck ran on; 522 mm of wire | sign-offs 3 and 5 |
+| Routing | no overflow, no marker, M1 to M7 | overflow 0 at global route; 0 router markers after detailed route and after the second ECO round; no DRC deck violation in the 115 windows that the deck ran on; 522 mm of wire. Sign-off 6: 0 markers after detailed route and after an ECO round that routed in one pass, DRC and LVS passing | sign-offs 3, 5 and 6 |
 | Power | from the workload's activity | 83.0 mW over the 8.6 us workload run (internal 45.9, switching 15.9, leakage 1.2; clock 8.5, macros 43.2) | sign-off 5 |
 | Static IR | at most 3% per rail, with sources at the assumed chip M8 crossings (24 um pitch) | 1.06% (7.4 mV), worst rail | sign-off 5 |
 | Utilization | 54% of the core at the floorplan | 53.93% at the floorplan, 56.47% routed with taps (limit 58%) | `make check-utilization`, sign-off 5 |
 | SLVT share | at most 32% of cells | 4.45% of 92,837 cells (4,129 SLVT) | `make check-slvt`, sign-off 5 |
 | Size | about 52,000 placed cells | 92,837 placed cells (85,346 synthesized, 13,404 flip-flops) with `EQ_TAPS` = 4 | sign-off 5, `runs/first_synthesis.rst` |
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` in sign-off 5: 29 checks pass, none open; `record` not compared, since the run wrote the record file. Sign-off 3 (fresh clone): `SIGNOFF FAIL`, `structure` and `electrical`; sign-off 4: `SIGNOFF FAIL`, `slack` (hold -3.9 ps) | sign-offs 3, 4 and 5 |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` in sign-off 5: 29 checks pass, none open; `record` not compared, since the run wrote the record file. Sign-off 3 (fresh clone): `SIGNOFF FAIL`, `structure` and `electrical`; sign-off 4: `SIGNOFF FAIL`, `slack` (hold -3.9 ps). Sign-off 6 (fresh clone, aligned tree): `SIGNOFF FAIL`, 21 checks pass, eight fail on the netlist name clash and stand in `signoff/pending` | sign-offs 3, 4, 5 and 6 |
 
 ## Closed and open
 
