@@ -128,6 +128,13 @@ The ECO took 27 minutes in all, against 83 in sign-off 5. Its first round starte
 -21.6 ps on its own extraction, added 146 hold buffers on 560 touched nets and 268 crossing nets, and ended with 0
 markers; the second round found nothing to repair (setup +7.6 ps, FF hold +8.3 ps).
 
+Views
+-----
+
+``make views`` built every hand-off view from the clean checkout after the sign-off command: LEF, the netlist,
+Liberty at SS and FF, SPEF at SS and FF and the SDC of both modes, under ``build/flow/views/``. The netlist view holds
+the same name clash, so these views are not for hand-off.
+
 The project's own checks
 ------------------------
 
@@ -168,4 +175,10 @@ checkout of 301f93c. This is not a sign-off run: the flow did not build that dat
    PASS  gatesim      24 of 24 items passed, 796 s
    PASS  power        3 of 3 items passed, 799 s
    PASS  rtl          7 of 7 items passed, 988 s
+   PASS  ir           2 of 2 items passed, 1532 s
+
+On the renamed copy the workload power is 83.6 mW (sign-off 5: 83.0 mW), of which the clock takes 9.1 mW (8.5) and
+the macros 43.2 mW, and the static drop is 1.06% (7.4 mV) on the worst rail, as in sign-off 5. The 0.6 mW more of
+clock power is the branch delay buffers'. These figures are from the check-only run and estimates as far as they
+rest on the stated macro power.
 

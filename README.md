@@ -79,8 +79,8 @@ Open:
 - Sign-off 6 (fresh clone of 301f93c) failed gatesim, equiv, rtl, structure, crossings, power, ir and parasitics,
   all on the name clash of the branch delay buffers; the items stand in `signoff/pending`. The flow names the nets
   apart since 1175d31. On a copy of sign-off 6's database with the nets renamed outside the flow, structure,
-  crossings, equiv, parasitics, gatesim (24 of 24, the comparison run included), power and rtl passed in a
-  check-only run (`runs/signoff_6.rst`); that is evidence, not a sign-off. A fresh clone of the fixed flow has not
+  crossings, equiv, parasitics, gatesim (24 of 24, the comparison run included), power (83.6 mW), ir (1.06%) and
+  rtl passed in a check-only run (`runs/signoff_6.rst`); that is evidence, not a sign-off. A fresh clone of the fixed flow has not
   run. `make signoff` stopped its own checks at the scan simulation on the same clash; all of them passed afterwards
   (the scan simulation on the renamed copy).
 - Hold buffers stay near 4,500 at the tree stage against an aim of fewer than 2,000. They sit mostly on scan-in hops
