@@ -143,3 +143,9 @@ still differ at FF (clock tree 4, stitched database before repair, FF):
 575 scan hops from registers miss hold at FF before repair. Aligning the branches at FF as well as at SS, or
 stitching the chains so that a hop stays inside one branch wherever it can, are the next steps for the hold
 buffers. Neither has been run.
+
+In sign-off 6 (commit 301f93c, fresh clone) the sign-off command read a clock skew of 52.5 ps (95.3 ps in sign-off
+5) and the port registers within 21.8 ps of the mean (43.5 ps), with clock pin slew 40.5 ps at TT. The final
+database holds 5,587 cells named ``hold`` (5,467 in sign-off 5) and 429 branch delay buffers, and the clock takes
+9.1 mW of the workload's power (8.5 mW). Setup after the ECO is +7.6 ps at SS and hold +9.7 ps at FF.
+
