@@ -89,6 +89,26 @@ if {$total < $chains} {
   fail "only $total scan flops for $chains chains"
 }
 
+# the clock gate above a leaf net, or the leaf net itself on the free tree
+proc branch_gate {net} {
+  set leaf [$net getName]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $leaf
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return $leaf
+    }
+    set net [$input getNet]
+  }
+}
+
 # one band of equal count per chain, bottom to top; the chain whose pins
 # lie lowest takes the lowest band
 set flops [lsort -integer -index 1 $flops]
@@ -140,10 +160,17 @@ for {set band 0} {$band < $chains} {incr band} {
     }
     dict lappend leaves [$clock getName] $inst
   }
+  # Leaves of one gated branch follow each other too. A hop between
+  # branches meets their clock offset at FF, where the flop's clock to
+  # output leaves little for hold, so each such hop costs hold buffers.
+  set branches {}
+  dict for {leaf insts} $leaves {
+    dict lappend branches [branch_gate [$block findNet $leaf]] {*}$insts
+  }
   set chain [lindex $ranked $band 0]
-  dict set order $chain [concat {*}[dict values $leaves]]
-  puts [format "scan band %2d: chain %2d, %d flops on %d leaf nets, columns %.2f um wide" \
-    $band $chain $count [dict size $leaves] [expr {$column_width / double($dbu)}]]
+  dict set order $chain [concat {*}[dict values $branches]]
+  puts [format "scan band %2d: chain %2d, %d flops on %d leaf nets of %d branches, columns %.2f um wide" \
+    $band $chain $count [dict size $leaves] [dict size $branches] [expr {$column_width / double($dbu)}]]
 }
 
 proc output_net {inst} {

@@ -149,3 +149,45 @@ In sign-off 6 (commit 301f93c, fresh clone) the sign-off command read a clock sk
 database holds 5,587 cells named ``hold`` (5,467 in sign-off 5) and 429 branch delay buffers, and the clock takes
 9.1 mW of the workload's power (8.5 mW). Setup after the ECO is +7.6 ps at SS and hold +9.7 ps at FF.
 
+Scan hops inside a branch
+-------------------------
+
+The scan stitch already let the flops of one leaf net follow each other. It now also lets the leaves of one gated
+branch follow each other within a chain's band, so that a chain crosses from one branch to another about once a
+branch (23 to 68 branches a band) instead of once a leaf (95 to 197 leaves a band). The change was judged on sign-off
+6's tree database (commit 301f93c, the stitch of the working tree), through the tree's repair and global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off 6
+     - Stitched by branch
+   * - hold endpoints at the tree's repair, before it
+     - 2,681
+     - 1,497
+   * - hold buffers of the tree's repair
+     - 4,498
+     - 3,582
+   * - scan wire, Manhattan (mm)
+     - 58.2
+     - 68.4
+   * - setup after the tree's repair, SS (ps)
+     - -26.8
+     - -33.5
+   * - global route overflow, routing demand
+     - 0, 14.23%
+     - 0, 14.48%
+   * - setup and FF hold after global route (ps)
+     - -26.9 / -0.8
+     - -32.2 / +7.0
+   * - hold buffers of global route's repair
+     - 278
+     - 265
+   * - cells after global route
+     - 93,218
+     - 91,637
+
+It is in ``flow/scan_stitch.tcl``. It has not run through detailed route, the ECO or sign-off, and the hold buffers
+stay above the aim of 2,000.
+

@@ -235,6 +235,15 @@ project's own extraction for detailed route 2 and ECO 1, the sign-off command's 
      - 0
      - 0 (router, ECO), 0 (deck)
      - 30,127
+   * - scan stitched by branch, to global route
+     - working tree after 301f93c, on sign-off 6's tree
+     - global route
+     - -32.2
+     - -291.8
+     - +7.0 (FF), 21.4 (SS)
+     - 0
+     - not run
+     - not read
 
 Records: ``first_synthesis.rst``, ``place_1.rst``, ``place_2.rst``, ``groute_1.rst``, ``cts_2.rst`` (placement 3 and
 both tries of clock tree 2), ``groute_2.rst``, ``droute.rst`` (detailed routes 1 and 2), ``eco_1.rst``,

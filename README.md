@@ -86,8 +86,10 @@ Open:
 - Hold buffers stay near 4,500 at the tree stage against an aim of fewer than 2,000. They sit mostly on scan-in hops
   (2,110 directly in front of SI pins) and SRAM inputs (581), whose views ask for 50 ps of hold, not on the register
   spread. The delay buffers that align the branches at SS are BUFx2 cells, which leave branches up to about 47 ps
-  apart at FF, so scan hops between branches still miss hold there. Aligning at FF as well, or stitching hops inside
-  one branch, has not been run.
+  apart at FF, so scan hops between branches still miss hold there. The scan stitch now keeps each branch's leaves
+  together, which took the tree stage's hold buffers from 4,498 to 3,582 on sign-off 6's tree and passed global
+  route (overflow 0, setup -32.2 ps); it has not run through routing and sign-off. Aligning at FF as well has not
+  been run.
 - Setup after global route is -26.9 ps with the aligned tree (-13.6 ps before), left to detailed route and the ECO.
 - The crossing rule of the ECO lowers the risk of a DRT-1231 stop but the router recreates such crossings (224 after
   the first round). The in-session retry stays as a fallback; it reuses the router's stale state, so if it acts,
