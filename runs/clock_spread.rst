@@ -155,7 +155,8 @@ Scan hops inside a branch
 The scan stitch already let the flops of one leaf net follow each other. It now also lets the leaves of one gated
 branch follow each other within a chain's band, so that a chain crosses from one branch to another about once a
 branch (23 to 68 branches a band) instead of once a leaf (95 to 197 leaves a band). The change was judged on sign-off
-6's tree database (commit 301f93c, the stitch of the working tree), through the tree's repair and global route:
+6's tree database (commit 301f93c), with a scratch copy of the stitch whose chains equal, flop for flop, those of
+the stitch committed in 42d14ad, through the tree's repair and global route:
 
 .. list-table::
    :header-rows: 1

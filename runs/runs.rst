@@ -236,7 +236,7 @@ project's own extraction for detailed route 2 and ECO 1, the sign-off command's 
      - 0 (router, ECO), 0 (deck)
      - 30,127
    * - scan stitched by branch, to global route
-     - working tree after 301f93c, on sign-off 6's tree
+     - 42d14ad stitch, on sign-off 6's tree
      - global route
      - -32.2
      - -291.8
