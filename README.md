@@ -71,8 +71,8 @@ clock tree aligns the gated branches, which brings the port registers within 17 
 tree (`runs/clock_spread.rst`); the ECO route runs in one pass without the DRT-1231 stop or the stale markers, whose
 causes are found (`runs/eco_route.rst`); the stall comparison against an unstalled run, with its planted fault, and
 the mid-traffic reset with an access in the first cycle after reset (`doc/design_review.rst`); the stall and carrier
-loop records (`runs/stall.rst`, `runs/carrier_loop.rst`, on the paths of sign-off 5); CI runs its two parts side by
-side. `signoff/pending` is empty.
+loop records (`runs/stall.rst`, `runs/carrier_loop.rst`, on the paths of sign-offs 5 and 6); the hand-off views
+built from a clean checkout in sign-off 6; CI runs its two parts side by side.
 
 Open:
 
@@ -80,9 +80,10 @@ Open:
   all on the name clash of the branch delay buffers; the items stand in `signoff/pending`. The flow names the nets
   apart since 1175d31. On a copy of sign-off 6's database with the nets renamed outside the flow, structure,
   crossings, equiv, parasitics, gatesim (24 of 24, the comparison run included), power (83.6 mW), ir (1.06%) and
-  rtl passed in a check-only run (`runs/signoff_6.rst`); that is evidence, not a sign-off. A fresh clone of the fixed flow has not
-  run. `make signoff` stopped its own checks at the scan simulation on the same clash; all of them passed afterwards
-  (the scan simulation on the renamed copy).
+  rtl passed in a check-only run (`runs/signoff_6.rst`); that is evidence, not a sign-off. A fresh clone of the
+  fixed flow has not run. `make signoff` stopped its own checks at the scan simulation on the same clash; all of
+  them passed afterwards (the scan simulation on the renamed copy). The netlist view of sign-off 6 holds the clash,
+  so no view of this revision is ready for hand-off, and the record file is still sign-off 5's.
 - Hold buffers stay near 4,500 at the tree stage against an aim of fewer than 2,000. They sit mostly on scan-in hops
   (2,110 directly in front of SI pins) and SRAM inputs (581), whose views ask for 50 ps of hold, not on the register
   spread. The delay buffers that align the branches at SS are BUFx2 cells, which leave branches up to about 47 ps
@@ -90,7 +91,8 @@ Open:
   together, which took the tree stage's hold buffers from 4,498 to 3,582 on sign-off 6's tree and passed global
   route (overflow 0, setup -32.2 ps); it has not run through routing and sign-off. Aligning at FF as well has not
   been run.
-- Setup after global route is -26.9 ps with the aligned tree (-13.6 ps before), left to detailed route and the ECO.
+- Setup after global route is -26.9 ps with the aligned tree (-13.6 ps before) and -32.2 ps with the branch
+  stitch; in sign-off 6 detailed route and the ECO brought it to +7.6 ps.
 - The crossing rule of the ECO lowers the risk of a DRT-1231 stop but the router recreates such crossings (224 after
   the first round). The in-session retry stays as a fallback; it reuses the router's stale state, so if it acts,
   only the second round's fresh session clears its markers. A fresh `drt::check_drc` reports 284 violations of five
@@ -98,7 +100,7 @@ Open:
 - The reset bench checks that nothing is offered from the fourth cycle of a reset, where the interface promises it
   from the second; one queued report is the most that a reset meets in the bench; the first beat after the power-up
   reset is not checked.
-- The block is 78% above the planned 52,000 cells (92,837 placed, 85,346 synthesized). The state of eight contexts,
+- The block is 80% above the planned 52,000 cells (93,367 placed in sign-off 6, 85,346 synthesized). The state of eight contexts,
   the pipeline registers and the hold buffers account for it; no function was cut.
 - Two mutants survive that change nothing at the ports (an equalizer saturation compare bit that no value can
   reach, and the reset of a written-beat counter that is cleared again before any use). Two control mutants
