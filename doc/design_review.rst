@@ -60,8 +60,8 @@ stalled passes must give the symbols and reports of the unstalled one.
        unknown gated clock.
      - high
      - The internal reset forces every clock gate open.
-     - ``reset`` (a mid-traffic reset with ``e_ready`` held low, seven bursts in the pipeline and a done report
-       and a symbol waiting at the east port, then a beat offered in the first cycle after reset ends),
+     - ``reset`` (a mid-traffic reset with ``e_ready`` held low, five bursts in the pipeline, three done reports
+       queued and a last symbol waiting at the east port, then a beat offered in the first cycle after reset ends),
        ``compare`` (each stalled pass starts with a reset through which ``e_ready`` is low) and the four-state
        reset simulation.
    * - L2

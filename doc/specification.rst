@@ -431,11 +431,12 @@ The Python model is the reference for every symbol and report. Its unit tests ch
 rules, and its case generator writes the bench's cases, each a west stream with the symbols and reports that it must
 give. The self-checking testbench drives ``ubr`` as the upstream source and as the decoder. In every run it checks
 each symbol word and done report against the model, per tag and in order, and the error reports in stream order. It
-also checks the port rules of the interface document: no transfer takes place during reset or before edge H + 2 after
-it, no control output is unknown after reset, an offered word holds until it is taken, nothing is offered before the
-first beat, no new output appears once ``e_ready`` has been low for eight cycles, and at most two beats are accepted
-after the block has stopped. Its own ``e_ready`` must never stay low for 1,024 cycles while both valids are low, and
-a watchdog fails a run that makes no transfer for 3,000 cycles.
+also checks the port rules of the interface document. In every reset that it applies, ``w_ready``, ``e_sym_valid``
+and ``e_rpt_valid`` must be 0 from the second edge at which ``rst_n`` is sampled low through edge H + 1, so that no
+transfer takes place before edge H + 2. No control output may be unknown after reset, an offered word holds until it
+is taken, nothing is offered before the first beat, no new output appears once ``e_ready`` has been low for eight
+cycles, and at most two beats are accepted after the block has stopped. Its own ``e_ready`` must never stay low for
+1,024 cycles while both valids are low, and a watchdog fails a run that makes no transfer for 3,000 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -453,10 +454,11 @@ a watchdog fails a run that makes no transfer for 3,000 cycles.
        single-cycle and long lows, a loop gain write while two bursts of that profile are open, and done reports
        queued behind one another.
    * - ``reset``
-     - A reset without traffic followed by a beat in the first cycle after it, then a reset in mid-traffic with
-       ``e_ready`` low, seven bursts in the pipeline, a done report and a symbol waiting and a modem entry write cut
-       after its first data beat. The first beat after that reset is offered in the first cycle and gives an error
-       report.
+     - A beat in the first cycle after the power-up reset, which must give exactly one error report, and a reset
+       without traffic followed by a beat in the first cycle after it. Then a reset in mid-traffic with ``e_ready``
+       low, five bursts in the pipeline, three done reports queued, a last symbol waiting and a modem entry write
+       cut after its first data beat. No word of a burst that this reset cut may be offered after it. The first beat
+       after that reset is offered in the first cycle and gives an error report.
    * - ``config``
      - Configuration writes interleaved with bursts on one entry, a loop gain change between two bursts and a cut
        profile packet.

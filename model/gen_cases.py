@@ -21,7 +21,7 @@ CASES = REPO / "tests" / "cases"
 NOISE = 0.003
 NO_RESET = 0xFFFFFFFF
 GROUPS_ENDING_TOGETHER = 5
-RESET_SHORT_BURST = 120
+RESET_SHORT_BURSTS = (120, 113, 109)
 
 
 # profiles: modulation, preamble, loop gains and transmit amplitude per level
@@ -557,14 +557,15 @@ def case_stall():
 def case_reset():
     rng = np.random.default_rng(7)
     old = modem_set(40, [0, 2, 1, 0, 3, 0, 2, 1], seed=8, spacing=5)
-    counts = [400] * 7 + [RESET_SHORT_BURST]
+    counts = [400] * 5 + list(RESET_SHORT_BURSTS)
     pre = [burst_for(modem, 0x21 + index, count, rng) for index, (modem, count) in enumerate(zip(old, counts))]
     stream = Stream()
     stream.configure([0, 1, 2, 3], old)
     cursors = [Cursor(plan) for plan in pre]
 
-    # seven bursts with most of a ring each, so they track and fill the pipeline when the block stops, and a short
-    # one that is complete in the same rounds and ends first
+    # five bursts with most of a ring each, so they track and fill the pipeline when the block stops, and three short
+    # ones that are complete in the same rounds and end first. The short counts differ by the rounds between their
+    # starts on the RTL, so that all three end in one round, in adjacent slots.
     for length in (20, 40, 40, 20):
         for cursor in cursors:
             if cursor.remaining:
@@ -588,20 +589,23 @@ def case_reset():
              zip(new, (0x21, 0x30, 0x31, 0x32), (260, 300, 180, 240))]
     plans[0].note = "tag of a burst open at reset"
     round_robin(stream, plans, lengths=(15, 8))
-    return Case("reset", "reset in mid-traffic: seven bursts tracking with 120 beats each, an eighth burst of "
-                f"{RESET_SHORT_BURST} symbols that ends before the reset, and a modem entry write cut after its "
-                "first data beat; after reset the stream starts with a continuation descriptor of a burst that is no "
-                "longer open (error 3), then the rest of the cut write, sample beats, a second such continuation, new "
-                "configuration and four new bursts.", stream, plans, reset_point,
+    return Case("reset", "reset in mid-traffic: five bursts tracking with 120 beats each, three bursts of "
+                f"{min(RESET_SHORT_BURSTS)} to {max(RESET_SHORT_BURSTS)} symbols that end in one round before the "
+                "reset, and a modem entry write cut after its first data beat; after reset the stream starts with a "
+                "continuation descriptor of a burst that is no longer open (error 3), then the rest of the cut write, "
+                "sample beats, a second such continuation, new configuration and four new bursts.", stream, plans,
+                reset_point,
                 notes=["Expected symbols and reports cover only the beats after the reset point. Every profile, "
                        "loop gain set and entry used after reset is configured after it, so the outcome does not "
                        "depend on writes that were in flight at the reset.",
                        "The bench holds e_ready high after the reset point until a symbol has left in each of 24 "
-                       "cycles in a row and then until the short burst's last symbol has left, so that the other "
-                       "seven bursts hold seven of the eight slots of the pipeline. It then holds e_ready low for 12 "
-                       "cycles before and during the reset, so that the short burst's done report is offered and not "
-                       "taken when reset comes. The first beat after the reset is offered in the first cycle in "
-                       "which rst_n is high."])
+                       "cycles in a row and then until the first short burst's last symbol has left. It then holds "
+                       "e_ready low for 12 cycles before and during the reset, so that the first short burst's done "
+                       "report is offered, the second one's last symbol waits at the east port, and the done reports "
+                       "of the second and third are queued behind the first when reset comes. The first beat after "
+                       "the reset is offered in the first cycle in which rst_n is high.",
+                       "The bench also offers that first beat alone in the first cycle after the power-up reset, "
+                       "where it must give the first error report and nothing else."])
 
 
 def case_config():

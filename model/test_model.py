@@ -694,7 +694,8 @@ def test_reset_and_rate_cases(cases):
     first = fmt.Descriptor.from_word(words[reset.reset_point])
     assert fmt.beat_kind(words[reset.reset_point]) == fmt.KIND_DESCRIPTOR and not first.first and first.tag == 0x21
     before = ubr_model.UbrModel().run(words[:reset.reset_point])
-    assert [burst.count for burst in before.bursts if burst.closed_at >= 0] == [gen_cases.RESET_SHORT_BURST]
+    closed = sorted(burst.count for burst in before.bursts if burst.closed_at >= 0)
+    assert closed == sorted(gen_cases.RESET_SHORT_BURSTS)
     rate = cases["rate655"].model
     assert sum(1 for word in cases["rate655"].stream.words if fmt.beat_kind(word) == 0xF) >= 40
     assert max(sum(1 for other in rate.bursts if other.opened_at <= burst.opened_at < other.closed_at)

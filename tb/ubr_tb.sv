@@ -8,7 +8,8 @@ module ubr_tb;
   localparam int RPT_MAX = 1 << 12;
   localparam int ERRORS_SHOWN = 20;
   localparam int RESET_CYCLES = 8;
-  localparam int RESET_LATENCY = 3;
+  // outputs are off once the second edge has sampled rst_n low, which is the third sampled cycle of a reset
+  localparam int RESET_LATENCY = 2;
   localparam int FREEZE_CYCLES = 8;
   localparam int SKID_BEATS = 2;
   localparam int IDLE_LIMIT = 3000;
@@ -22,6 +23,9 @@ module ubr_tb;
   localparam int START_WINDOW = 24;
   localparam int END_LEAD = 4;
   localparam int RESET_LEAD = 6;
+  localparam int QUEUED_AT_RESET = 2;
+  localparam int POWER_UP_LIMIT = 200;
+  localparam int POWER_UP_IDLE = 40;
 
   logic clk;
   logic rst_n;
@@ -82,6 +86,14 @@ module ubr_tb;
   int burst_symbols [256];
   logic [7:0] levels_i [256];
   logic [7:0] levels_q [256];
+
+  // bursts cut by the mid-traffic reset
+  logic tag_expected [256];
+  logic tag_seen_before [256];
+  int ended_before [256];
+  int reported_before [256];
+  logic stale_tag [256];
+  logic stale_checking;
 
   // run settings
   string test;
@@ -414,6 +426,9 @@ module ubr_tb;
       $display("sym.hex: %0d tags end without a last symbol", open_tags);
       finish_fail();
     end
+    for (int t = 0; t < 256; t++) tag_expected[t] = 1'b0;
+    for (int i = 0; i < sym_total; i++) tag_expected[sym_expected[i][15:8]] = 1'b1;
+    for (int i = 0; i < rpt_total; i++) tag_expected[rpt_expected[i][59:52]] = 1'b1;
     error_total = 0;
     done_total = 0;
     for (int i = rpt_total - 1; i >= 0; i--) begin
@@ -508,6 +523,13 @@ module ubr_tb;
     compare_errors = 0;
     target_total = 0;
     target_next = 0;
+    stale_checking = 1'b0;
+    for (int t = 0; t < 256; t++) begin
+      tag_seen_before[t] = 1'b0;
+      ended_before[t] = 0;
+      reported_before[t] = 0;
+      stale_tag[t] = 1'b0;
+    end
     for (int t = 0; t < 256; t++) begin
       ref_head[t] = NO_ENTRY;
       ref_tail[t] = NO_ENTRY;
@@ -1023,6 +1045,14 @@ module ubr_tb;
                        e_sym_data, e_rpt_valid, e_rpt_data));
       end
 
+      // nothing of a burst cut by the mid-traffic reset
+      if (rst_n && stale_checking && e_sym_valid && stale_tag[e_sym_data[15:8]]) begin
+        fail($sformatf("symbol %04h offered after reset, its burst was cut by the reset", e_sym_data));
+      end
+      if (rst_n && stale_checking && e_rpt_valid && stale_tag[e_rpt_data[59:52]]) begin
+        fail($sformatf("report %s offered after reset, its burst was cut by the reset", report_fields(e_rpt_data)));
+      end
+
       // frozen block: no new output, at most the west skid fills
       if (rst_n && ready_low_run >= FREEZE_CYCLES) begin
         if ((e_sym_valid && !sym_valid_before) || (e_rpt_valid && !rpt_valid_before)) begin
@@ -1061,6 +1091,14 @@ module ubr_tb;
       if (rate_credit >= 3072) rate_credit -= 3072;
     end
     west_pending = w_valid && !w_ready && rst_n;
+
+    // bursts before the mid-traffic reset, whose output is not compared
+    if (judging && rst_n && !checking && !comparing) begin
+      if (e_sym_valid) tag_seen_before[e_sym_data[15:8]] = 1'b1;
+      if (e_rpt_valid) tag_seen_before[e_rpt_data[59:52]] = 1'b1;
+      if (sym_transfer && e_sym_data[6]) ended_before[e_sym_data[15:8]]++;
+      if (rpt_transfer && e_rpt_data[63:60] == 4'd0) reported_before[e_rpt_data[59:52]]++;
+    end
 
     // lows that the stalled passes must contain
     if (comparing && rst_n) begin
@@ -1357,14 +1395,80 @@ module ubr_tb;
     summary();
   endtask
 
+  // the beat that follows the mid-traffic reset is a continuation with no open tag; offered in the first cycle after
+  // power-up it must give the case's first error report and nothing else
+  task automatic power_up_beat();
+    logic [63:0] beat;
+    logic [63:0] expected;
+    logic reported;
+    int waited;
+    beat = west_beats[reset_point][63:0];
+    if (beat[63:60] != 4'h8 || beat[29] || error_total == 0) begin
+      $display("the reset case does not resume with a continuation descriptor and an error report");
+      finish_fail();
+    end
+    expected = rpt_expected[error_list[0]][63:0];
+
+    wptr = reset_point;
+    west_stop = reset_point + 1;
+    west_enable = 1'b1;
+    reported = 1'b0;
+    waited = 0;
+    while (waited < POWER_UP_LIMIT && !(reported && waited >= POWER_UP_IDLE)) begin
+      step();
+      waited++;
+      if (e_sym_valid || (e_rpt_valid && reported)) begin
+        fail($sformatf("power-up: output offered besides the beat's report: sym %b %04h rpt %b %016h", e_sym_valid,
+                       e_sym_data, e_rpt_valid, e_rpt_data));
+      end
+      if (e_rpt_valid && e_ready && !reported) begin
+        reported = 1'b1;
+        waited = 0;
+        if (e_rpt_data != expected) begin
+          fail($sformatf("power-up: report %s, expected %s", report_fields(e_rpt_data), report_fields(expected)));
+        end
+        $display("power-up: beat %0d, offered in the first cycle after reset, accepted %0d cycles after rst_n rose",
+                 reset_point, first_beat_wait);
+        $display("power-up: the beat gave the report %s", report_fields(e_rpt_data));
+      end
+    end
+    if (!reported) fail($sformatf("power-up: no report within %0d cycles of reset", POWER_UP_LIMIT));
+    west_enable = 1'b0;
+    wptr = 0;
+    discarded_sym = 0;
+    discarded_rpt = 0;
+  endtask
+
+  // the reset must meet done reports that are queued behind e_ready, and a last symbol waiting
+  task automatic mark_cut_bursts();
+    int queued;
+    int cut;
+    queued = e_sym_valid && e_sym_data[6] ? 1 : 0;
+    cut = 0;
+    for (int t = 0; t < 256; t++) begin
+      queued += ended_before[t] - reported_before[t];
+      stale_tag[t] = tag_seen_before[t] && !tag_expected[t];
+      if (stale_tag[t]) cut++;
+    end
+    if (!e_rpt_valid || e_rpt_data[63:60] != 4'd0 || !e_sym_valid || !e_sym_data[6] || queued < QUEUED_AT_RESET) begin
+      fail($sformatf("reset point: %0d done reports and a last symbol must wait, %0d seen, report %b %016h sym %b %04h",
+                     QUEUED_AT_RESET, queued, e_rpt_valid, e_rpt_data, e_sym_valid, e_sym_data));
+    end
+    if (!stale_tag[e_rpt_data[59:52]] || !stale_tag[e_sym_data[15:8]]) begin
+      fail("reset point: the case uses the tag of a waiting word again after the reset");
+    end
+    $display("reset point: reset with at least %0d done reports queued, the report %s and the last symbol %04h waiting",
+             queued, report_fields(e_rpt_data), e_sym_data);
+    $display("reset point: no word of the %0d tags cut by the reset may be offered after it", cut);
+  endtask
+
   task automatic case_test();
     west_stop = reset_point == NO_ENTRY ? beat_total : reset_point;
     checking = reset_point == NO_ENTRY;
 
-    // reset alone, then a beat in the first cycle after it
+    // a beat in the first cycle after power-up, then reset alone and a beat in the first cycle after it
     if (test == "reset") begin
-      west_first = 1'b0;
-      repeat (40) step();
+      power_up_beat();
       reset_block(6);
     end
 
@@ -1379,13 +1483,9 @@ module ubr_tb;
       wait_burst_end();
       ready_forced_value = 1'b0;
       repeat (12) step();
-      if (!e_rpt_valid || e_rpt_data[63:60] != 4'd0 || !e_sym_valid) begin
-        fail($sformatf("reset point: a done report and a symbol must wait at the reset, seen report %b %016h symbol %b",
-                       e_rpt_valid, e_rpt_data, e_sym_valid));
-      end
-      $display("reset point: reset with the report %s and the symbol %04h waiting", report_fields(e_rpt_data),
-               e_sym_data);
+      mark_cut_bursts();
       reset_block(RESET_CYCLES);
+      stale_checking = 1'b1;
       west_enable = 1'b1;
       west_stop = beat_total;
       clear_progress();
