@@ -72,7 +72,9 @@ marker rounds are gone.
 With the new script the first round ends at setup +10.9 ps (SS) and hold +10.0 ps (FF) on its own estimates, and the
 second, which starts from a hold miss of 3.8 ps at FF on its own extraction, ends at the same figures with 92,836
 cells, as sign-off 5 did. A fresh ``drt::check_drc`` on both results reports the same 284 violations of five types
-that it also reports on the routed database (288), where detailed route itself counted none; they are not explained.
+that it also reports on the routed database (288), where detailed route itself counted none. A later probe
+on sign-off 6's databases traced them to the check's own work tiles; none is a rule violation
+(``runs/check_drc.rst``).
 
 What remains
 ------------

@@ -72,7 +72,9 @@ tree (`runs/clock_spread.rst`); the ECO route runs in one pass without the DRT-1
 causes are found (`runs/eco_route.rst`); the stall comparison against an unstalled run, with its planted fault, and
 the mid-traffic reset with an access in the first cycle after reset (`doc/design_review.rst`); the stall and carrier
 loop records (`runs/stall.rst`, `runs/carrier_loop.rst`, on the paths of sign-offs 5 and 6); the hand-off views
-built from a clean checkout in sign-off 6; CI runs its two parts side by side. The bench checks that nothing is
+built from a clean checkout in sign-off 6; CI runs its two parts side by side; the markers that a fresh
+`drt::check_drc` gave on every routed database are artefacts of the check's own work tiles, none a rule violation
+(`runs/check_drc.rst`). The bench checks that nothing is
 offered or accepted from the second edge at which `rst_n` is sampled low, in every reset that it applies. Its
 mid-traffic reset meets three queued done reports and a waiting last symbol, none of which may appear after it, and
 the `reset` run offers a beat in the first cycle after the power-up reset.
@@ -98,8 +100,7 @@ Open:
   stitch; in sign-off 6 detailed route and the ECO brought it to +7.6 ps.
 - The crossing rule of the ECO lowers the risk of a DRT-1231 stop but the router recreates such crossings (224 after
   the first round). The in-session retry stays as a fallback; it reuses the router's stale state, so if it acts,
-  only the second round's fresh session clears its markers. A fresh `drt::check_drc` reports 284 violations of five
-  types on every routed database where detailed route counted none; they are not explained.
+  only the second round's fresh session clears its markers.
 - The block is 80% above the planned 52,000 cells (93,367 placed in sign-off 6, 85,346 synthesized). The state of eight contexts,
   the pipeline registers and the hold buffers account for it; no function was cut.
 - Two mutants survive that change nothing at the ports (an equalizer saturation compare bit that no value can
