@@ -1,15 +1,15 @@
 name,figure,value
 ubr,bench_cycles,8852
 ubr,bench_symbols_per_kcycle,1000
-ubr,cell_area_um2,13542.8
+ubr,cell_area_um2,13467.6
 ubr,core_area_um2,53280.8
 ubr,die_area_um2,54283.8
 ubr,excepted_endpoints,0
 ubr,exceptions,2
-ubr,hold_slack_ns,0.010007
+ubr,hold_slack_ns,0.010001
 ubr,period_ns,0.976562
-ubr,power_mw,82.9866
-ubr,setup_slack_ns,0.010308
+ubr,power_mw,83.5932
+ubr,setup_slack_ns,0.000235
 ubr,synth_cells,85346
 ubr,timed_endpoints,55222
-ubr,wire_length_um,521998
+ubr,wire_length_um,530796
