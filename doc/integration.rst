@@ -89,7 +89,7 @@ carry that insertion as the ``min_clock_tree_path`` and ``max_clock_tree_path`` 
 tree must deliver ``clk`` to the pin earlier than to its own registers by the block's insertion, so that the block's
 registers are clocked with the chip's. Otherwise the hold checks at the block's inputs grow by the insertion.
 
-The latest run records give these clock figures for the views of sign-off 5 (commit 887fc4c, flow of 125b9d1).
+The latest run record gives these clock figures for the views of sign-off 7 (commit 65ce3b1, fresh clone).
 
 .. list-table::
    :header-rows: 1
@@ -99,23 +99,20 @@ The latest run records give these clock figures for the views of sign-off 5 (com
      - Value
      - Run
    * - Clock latency of the registers, as the sign-off command reports it
-     - 405.6 ps
-     - sign-off 5
-   * - Spread of register clock arrival at SS
-     - 95.3 ps
-     - sign-off 5
+     - 436.1 ps
+     - sign-off 7
+   * - Spread of register clock arrival at SS, as the sign-off command reports it
+     - 52.6 ps
+     - sign-off 7
    * - Largest offset of a port register from the mean
-     - 43.5 ps
-     - sign-off 5
+     - 20.4 ps
+     - sign-off 7
    * - Largest clock pin slew at TT
-     - 40.6 ps
-     - sign-off 5
+     - 42.2 ps
+     - sign-off 7
 
-The clock tree has changed since sign-off 5. Clock tree 4 (commit a357929) aligns the gated branches after the tree
-builder. Right after the tree and its repair, on placement parasitics, it gives a mean insertion of 468.6 ps at SS
-where the flow of sign-off 5 gave 439.4 ps, a register spread of 57.9 ps at SS and 42.9 ps at FF, and port registers
-within 16.7 ps of the mean at SS. No run record yet shows routed views from that tree, so the figures of the next
-hand-off will differ from those of sign-off 5.
+The clock tree aligns its gated branches on delay buffers after the tree builder (``runs/clock_spread.rst``); in
+sign-off 5, before that step, the spread was 95.3 ps and the port registers lay up to 43.5 ps from the mean.
 
 Ports
 -----
@@ -179,8 +176,9 @@ The flip-flops are sorted by height into sixteen bands of equal count, and the c
 the lowest band. Inside a band the chain runs west to east in columns, up and down in turn, and the flip-flops of
 one leaf clock net follow each other in the order in which the path first meets that leaf. Each flip-flop shifts
 from the QN output of the one before, so the state inverts at every hop, and ``scan_out`` is inverted when the chain
-length is odd. In sign-off 5 the chains held 837 or 838 of the 13,404 flip-flops, and the project's scan check
-shifted through every chain on the final database.
+length is odd. The flip-flops of one gated branch follow each other inside a band, so that a chain crosses between
+branches about once a branch. In sign-off 7 the chains held 837 or 838 of the 13,404 flip-flops, and the project's
+scan check shifted through every chain on the final database.
 
 Power
 -----
@@ -220,9 +218,9 @@ estimates.
      - the typical SRAM views
    * - The Liberty views at SS and FF, which load the same typical SRAM view
      - the typical SRAM views
-   * - Power, 83.0 mW over the workload run in sign-off 5 (43.2 mW of it in the macros)
+   * - Power, 83.6 mW over the workload run in sign-off 7 (43.2 mW of it in the macros)
      - the typical SRAM views and the stated macro power
-   * - Static IR drop, 1.06% on the worst rail in sign-off 5
+   * - Static IR drop, 1.06% on the worst rail in sign-off 7
      - the stated macro power of 3 mW per staging and 2 mW per table SRAM
 
 Sign-off took the SRAMs as black boxes by their LEF pins, since the GDS holds no layout for them.

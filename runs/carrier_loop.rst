@@ -300,3 +300,72 @@ Worst slack into each stage's registers in sign-off 6 (commit 301f93c, fresh clo
 
 The derotator multiply is the tightest stage now, at 8.2 ps from the sine table's ``cos_q`` register, where sign-off 5
 read 21.9 ps from the gain unit's output. Every stage still meets setup at SS and hold at FF.
+
+Sign-off 7
+----------
+
+Worst slack into each stage's registers in sign-off 7 (commit 65ce3b1, fresh clone, aligned clock tree and the scan
+stitched by branch), from ``make path-reports`` on its final database, in ``func``. The latency check of that run
+printed 8 to 8 cycles over 8,040 pairs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 20 38 12 12 11
+
+   * - Cycle
+     - Stage
+     - Worst path at SS
+     - SS setup (ps)
+     - FF setup (ps)
+     - FF hold (ps)
+   * - 1
+     - derotator products
+     - ``cos_q[6]`` to ``prod_qc_high_q[17]``
+     - 17.4
+     - 428.9
+     - 39.5
+   * - 2
+     - derotator sums
+     - ``prod_qc_high_q[0]`` to ``round_q_q[13]``
+     - 24.9
+     - 452.8
+     - 32.1
+   * - 3
+     - slicer
+     - ``round_i_q[11]`` to ``ref_i_q[1]``
+     - 15.8
+     - 447.4
+     - 35.1
+   * - 4
+     - phase detector
+     - ``ref_i_q[1]`` to ``freq_step_q[17]``
+     - 21.7
+     - 447.7
+     - 18.8
+   * - 5
+     - loop filter
+     - ``freq_step_q[3]`` to ``g_ctx[2].freq[16]``
+     - 19.3
+     - 447.4
+     - 28.9
+   * - 6
+     - phase accumulator
+     - ``freq_round_q[2]`` to ``g_ctx[4].theta[14]``
+     - 86.1
+     - 456.4
+     - 14.7
+   * - 7
+     - sine index
+     - ``u_equalizer.g_ctl[1].stage_ctx[0]`` to ``index_q[9]``
+     - 183.1
+     - 503.2
+     - 53.0
+   * - 8
+     - sine table
+     - ``index_q[8]`` to ``sin_q[8]``
+     - 29.0
+     - 426.4
+     - 44.8
+
+The loop's worst stage is now the slicer (15.8 ps at SS); the block's worst path lies outside the loop, at the
+``e_ready`` port (``runs/stall.rst``).

@@ -326,3 +326,118 @@ The worst stall path is again ``u_fetch.g_ctx[4].u_win_gate`` at SS, now with 19
 comparison of stalled passes against an unstalled pass ran in sign-off 6's bench on the RTL and passed; on the
 netlists it passed on the synthesized netlist there, and on the final netlist only in the check-only run on the
 renamed copy of its database (``runs/signoff_6.rst``).
+
+Sign-off 7
+----------
+
+Sign-off 7 (commit 65ce3b1, fresh clone) adds the scan stitch that keeps each gated branch's leaves together. ``make
+path-reports`` on its final database read the registered ready at 481.7 ps at SS, its input path from ``e_ready``
+with 146.2 ps to spare, and 281 of 282 gates reached. The worst gate enable per unit, in ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - SS setup (ps)
+     - Gate, SS
+     - FF setup (ps)
+     - FF hold (ps)
+   * - ``u_carrier``
+     - 38.4
+     - ``u_carrier.g_ctx[0].u_freq_gate.u_icg``
+     - 469.8
+     - 172.5
+   * - ``u_context``
+     - 361.2
+     - ``u_context.u_control_gate.u_icg``
+     - 641.3
+     - 156.1
+   * - ``u_egress``
+     - 297.3
+     - ``u_egress.u_rpt_head_gate.u_icg``
+     - 581.1
+     - 153.5
+   * - ``u_equalizer``
+     - 43.3
+     - ``u_equalizer.g_ctx[1].u_taps_gate.u_icg``
+     - 423.7
+     - 214.9
+   * - ``u_farrow``
+     - 258.2
+     - ``u_farrow.g_ctl[5].u_ctl_gate.u_icg``
+     - 564.2
+     - 182.1
+   * - ``u_fetch``
+     - 37.4
+     - ``u_fetch.g_ctx[4].u_win_gate.u_icg``
+     - 432.7
+     - 147.2
+   * - ``u_gain``
+     - 38.9
+     - ``u_gain.g_ctx[0].u_accum_gate.u_icg``
+     - 471.3
+     - 174.0
+   * - ``u_ingress``
+     - 116.4
+     - ``u_ingress.u_err_data_gate.u_icg``
+     - 495.3
+     - 145.5
+   * - ``u_modem_table``
+     - 72.4
+     - ``u_modem_table.u_queue_gate.u_icg``
+     - 472.3
+     - 181.5
+   * - ``u_preamble``
+     - 57.6
+     - ``u_preamble.u_snapshot_gate.u_icg``
+     - 445.8
+     - 158.8
+   * - ``u_staging``
+     - 385.0
+     - ``u_staging.u_hold_gate.u_icg``
+     - 638.0
+     - 164.3
+   * - ``u_timing_loop``
+     - 51.1
+     - ``u_timing_loop.g_ctx[0].u_queue_gate.u_icg``
+     - 465.0
+     - 128.7
+
+The worst path from the registered ready is ``u_fetch.g_ctx[4].u_win_gate`` with 37.4 ps at SS (19.3 ps in sign-off
+6). The worst setup path of the whole block is now a port path: ``e_ready`` itself into the gates of the east output
+queues, which take it directly. The same report gives them at SS:
+
+.. code-block:: text
+
+   STALL SS max port gate u_egress.u_lasts_gate.u_icg              slack     0.6
+   STALL SS max port gate u_egress.u_rpt_head_gate.u_icg           slack     1.2
+   STALL SS max port gate u_egress.u_left_gate.u_icg               slack     7.1
+   STALL SS max port gate u_egress.u_sym_gate.u_icg                slack    25.7
+   STALL SS max port gate u_egress.u_rpt_control_gate.u_icg        slack    55.5
+
+The sign-off command read this path at +0.2 ps, the block's setup slack. Its report shows why it is long: the port's
+own buffer ``input1`` stands at (99.4, 65.3) um, 123 um west of the ``e_ready`` pin at (222.1, 63.2) um, where
+global placement pulled it towards its loads, so the block's port wire is driven by the driving cell of the
+constraints (a BUFx2) and takes 129 ps:
+
+.. code-block:: text
+
+                              0.4900    0.9563 ^ input external delay
+        1   30.3511    0.2459    0.1289    1.0852 ^ e_ready (in)
+        2    5.5565    0.0239    0.0297    1.1149 ^ input1/Y (BUFx12f_ASAP7_75t_SL)
+        2    1.9798    0.0100    0.0069    1.1218 v _117385_/Y (INVx5_ASAP7_75t_SL)
+        2    1.7672    0.0235    0.0306    1.1525 v _118293_/Y (OR3x1_ASAP7_75t_SL)
+        2    2.1896    0.0719    0.0185    1.1710 ^ _118320_/Y (NOR2x1_ASAP7_75t_SL)
+        2   15.2156    0.0262    0.0337    1.2046 ^ place4243/Y (BUFx10_ASAP7_75t_SL)
+        4   18.4195    0.0170    0.0223    1.2269 ^ rebuffer7994/Y (BUFx12f_ASAP7_75t_SL)
+        1    0.7654    0.0155    0.0163    1.2432 ^ _144215_/Y (OR3x1_ASAP7_75t_SL)
+                       0.0155    0.0001    1.2433 ^ u_egress.u_lasts_gate.u_icg/ENA (ICGx1_ASAP7_75t_L)
+   ...
+                                           0.0002   slack (MET)
+
+The ECO's setup repair stopped on these three gates in both rounds (``RSZ-0062``), since resizing cannot shorten the
+port wire. 72 of the block's 184 ports had their buffer more than 20 um from the pin after global placement. Placing
+each port buffer at its pin is the step that follows from this; it is not in the flow of sign-off 7.
+
+The comparison of stalled passes against an unstalled pass passed in sign-off 7's bench on the RTL, the synthesized
+and the final netlist.

@@ -4,14 +4,16 @@ Llanquihue-UBR is the timing and carrier recovery block of a DOCSIS 3.0 upstream
 matched-filtered samples of up to eight interleaved bursts from the west, recovers timing, gain and carrier phase
 for each burst with a preamble-aided start and decision-directed loops, and sends decided symbols (QPSK to 64-QAM)
 and one report per burst east to the Reed-Solomon decoder. It is one flat block in the ASAP7 kit, clocked at
-1.024 GHz, with four staging and four modem table SRAMs. The machine's sign-off command passed it (`SIGNOFF PASS`)
-in sign-off 5 (`runs/signoff_3.rst`), before the clock tree and ECO changes of this revision. Sign-off 6, from a
-fresh clone of commit 301f93c with those changes, gave `SIGNOFF FAIL`: its layout meets timing, routing, DRC and
-LVS, but the delay buffers of the clock tree shared their names with their nets, which no Verilog netlist can hold,
-so every check that reads the final netlist stopped (`runs/signoff_6.rst`). The names are fixed in the flow (commit
-1175d31); no fresh clone has run with the fix, so the block with this revision's clock tree is not signed off.
+1.024 GHz, with four staging and four modem table SRAMs.
 
-![Routed block of sign-off 6 (301f93c): staging SRAMs on the west edge, table SRAMs in the north-east corner, M7 straps over all](runs/routed.png)
+Status: sign-off 7, `make signoff` from a fresh clone of commit 65ce3b1 (`runs/signoff_7.rst`), passed every item of
+every check of the machine's sign-off command and every check of the project's own, but its verdict is
+`SIGNOFF FAIL`: ten rows of `signoff/pending`, left from sign-off 6's netlist name clash, no longer had anything
+failing under them, and the command fails a row that covers nothing. The rows are removed (f957b90). A fresh run
+without them has not been made, so the block is not signed off and release 1.0 has not been made. Setup slack is
++0.2 ps at SS, on a port path whose cause is found (below).
+
+![Routed block of sign-off 7 (65ce3b1): staging SRAMs on the west edge, table SRAMs in the north-east corner, M7 straps over all](runs/routed.png)
 
 The specification is in `doc/specification.rst`, the port-level interface in `doc/interface.rst`, the review
 findings with their covering runs in `doc/design_review.rst` and the notes for chip integration in
@@ -19,37 +21,32 @@ findings with their covering runs in `doc/design_review.rst` and the notes for c
 
 ## Targets and results
 
-The block has been taken through every stage to GDS and through the complete sign-off run in both modes, `func` and
-`shift`, at SS, TT and FF. `make signoff` ran as one uninterrupted command from a fresh clone of commit c0326f1
-(sign-off 3, `runs/signoff_3.rst`); sign-offs 4 and 5 ran it again in that checkout, where the ECO stage and
-everything after it were redone, the last at 887fc4c with the flow of 125b9d1. Figures come from sign-off 5 unless
-the row says otherwise. Since then the clock tree aligns its gated branches (clock tree 4, `runs/clock_spread.rst`)
-and the ECO routes in one pass (`runs/eco_route.rst`); those rows name their own runs. The block is flat, so its
-flat timing is the timing of this level.
+Figures come from sign-off 7 (fresh clone of 65ce3b1, `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`, 03:25 to
+07:36 on 2026-12-21) unless the row says otherwise. The block is flat, so its flat timing is the timing of this
+level.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 976.5625 ps in `func`, 10 ns in `shift`, slack not negative in every mode at every corner (5% derates, 30 ps setup and 10 ps hold uncertainty) | setup +10.3 ps (`func`, SS); hold +10.0 ps (FF), +26.5 ps (SS); `shift` setup +5.05 ns, hold +10.0 ps; 55,222 endpoints timed | sign-off 5 |
-| Outline | die of at most 54,300 um2, about 1.1 tall to 1 wide, 54% utilization at the start | 222.156 x 244.350 um (54,284 um2), fixed at RTL freeze | sign-off 5, floorplan of 6ee5868 (the same outline) |
-| Stall test | random `e_ready` patterns give the symbols and reports of an unstalled run | three stalled passes equal the unstalled pass on the RTL and on both netlists (four starts each); a planted fault in one carrier stage's gate is caught | bench of 1a2941c (`+test=seven +then=compare`), on the netlists of sign-off 5 |
-| Throughput | at least 1,000 symbols per 1,000 cycles with eight bursts tracking | 1,000 | sign-off 5, bench run `workload` |
-| Bench | every run passes on the RTL, the synthesized and the final netlist | 12 of 12 runs on the RTL; gate-level runs pass on both netlists from four starts | sign-off 5 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 18 of 20 | sign-off 5 |
-| Coverage | 90% of lines and branches | 99.6% of lines, 97.7% of branches | sign-off 5 |
-| Equivalence with the RTL | final netlist against the RTL (`rtl`) and the synthesized netlist (`equiv`) | both pass; 312 of 40,807 compare points of `rtl` rest on random runs, the rest proved | sign-off 5 |
-| Carrier loop latency | at most 8 cycles | 8 cycles | `make check-latency`, sign-off 5 |
-| Staging read to east port | at most 20 cycles, the same for every symbol | 19 cycles for all 8,048 symbols | `make check-latency`, sign-off 5 |
-| Control outputs after reset | never unknown, also with `e_ready` low | none unknown in 4,000 cycles | `make check-reset-x`, sign-off 5 |
-| Clock tree | port registers within 5% of the period (48.8 ps) of the mean arrival, clock pin slew at most 60 ps at TT | port registers within 43.5 ps of the mean; clock pin slew 40.6 ps at TT; mean insertion 405.6 ps at SS, skew 95.3 ps | sign-off 5 |
-| Clock tree, aligned branches | (as above) | port registers within 21.8 ps of the mean; clock skew 52.5 ps, insertion 432.1 ps at SS, clock pin slew 40.5 ps at TT; setup +7.6 ps (SS), hold +9.7 ps (FF), `shift` setup +5.04 ns; 93,367 placed cells, 5,587 hold buffers and 429 branch delay buffers (sign-off 5: 5,467 and none) | sign-off 6 (301f93c), `slack` and `clocks` passing |
-| Scan | 16 chains from `scan_in` to `scan_out`, shifted at 100 MHz | 16 chains of 837 or 838 flip-flops shift through on the final database | `make check-scan`, sign-off 5 |
-| Routing | no overflow, no marker, M1 to M7 | overflow 0 at global route; 0 router markers after detailed route and after the second ECO round; no DRC deck violation in the 115 windows that the deck ran on; 522 mm of wire. Sign-off 6: 0 markers after detailed route and after an ECO round that routed in one pass, DRC and LVS passing | sign-offs 3, 5 and 6 |
-| Power | from the workload's activity | 83.0 mW over the 8.6 us workload run (internal 45.9, switching 15.9, leakage 1.2; clock 8.5, macros 43.2) | sign-off 5 |
-| Static IR | at most 3% per rail, with sources at the assumed chip M8 crossings (24 um pitch) | 1.06% (7.4 mV), worst rail | sign-off 5 |
-| Utilization | 54% of the core at the floorplan | 53.93% at the floorplan, 56.47% routed with taps (limit 58%) | `make check-utilization`, sign-off 5 |
-| SLVT share | at most 32% of cells | 4.45% of 92,837 cells (4,129 SLVT) | `make check-slvt`, sign-off 5 |
-| Size | about 52,000 placed cells | 92,837 placed cells (85,346 synthesized, 13,404 flip-flops) with `EQ_TAPS` = 4 | sign-off 5, `runs/first_synthesis.rst` |
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` in sign-off 5: 29 checks pass, none open; `record` not compared, since the run wrote the record file. Sign-off 3 (fresh clone): `SIGNOFF FAIL`, `structure` and `electrical`; sign-off 4: `SIGNOFF FAIL`, `slack` (hold -3.9 ps). Sign-off 6 (fresh clone, aligned tree): `SIGNOFF FAIL`, 21 checks pass, eight fail on the netlist name clash and stand in `signoff/pending` | sign-offs 3, 4, 5 and 6 |
+| Clock | 976.5625 ps in `func`, 10 ns in `shift`, slack not negative in every mode at every corner (5% derates, 30 ps setup and 10 ps hold uncertainty) | setup +0.2 ps (`func`, SS); hold +10.0 ps (FF), +26.4 ps (SS); `shift` setup +5.01 ns, hold +10.0 ps; 55,222 endpoints timed | sign-off 7 |
+| Outline | die of at most 54,300 um2, about 1.1 tall to 1 wide, 54% utilization at the start | 222.156 x 244.350 um (54,284 um2), fixed at RTL freeze; 53.93% at the floorplan | sign-off 7 |
+| Stall test | random `e_ready` patterns give the symbols and reports of an unstalled run | three stalled passes equal the unstalled pass on the RTL and on both netlists; a planted fault in one carrier stage's gate is caught | sign-off 7 (`+test=seven +then=compare`) |
+| Throughput | at least 1,000 symbols per 1,000 cycles with eight bursts tracking | 1,000 | sign-off 7, bench run `workload` |
+| Bench | every run passes on the RTL, the synthesized and the final netlist | 12 of 12 runs on the RTL; 24 gate-level items on both netlists | sign-off 7; the reset checks of 7835d86 on sign-off 7's netlists (`runs/signoff_7.rst`) |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 18 of 20 | sign-off 7 |
+| Coverage | 90% of lines and branches | 99.6% of lines, 97.7% of branches | sign-off 7 |
+| Equivalence with the RTL | final netlist against the RTL (`rtl`) and the synthesized netlist (`equiv`) | both pass with `scan_en` at 0 (scan outputs not compared); 315 of 40,807 compare points of `rtl` rest on 20,000 random cycles, the rest proved | sign-off 7 |
+| Carrier loop latency | at most 8 cycles | 8 cycles | `make check-latency`, sign-off 7 |
+| Staging read to east port | at most 20 cycles, the same for every symbol | 19 cycles for all 8,048 symbols | `make check-latency`, sign-off 7 |
+| Control outputs after reset | never unknown, also with `e_ready` low | none unknown in 4,000 cycles | `make check-reset-x`, sign-off 7 |
+| Clock tree | port registers within 5% of the period (48.8 ps) of the mean arrival, clock pin slew at most 60 ps at TT | port registers within 20.4 ps of the mean; clock pin slew 42.2 ps at TT; mean insertion 436.1 ps at SS, skew 52.6 ps (95.3 in sign-off 5) | sign-off 7 |
+| Scan | 16 chains from `scan_in` to `scan_out`, shifted at 100 MHz | 16 chains of 837 or 838 flip-flops shift through on the final database | `make check-scan`, sign-off 7 |
+| Routing | no overflow, no marker, M1 to M7 | overflow 0 at global route; 0 router markers after detailed route and after both ECO rounds; no DRC deck violation in the 115 windows that the deck ran on; 531 mm of wire | sign-off 7 |
+| Power | from the workload's activity | 83.6 mW over the workload run (internal 46.3, switching 16.1, leakage 1.2; clock 9.1, macros 43.2) | sign-off 7 |
+| Static IR | at most 3% per rail, with sources at the assumed chip M8 crossings (24 um pitch) | 1.06% (7.4 mV), worst rail | sign-off 7 |
+| Utilization | 54% of the core at the floorplan | 53.93% at the floorplan, 56.33% routed with taps (limit 58%) | `make check-utilization`, sign-off 7 |
+| SLVT share | at most 32% of cells | 4.49% of 91,789 cells (4,117 SLVT) | `make check-slvt`, sign-off 7 |
+| Size | about 52,000 placed cells | 91,789 placed cells (85,346 synthesized, 13,404 flip-flops, 3,991 hold buffers) with `EQ_TAPS` = 4 | sign-off 7, `runs/first_synthesis.rst` |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL` in sign-off 7: every item passed but the ten stale pending rows, now removed. Earlier: `SIGNOFF PASS` in sign-off 5 (not from a fresh clone), `SIGNOFF FAIL` in sign-offs 3, 4 and 6 | sign-offs 3 to 7 |
 
 ## Closed and open
 
@@ -67,41 +64,46 @@ channel after the clock tree.
 Closed since sign-off 4: the hold miss, by a second ECO round on its own extraction of the first round's result.
 
 Closed since sign-off 5: the outline is fixed at its RTL freeze figures and meets the locked die area goal; the
-clock tree aligns the gated branches, which brings the port registers within 17 ps of the mean at SS and FF after the
-tree (`runs/clock_spread.rst`); the ECO route runs in one pass without the DRT-1231 stop or the stale markers, whose
-causes are found (`runs/eco_route.rst`); the stall comparison against an unstalled run, with its planted fault, and
-the mid-traffic reset with an access in the first cycle after reset (`doc/design_review.rst`); the stall and carrier
-loop records (`runs/stall.rst`, `runs/carrier_loop.rst`, on the paths of sign-offs 5 and 6); the hand-off views
-built from a clean checkout in sign-off 6; CI runs its two parts side by side; the markers that a fresh
-`drt::check_drc` gave on every routed database are artefacts of the check's own work tiles, none a rule violation
-(`runs/check_drc.rst`). The bench checks that nothing is
-offered or accepted from the second edge at which `rst_n` is sampled low, in every reset that it applies. Its
-mid-traffic reset meets three queued done reports and a waiting last symbol, none of which may appear after it, and
-the `reset` run offers a beat in the first cycle after the power-up reset.
+clock tree aligns the gated branches, which brings the clock skew from 95.3 to 52.6 ps and the port registers within
+20.4 ps of the mean (`runs/clock_spread.rst`); the scan stitch keeps each gated branch's leaves together, which took
+the hold buffers from 5,587 (sign-off 6) to 3,991; the ECO route runs in one pass without the DRT-1231 stop or the
+stale markers, whose causes are found (`runs/eco_route.rst`); the delay buffers' nets are named apart from the
+buffers, so the final netlist reads and every check that reads it passed in sign-off 7; the stall comparison
+against an unstalled run, with its planted fault, and the mid-traffic reset with an access in the first cycle after
+reset (`doc/design_review.rst`); the stall and carrier loop records (`runs/stall.rst`, `runs/carrier_loop.rst`, on
+the paths of sign-offs 5, 6 and 7); the hand-off views built from a clean checkout in sign-off 7, with a netlist that
+holds no name clash; the record file renewed from sign-off 7 (`runs/signoff.csv`); CI runs its two parts side by
+side; the markers that a fresh `drt::check_drc` gave on every routed database are artefacts of the check's own work
+tiles, none a rule violation (`runs/check_drc.rst`). The bench checks that nothing is offered or accepted from the
+second edge at which `rst_n` is sampled low, in every reset that it applies. Its mid-traffic reset meets three
+queued done reports and a waiting last symbol, none of which may appear after it, and the `reset` run offers a beat
+in the first cycle after the power-up reset.
 
 Open:
 
-- Sign-off 6 (fresh clone of 301f93c) failed gatesim, equiv, rtl, structure, crossings, power, ir and parasitics,
-  all on the name clash of the branch delay buffers; the items stand in `signoff/pending`. The flow names the nets
-  apart since 1175d31. On a copy of sign-off 6's database with the nets renamed outside the flow, structure,
-  crossings, equiv, parasitics, gatesim (24 of 24, the comparison run included), power (83.6 mW), ir (1.06%) and
-  rtl passed in a check-only run (`runs/signoff_6.rst`); that is evidence, not a sign-off. A fresh clone of the
-  fixed flow has not run. `make signoff` stopped its own checks at the scan simulation on the same clash; all of
-  them passed afterwards (the scan simulation on the renamed copy). The netlist view of sign-off 6 holds the clash,
-  so no view of this revision is ready for hand-off, and the record file is still sign-off 5's.
-- Hold buffers stay near 4,500 at the tree stage against an aim of fewer than 2,000. They sit mostly on scan-in hops
-  (2,110 directly in front of SI pins) and SRAM inputs (581), whose views ask for 50 ps of hold, not on the register
-  spread. The delay buffers that align the branches at SS are BUFx2 cells, which leave branches up to about 47 ps
-  apart at FF, so scan hops between branches still miss hold there. The scan stitch now keeps each branch's leaves
-  together, which took the tree stage's hold buffers from 4,498 to 3,582 on sign-off 6's tree and passed global
-  route (overflow 0, setup -32.2 ps); it has not run through routing and sign-off. Aligning at FF as well has not
-  been run.
-- Setup after global route is -26.9 ps with the aligned tree (-13.6 ps before) and -32.2 ps with the branch
-  stitch; in sign-off 6 detailed route and the ECO brought it to +7.6 ps.
+- No fresh run has given `SIGNOFF PASS` since the flow changed after sign-off 5: sign-off 7's only failures were the
+  stale pending rows, now removed. The release run (`make signoff SIGNOFF_ARGS=--release` from a fresh clone,
+  comparing the record) has not been made, so there is no release 1.0 yet.
+- Setup slack is +0.2 ps at SS (+7.6 in sign-off 6). The worst paths run from the `e_ready` port straight into the
+  gates of the east output queues (`u_egress.u_lasts_gate`, `u_rpt_head_gate`, `u_left_gate`). Global placement
+  pulled the port's own buffer 123 um from the pin towards its loads, so the port wire hangs on the driving cell of
+  the constraints and takes 129 ps; 72 of 184 ports had their buffer more than 20 um from the pin. The ECO's
+  repair cannot shorten that wire (`runs/stall.rst`, sign-off 7). Placing each port buffer at its pin is not in the
+  flow of sign-off 7.
+- Hold buffers are 3,991 in the final database against an aim of fewer than 2,000. At the tree stage they sit
+  mostly on scan-in hops and SRAM inputs, whose views ask for 50 ps of hold, not on the register spread. The delay
+  buffers that align the branches at SS are BUFx2 cells, which leave branches up to about 47 ps apart at FF.
+  Aligning at FF as well has not been run.
+- CI took 1,507 s (25 minutes) on its last landing, against an aim of 20. Its long pole is the flow through global
+  placement (global placement alone 19.9 minutes in sign-off 7); the function checks finish earlier beside it.
+  Making global placement faster changes the layout and the recorded figures, so it has not been tried.
+- The reset bench prints, but does not bound, the edge at which `w_ready` rises after reset, since the interface says
+  only that it can rise after edge H + 1; its check on bursts cut by a reset watches only tags with no output
+  expected after the reset, and the symbol half of its power-up check was not seen to fail on a bad input.
 - The crossing rule of the ECO lowers the risk of a DRT-1231 stop but the router recreates such crossings (224 after
   the first round). The in-session retry stays as a fallback; it reuses the router's stale state, so if it acts,
   only the second round's fresh session clears its markers.
-- The block is 80% above the planned 52,000 cells (93,367 placed in sign-off 6, 85,346 synthesized). The state of eight contexts,
+- The block is 77% above the planned 52,000 cells (91,789 placed in sign-off 7, 85,346 synthesized). The state of eight contexts,
   the pipeline registers and the hold buffers account for it; no function was cut.
 - Two mutants survive that change nothing at the ports (an equalizer saturation compare bit that no value can
   reach, and the reset of a written-beat counter that is cleared again before any use). Two control mutants
@@ -127,15 +129,12 @@ signed off.
 The test command is `make test`, which `.ci/run` calls. It runs the model's unit tests, then two parts side by side
 with pinned thread counts: the sign-off command's lock, design, bench, coverage, mutant and fault checks (7 jobs),
 and the flow through global placement with its floorplan check and `signoff run --early` on the placed database (8
-threads). A local run of `make test` on 943bcdb from a fresh clone, with an empty `HOME`, at 3 jobs and 4 threads beside
-sign-off 6, passed in 23.9 minutes (the function part in about 14, the flow part in 23.3). The full thread counts, at
-which CI runs against its aim of 20 minutes, were not timed here.
+threads). CI ran it in 1,507 s on the landing of 65ce3b1.
 
 `make signoff` rebuilds every result from the committed files: all stages to GDS, the complete sign-off run, the
 hand-off views, the picture of the routed block, the stall and carrier loop path reports and the project's own
-checks. From a fresh clone of c0326f1 it ran as one command in 2 hours 36 minutes with 8 threads, at up to 19.1 GB
-of memory (sign-off 3, `runs/signoff_3.rst`). Sign-off 6, from a fresh clone of 301f93c, is the first run of the
-present flow from a fresh clone.
+checks. From a fresh clone of 65ce3b1 it ran as one command in 4 hours 11 minutes with 8 threads, at up to 19.4 GB
+of memory (sign-off 7, `runs/signoff_7.rst`); detailed route and the two ECO rounds take about 90 minutes of it.
 
 | Command | Result |
 |---|---|
