@@ -21,11 +21,50 @@ estimate_parasitics -placement
 repair_design
 global_connect
 
+# each port's own buffer stands at its pin. Global placement pulls it
+# towards its loads (the e_ready buffer 125 um into the core in sign-off 7),
+# which leaves the long wire to the driver outside the block and adds its
+# delay to the port path; the clock port's net is the tree's
+set clock_ports {}
+foreach clk [all_clocks] {
+  foreach source [get_property $clk sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set port_buffers 0
+set port_distance 0.0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  set master [$inst getMaster]
+  if {![string match BUF* [$master getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2 - [$master getHeight] / 2}]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+  lassign [$inst getLocation] x0 y0
+  set port_distance [expr {max($port_distance, (abs($x - $x0) + abs($y - $y0)) / double([$block getDbUnitsPerMicron]))}]
+  $inst setLocation $x $y
+  incr port_buffers
+}
+puts [format "port buffers set at their pins: %d, the farthest %.1f um away" $port_buffers $port_distance]
+
 # the legalizer ignores soft blockages, so hard copies keep logic out of the
 # table channels while it runs; buffers of later repairs may still go there.
 # a cell that the placer pulled up a channel towards the macro pins may
 # have to move the channel's length to its mouth
-set block [ord::get_db_block]
 set channel_blocks {}
 set channel_length 0.0
 foreach blockage [$block getBlockages] {

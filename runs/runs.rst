@@ -253,6 +253,15 @@ project's own extraction for detailed route 2 and ECO 1, the sign-off command's 
      - 0
      - 0 (router, both ECO rounds), 0 (deck)
      - 30,012
+   * - port buffers at their pins, to global route
+     - place.tcl of this change, from sign-off 7's global placement
+     - global route
+     - -9.4
+     - -86.8
+     - +4.3 (FF), 20.5 (SS)
+     - 0
+     - not run
+     - not read
    * - ``check_drc`` probe on sign-off 6's routed databases
      - 301f93c databases, scripts in ``runs/check_drc/``
      - read only
@@ -267,7 +276,7 @@ Records: ``first_synthesis.rst``, ``place_1.rst``, ``place_2.rst``, ``groute_1.r
 both tries of clock tree 2), ``groute_2.rst``, ``droute.rst`` (detailed routes 1 and 2), ``eco_1.rst``,
 ``signoff_1.rst`` (sign-offs 1 and 2), ``signoff_3.rst`` (sign-off 3 from a fresh clone, the ECO stop and
 sign-offs 4 and 5, with the stages from placement 4 on), ``clock_spread.rst`` (clock tree 4), ``eco_route.rst`` (the ECO
-route in one pass), ``signoff_6.rst``, ``signoff_7.rst`` and ``check_drc.rst`` (OpenROAD's own DRC on the routed block); ``stall.rst`` and ``carrier_loop.rst`` tell how the stall and the carrier loop
+route in one pass), ``signoff_6.rst``, ``signoff_7.rst``, ``port_buffers.rst`` (port buffers at their pins) and ``check_drc.rst`` (OpenROAD's own DRC on the routed block); ``stall.rst`` and ``carrier_loop.rst`` tell how the stall and the carrier loop
 closed. Pictures: ``place.png`` (placement 2), ``groute_congestion.png``
 (global route 2) and ``routed.png`` (the routed block of sign-off 7, drawn from its GDS by ``make final-image``).
 ``signoff.csv`` holds the main figures of sign-off 7, written by the sign-off command's ``--record``, which the record

@@ -11,7 +11,8 @@ every check of the machine's sign-off command and every check of the project's o
 `SIGNOFF FAIL`: ten rows of `signoff/pending`, left from sign-off 6's netlist name clash, no longer had anything
 failing under them, and the command fails a row that covers nothing. The rows are removed (f957b90). A fresh run
 without them has not been made, so the block is not signed off and release 1.0 has not been made. Setup slack is
-+0.2 ps at SS, on a port path whose cause is found (below).
++0.2 ps at SS, on a port path whose cause is found; the flow has since placed port buffers at their pins, judged at
+global route only (below).
 
 ![Routed block of sign-off 7 (65ce3b1): staging SRAMs on the west edge, table SRAMs in the north-east corner, M7 straps over all](runs/routed.png)
 
@@ -84,12 +85,13 @@ Open:
 - No fresh run has given `SIGNOFF PASS` since the flow changed after sign-off 5: sign-off 7's only failures were the
   stale pending rows, now removed. The release run (`make signoff SIGNOFF_ARGS=--release` from a fresh clone,
   comparing the record) has not been made, so there is no release 1.0 yet.
-- Setup slack is +0.2 ps at SS (+7.6 in sign-off 6). The worst paths run from the `e_ready` port straight into the
-  gates of the east output queues (`u_egress.u_lasts_gate`, `u_rpt_head_gate`, `u_left_gate`). Global placement
-  pulled the port's own buffer 123 um from the pin towards its loads, so the port wire hangs on the driving cell of
-  the constraints and takes 129 ps; 72 of 184 ports had their buffer more than 20 um from the pin. The ECO's
-  repair cannot shorten that wire (`runs/stall.rst`, sign-off 7). Placing each port buffer at its pin is not in the
-  flow of sign-off 7.
+- Setup slack is +0.2 ps at SS in sign-off 7 (+7.6 in sign-off 6). The worst paths ran from the `e_ready` port
+  straight into the gates of the east output queues, whose port buffer global placement had pulled 123 um from the
+  pin, so the port wire hung on the driving cell of the constraints (129 ps; `runs/stall.rst`, sign-off 7). Since
+  sign-off 7 the flow sets every port buffer at its pin before detailed placement; from sign-off 7's global
+  placement that took setup after the tree from -33.5 to -1.2 ps and at global route from -32.2 to -9.4 ps, overflow
+  0, with no port among the worst endpoints (`runs/port_buffers.rst`). It has not been routed or signed off, so the
+  README's figures are still those of sign-off 7's flow, and the change may move them past the record's 2%.
 - Hold buffers are 3,991 in the final database against an aim of fewer than 2,000. At the tree stage they sit
   mostly on scan-in hops and SRAM inputs, whose views ask for 50 ps of hold, not on the register spread. The delay
   buffers that align the branches at SS are BUFx2 cells, which leave branches up to about 47 ps apart at FF.
