@@ -119,7 +119,9 @@ Ports
 
 The west inputs are budgeted at 440 ps and ``e_ready`` at 490 ps of the 976.5625 ps period outside the block, the
 outputs at 390 ps. In shift mode every input has 45% and every output 40% of the 10 ns period. The budgets assume a
-BUFx2 driver and a 5 fF load at each port. ``scan_en`` is held at 0 in functional mode and at 1 in shift mode, and
+BUFx2 driver and a 5 fF load at each port. Every port but ``clk`` has a buffer of its own, which the flow sets at the
+pin before detailed placement (since commit b36f52d; in sign-off 7 the ``e_ready`` buffer still stood 123 um from
+its pin, ``runs/port_buffers.rst``), so that the chip's driver sees a short stub. ``scan_en`` is held at 0 in functional mode and at 1 in shift mode, and
 is not timed as data in either mode.
 
 The decoder's ``e_ready`` must never wait for a valid before it is raised (interface document, Transfers). The

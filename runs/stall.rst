@@ -437,7 +437,8 @@ constraints (a BUFx2) and takes 129 ps:
 
 The ECO's setup repair stopped on these three gates in both rounds (``RSZ-0062``), since resizing cannot shorten the
 port wire. 72 of the block's 184 ports had their buffer more than 20 um from the pin after global placement. Placing
-each port buffer at its pin is the step that follows from this; it is not in the flow of sign-off 7.
+each port buffer at its pin is the step that follows from this; it is not in the flow of sign-off 7, and the flow
+does it since b36f52d (``runs/port_buffers.rst``, judged at global route).
 
 The comparison of stalled passes against an unstalled pass passed in sign-off 7's bench on the RTL, the synthesized
 and the final netlist.
