@@ -101,7 +101,8 @@ Open:
   Making global placement faster changes the layout and the recorded figures, so it has not been tried.
 - The reset bench prints, but does not bound, the edge at which `w_ready` rises after reset, since the interface says
   only that it can rise after edge H + 1; its check on bursts cut by a reset watches only tags with no output
-  expected after the reset, and the symbol half of its power-up check was not seen to fail on a bad input.
+  expected after the reset. The symbol half of its power-up check was seen to fail on a faulted copy
+  (`runs/reset_checks.rst`).
 - The crossing rule of the ECO lowers the risk of a DRT-1231 stop but the router recreates such crossings (224 after
   the first round). The in-session retry stays as a fallback; it reuses the router's stale state, so if it acts,
   only the second round's fresh session clears its markers.
