@@ -45,10 +45,10 @@ signoff: final check-power-sources
 CI_FUNCTION_JOBS ?= 7
 CI_FLOW_THREADS ?= 8
 .PHONY: ci-function ci-flow
-test: model
+test:
 	$(MAKE) --no-print-directory -j2 -Otarget ci-function ci-flow
 
-ci-function:
+ci-function: model
 	$(MAKE) --no-print-directory function NUM_THREADS=$(CI_FUNCTION_JOBS)
 
 ci-flow:

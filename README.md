@@ -96,9 +96,11 @@ Open:
   mostly on scan-in hops and SRAM inputs, whose views ask for 50 ps of hold, not on the register spread. The delay
   buffers that align the branches at SS are BUFx2 cells, which leave branches up to about 47 ps apart at FF.
   Aligning at FF as well has not been run.
-- CI took 1,507 s (25 minutes) on its last landing, against an aim of 20. Its long pole is the flow through global
-  placement (global placement alone 19.9 minutes in sign-off 7); the function checks finish earlier beside it.
-  Making global placement faster changes the layout and the recorded figures, so it has not been tried.
+- CI took 1,506 s (25 minutes) on its last landing, against an aim of 20. Its long pole is the flow through global
+  placement, and 12 of global placement's 16 minutes go into one rebuffering pass in its first timing-driven
+  iteration. Removing the buffers before placement took global placement to 5.3 minutes but cost 4.1 ps of setup
+  and 440 hold buffers at global route, so it is not taken (`runs/ci_time.rst`). The model's unit tests now run
+  beside the flow rather than ahead of it (about 50 s).
 - The reset bench prints, but does not bound, the edge at which `w_ready` rises after reset, since the interface says
   only that it can rise after edge H + 1; its check on bursts cut by a reset watches only tags with no output
   expected after the reset. The symbol half of its power-up check was seen to fail on a faulted copy
@@ -129,10 +131,10 @@ Verilator, Icarus Verilog, KLayout and Python 3 with NumPy and pytest, and the A
 scripts under `$FLOW_HOME/platforms/asap7`. Only `SIGNOFF PASS` from `signoff run signoff/ubr.toml` counts as
 signed off.
 
-The test command is `make test`, which `.ci/run` calls. It runs the model's unit tests, then two parts side by side
-with pinned thread counts: the sign-off command's lock, design, bench, coverage, mutant and fault checks (7 jobs),
-and the flow through global placement with its floorplan check and `signoff run --early` on the placed database (8
-threads). CI ran it in 1,507 s on the landing of 65ce3b1.
+The test command is `make test`, which `.ci/run` calls. It runs two parts side by side with pinned thread counts:
+the model's unit tests followed by the sign-off command's lock, design, bench, coverage, mutant and fault checks (7
+jobs), and the flow through global placement with its floorplan check and `signoff run --early` on the placed
+database (8 threads). CI ran it in 1,507 s on the landing of 65ce3b1.
 
 `make signoff` rebuilds every result from the committed files: all stages to GDS, the complete sign-off run, the
 hand-off views, the picture of the routed block, the stall and carrier loop path reports and the project's own
