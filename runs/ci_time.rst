@@ -77,8 +77,35 @@ global route at 7 threads, against the release run's own stages (the same flow w
 
 Global placement would take 11 minutes less, which brings CI near its aim, but the layout is worse where it counts:
 4.1 ps less setup slack and five and a half times the negative slack at global route, and 440 more hold buffers
-against an aim that is already missed. The change is not taken. Moving the first timing-driven iteration to a lower
-overflow, where the pass ran in a minute, has not been tried; it changes the layout too, so either change needs a
-new record and a new sign-off run.
+against an aim that is already missed. The change is not taken.
+
+Moving the timing-driven iterations
+-----------------------------------
+
+With ``-timing_driven_net_reweight_overflow {30 20}`` the first timing-driven iteration came at 30% overflow rather
+than 63%. Its rebuffering pass was just as slow (9.4 minutes, with the same slowdown over the last 24,000 pins), so
+the slow pass follows from removing the synthesis buffers, not from the overflow at which it runs. Global placement
+took 16.8 minutes at 7 threads and ended at -1.6 ps, but the gain did not last:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Flow of c34f27a
+     - Iterations at 30% and 20%
+   * - setup after global placement, WNS / TNS (ps)
+     - -19.1 / -30.4
+     - -1.6 / -1.6
+   * - hold buffers after the tree
+     - 3,574
+     - 4,010
+   * - setup at global route, WNS / TNS (ps)
+     - -9.4 / -86.8
+     - -9.5 / -154.3
+   * - cells at global route
+     - 91,665
+     - 91,944
+
+Neither change is taken, and CI stays above its aim.
 
 The model's unit tests (50 s) ran ahead of both parts; they now run in the function part, beside the flow.
