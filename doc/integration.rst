@@ -89,7 +89,7 @@ carry that insertion as the ``min_clock_tree_path`` and ``max_clock_tree_path`` 
 tree must deliver ``clk`` to the pin earlier than to its own registers by the block's insertion, so that the block's
 registers are clocked with the chip's. Otherwise the hold checks at the block's inputs grow by the insertion.
 
-The latest run record gives these clock figures for the views of sign-off 7 (commit 65ce3b1, fresh clone).
+The run record of release 1.0 gives these clock figures for its views (commit c34f27a, fresh clone).
 
 .. list-table::
    :header-rows: 1
@@ -99,17 +99,17 @@ The latest run record gives these clock figures for the views of sign-off 7 (com
      - Value
      - Run
    * - Clock latency of the registers, as the sign-off command reports it
-     - 436.1 ps
-     - sign-off 7
+     - 435.6 ps
+     - release 1.0
    * - Spread of register clock arrival at SS, as the sign-off command reports it
-     - 52.6 ps
-     - sign-off 7
+     - 49.3 ps
+     - release 1.0
    * - Largest offset of a port register from the mean
-     - 20.4 ps
-     - sign-off 7
+     - 20.7 ps at SS, 15.5 ps at FF
+     - release 1.0
    * - Largest clock pin slew at TT
-     - 42.2 ps
-     - sign-off 7
+     - 40.8 ps
+     - release 1.0
 
 The clock tree aligns its gated branches on delay buffers after the tree builder (``runs/clock_spread.rst``); in
 sign-off 5, before that step, the spread was 95.3 ps and the port registers lay up to 43.5 ps from the mean.
@@ -120,8 +120,8 @@ Ports
 The west inputs are budgeted at 440 ps and ``e_ready`` at 490 ps of the 976.5625 ps period outside the block, the
 outputs at 390 ps. In shift mode every input has 45% and every output 40% of the 10 ns period. The budgets assume a
 BUFx2 driver and a 5 fF load at each port. Every port but ``clk`` has a buffer of its own, which the flow sets at the
-pin before detailed placement (since commit b36f52d; in sign-off 7 the ``e_ready`` buffer still stood 123 um from
-its pin, ``runs/port_buffers.rst``), so that the chip's driver sees a short stub. ``scan_en`` is held at 0 in functional mode and at 1 in shift mode, and
+pin before detailed placement (in release 1.0 the ``e_ready`` buffer stands 1.9 um from its pin,
+``runs/port_buffers.rst``), so that the chip's driver sees a short stub. ``scan_en`` is held at 0 in functional mode and at 1 in shift mode, and
 is not timed as data in either mode.
 
 The decoder's ``e_ready`` must never wait for a valid before it is raised (interface document, Transfers). The
@@ -179,7 +179,7 @@ the lowest band. Inside a band the chain runs west to east in columns, up and do
 one leaf clock net follow each other in the order in which the path first meets that leaf. Each flip-flop shifts
 from the QN output of the one before, so the state inverts at every hop, and ``scan_out`` is inverted when the chain
 length is odd. The flip-flops of one gated branch follow each other inside a band, so that a chain crosses between
-branches about once a branch. In sign-off 7 the chains held 837 or 838 of the 13,404 flip-flops, and the project's
+branches about once a branch. In release 1.0 the chains held 837 or 838 of the 13,404 flip-flops, and the project's
 scan check shifted through every chain on the final database.
 
 Power
@@ -220,9 +220,9 @@ estimates.
      - the typical SRAM views
    * - The Liberty views at SS and FF, which load the same typical SRAM view
      - the typical SRAM views
-   * - Power, 83.6 mW over the workload run in sign-off 7 (43.2 mW of it in the macros)
+   * - Power, 83.6 mW over the workload run in release 1.0 (43.2 mW of it in the macros)
      - the typical SRAM views and the stated macro power
-   * - Static IR drop, 1.06% on the worst rail in sign-off 7
+   * - Static IR drop, 1.06% on the worst rail in release 1.0
      - the stated macro power of 3 mW per staging and 2 mW per table SRAM
 
 Sign-off took the SRAMs as black boxes by their LEF pins, since the GDS holds no layout for them.

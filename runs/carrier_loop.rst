@@ -369,3 +369,90 @@ printed 8 to 8 cycles over 8,040 pairs.
 
 The loop's worst stage is now the slicer (15.8 ps at SS); the block's worst path lies outside the loop, at the
 ``e_ready`` port (``runs/stall.rst``).
+
+Release 1.0
+-----------
+
+Worst slack into each stage's registers in release 1.0 (commit c34f27a, fresh clone, ``--release``), from ``make
+path-reports`` on its final database, in ``func``. The latency check of that run printed 8 to 8 cycles over 8,040
+pairs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 20 38 12 12 11
+
+   * - Cycle
+     - Stage
+     - Worst path at SS
+     - SS setup (ps)
+     - FF setup (ps)
+     - FF hold (ps)
+   * - 1
+     - derotator products
+     - ``cos_q[6]`` to ``prod_qc_high_q[17]``
+     - 8.6
+     - 419.4
+     - 39.6
+   * - 2
+     - derotator sums
+     - ``prod_qc_high_q[0]`` to ``round_q_q[13]``
+     - 29.1
+     - 455.3
+     - 33.0
+   * - 3
+     - slicer
+     - ``round_i_q[11]`` to ``ref_i_q[1]``
+     - 15.7
+     - 447.4
+     - 35.6
+   * - 4
+     - phase detector
+     - ``ref_i_q[1]`` to ``freq_step_q[17]``
+     - 24.2
+     - 448.7
+     - 20.1
+   * - 5
+     - loop filter
+     - ``freq_step_q[3]`` to ``g_ctx[1].freq[12]``
+     - 19.6
+     - 446.7
+     - 29.5
+   * - 6
+     - phase accumulator
+     - ``freq_round_q[2]`` to ``g_ctx[4].theta[14]``
+     - 90.3
+     - 459.2
+     - 13.4
+   * - 7
+     - sine index
+     - ``u_equalizer.g_ctl[1].stage_ctx[0]`` to ``index_q[9]``
+     - 182.9
+     - 500.9
+     - 52.9
+   * - 8
+     - sine table
+     - ``index_q[8]`` to ``sin_q[8]``
+     - 30.9
+     - 431.3
+     - 48.2
+
+The derotator products are the tightest stage again, at 8.6 ps from the sine table's ``cos_q`` register. The
+register drives 55 loads through one buffer, and the capture register's clock arrives 69 ps before the launch
+clock, of which clock reconvergence pessimism gives back 26.9 ps:
+
+.. code-block:: text
+
+                      465.5  465.5   clock network delay (propagated)
+     5    4.6   69.6   86.9  552.4 ^ u_carrier.cos_q[6]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+    55   49.4   70.8   50.2  603.8 ^ place6669/Y (BUFx10_ASAP7_75t_L)
+               145.5   43.5  647.3 ^ _090808_/A (XNOR2x2_ASAP7_75t_L)
+   ...
+                14.5    0.2 1342.2 v u_carrier.prod_qc_high_q[17]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                      396.6 1373.2   clock network delay (propagated)
+                      -30.0 1343.2   clock uncertainty
+                       26.9 1370.1   clock reconvergence pessimism
+                      -19.3 1350.8   library setup time
+                               8.6   slack (MET)
+
+The block's worst setup path (+8.5 ps in the sign-off command) lies outside the loop, from the carrier unit's stage
+context into the timing loop's ``late_q`` register.

@@ -271,13 +271,42 @@ project's own extraction for detailed route 2 and ECO 1, the sign-off command's 
      - not read
      - 279 check markers, each at a work tile edge; none a rule violation (deck at every site)
      - not read
+   * - buffers removed before global placement
+     - global_place.tcl with ``remove_buffers``, from sign-off 7's power grid
+     - global route
+     - -13.5
+     - -481.5
+     - +7.7 (FF), 14.3 (SS)
+     - 0
+     - not run
+     - not read
+   * - timing-driven iterations at 30% and 20% overflow
+     - global_place.tcl with the iterations moved, from sign-off 7's power grid
+     - global route
+     - -9.5
+     - -154.3
+     - +4.3 (FF), 12.0 (SS)
+     - 0
+     - not run
+     - not read
+   * - release 1.0 (fresh clone, ``--release``)
+     - c34f27a
+     - complete sign-off run, SIGNOFF PASS
+     - +8.5
+     - 0
+     - +8.3 (FF), +26.6 (SS)
+     - 0
+     - 0 (router, both ECO rounds), 0 (deck)
+     - 30,027
 
 Records: ``first_synthesis.rst``, ``place_1.rst``, ``place_2.rst``, ``groute_1.rst``, ``cts_2.rst`` (placement 3 and
 both tries of clock tree 2), ``groute_2.rst``, ``droute.rst`` (detailed routes 1 and 2), ``eco_1.rst``,
 ``signoff_1.rst`` (sign-offs 1 and 2), ``signoff_3.rst`` (sign-off 3 from a fresh clone, the ECO stop and
 sign-offs 4 and 5, with the stages from placement 4 on), ``clock_spread.rst`` (clock tree 4), ``eco_route.rst`` (the ECO
-route in one pass), ``signoff_6.rst``, ``signoff_7.rst``, ``port_buffers.rst`` (port buffers at their pins) and ``check_drc.rst`` (OpenROAD's own DRC on the routed block); ``stall.rst`` and ``carrier_loop.rst`` tell how the stall and the carrier loop
+route in one pass), ``signoff_6.rst``, ``signoff_7.rst``, ``port_buffers.rst`` (port buffers at their pins), ``check_drc.rst`` (OpenROAD's own DRC on the routed block),
+``ci_time.rst`` (the two global placement runs above), ``reset_checks.rst`` (the power-up check on a faulted copy)
+and ``release_1.0.rst``; ``stall.rst`` and ``carrier_loop.rst`` tell how the stall and the carrier loop
 closed. Pictures: ``place.png`` (placement 2), ``groute_congestion.png``
-(global route 2) and ``routed.png`` (the routed block of sign-off 7, drawn from its GDS by ``make final-image``).
+(global route 2) and ``routed.png`` (the routed block of release 1.0, drawn from its GDS by ``make final-image``).
 ``signoff.csv`` holds the main figures of sign-off 7, written by the sign-off command's ``--record``, which the record
-check compares each later run with.
+check compares each later run with; release 1.0 lay within 2% of every one.

@@ -442,3 +442,111 @@ does it since b36f52d (``runs/port_buffers.rst``, judged at global route).
 
 The comparison of stalled passes against an unstalled pass passed in sign-off 7's bench on the RTL, the synthesized
 and the final netlist.
+
+Release 1.0
+-----------
+
+Release 1.0 (commit c34f27a, fresh clone, ``--release``) is the first run with each port buffer set at its pin
+before detailed placement. ``make path-reports`` on its final database read the registered ready at 483.0 ps at SS,
+its input path from ``e_ready`` with 241.4 ps to spare (146.2 in sign-off 7), and 281 of 282 gates reached. The
+worst gate enable per unit, in ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - SS setup (ps)
+     - Gate, SS
+     - FF setup (ps)
+     - FF hold (ps)
+   * - ``u_carrier``
+     - 51.2
+     - ``u_carrier.g_ctx[0].u_freq_gate.u_icg``
+     - 477.8
+     - 177.4
+   * - ``u_context``
+     - 350.8
+     - ``u_context.u_control_gate.u_icg``
+     - 637.3
+     - 157.7
+   * - ``u_egress``
+     - 294.1
+     - ``u_egress.u_rpt_head_gate.u_icg``
+     - 578.1
+     - 156.5
+   * - ``u_equalizer``
+     - 49.3
+     - ``u_equalizer.g_ctx[7].u_taps_gate.u_icg``
+     - 441.2
+     - 218.0
+   * - ``u_farrow``
+     - 248.8
+     - ``u_farrow.g_ctl[5].u_ctl_gate.u_icg``
+     - 561.0
+     - 183.6
+   * - ``u_fetch``
+     - 28.2
+     - ``u_fetch.g_ctx[4].u_win_gate.u_icg``
+     - 428.5
+     - 143.9
+   * - ``u_gain``
+     - 51.6
+     - ``u_gain.g_ctx[0].u_accum_gate.u_icg``
+     - 481.1
+     - 179.1
+   * - ``u_ingress``
+     - 123.1
+     - ``u_ingress.u_err_data_gate.u_icg``
+     - 500.1
+     - 146.4
+   * - ``u_modem_table``
+     - 82.7
+     - ``u_modem_table.u_queue_gate.u_icg``
+     - 481.0
+     - 184.9
+   * - ``u_preamble``
+     - 92.7
+     - ``u_preamble.u_acc_gate.u_icg``
+     - 473.4
+     - 155.2
+   * - ``u_staging``
+     - 352.7
+     - ``u_staging.u_hold_gate.u_icg``
+     - 616.8
+     - 166.2
+   * - ``u_timing_loop``
+     - 53.1
+     - ``u_timing_loop.g_ctx[0].u_queue_gate.u_icg``
+     - 466.6
+     - 130.2
+
+The worst path from the registered ready is ``u_fetch.g_ctx[4].u_win_gate`` with 28.2 ps at SS (37.4 in sign-off
+7). The ``e_ready`` port paths into the east output queues' gates are no longer the block's worst:
+
+.. code-block:: text
+
+   STALL SS max port gate u_egress.u_lasts_gate.u_icg              slack    23.8
+   STALL SS max port gate u_egress.u_left_gate.u_icg               slack    28.6
+   STALL SS max port gate u_egress.u_rpt_head_gate.u_icg           slack    31.4
+   STALL SS max port gate u_egress.u_sym_gate.u_icg                slack    66.3
+   STALL SS max port gate u_egress.u_rpt_control_gate.u_icg        slack    70.8
+
+The port buffer ``input1`` now stands at (220.2, 63.2) um, 1.9 um from the pin, and drives the wire towards the
+gates itself. The port wire takes 20.1 ps where it took 129:
+
+.. code-block:: text
+
+                      490.0  957.5 v input external delay
+     1    6.5   40.2   20.1  977.6 v e_ready (in)
+                40.2    0.0  977.6 v input1/A (BUFx6f_ASAP7_75t_SL)
+     2   24.7   33.1   26.7 1004.3 v input1/Y (BUFx6f_ASAP7_75t_SL)
+               123.8   39.7 1044.0 v _117385_/A (INVx3_ASAP7_75t_SL)
+   ...
+                17.1    0.1 1223.0 v u_egress.u_lasts_gate.u_icg/ENA (ICGx1_ASAP7_75t_L)
+   ...
+                              23.8   slack (MET)
+
+The sign-off command's worst setup path at SS is now inside the block (``u_carrier.g_ctl[2].stage_ctx[2]`` to
+``u_timing_loop.late_q_q[14]``, +8.5 ps). The comparison of three stalled passes against an unstalled pass, the two
+stall runs and the reset run passed in the release run's bench on the RTL, the synthesized and the final netlist
+(24 gate-level items), and the planted fault in a carrier stage's gate was caught.

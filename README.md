@@ -6,15 +6,15 @@ for each burst with a preamble-aided start and decision-directed loops, and send
 and one report per burst east to the Reed-Solomon decoder. It is one flat block in the ASAP7 kit, clocked at
 1.024 GHz, with four staging and four modem table SRAMs.
 
-Status: sign-off 7, `make signoff` from a fresh clone of commit 65ce3b1 (`runs/signoff_7.rst`), passed every item of
-every check of the machine's sign-off command and every check of the project's own, but its verdict is
-`SIGNOFF FAIL`: ten rows of `signoff/pending`, left from sign-off 6's netlist name clash, no longer had anything
-failing under them, and the command fails a row that covers nothing. The rows are removed (f957b90). A fresh run
-without them has not been made, so the block is not signed off and release 1.0 has not been made. Setup slack is
-+0.2 ps at SS, on a port path whose cause is found; the flow has since placed port buffers at their pins, judged at
-global route only (below).
+Release 1.0 is commit c34f27a. From a fresh clone of that commit with an empty `build/`, `make signoff
+NUM_THREADS=8 SIGNOFF_ARGS=--release` ran as one command and gave `SIGNOFF PASS` (30 checks passed, 4 not
+applicable, nothing pending), compared within 2% with the record of sign-off 7, and every check of the project's own
+passed (`runs/release_1.0.rst`). The block is signed off at 1.024 GHz with +8.5 ps of setup slack at SS and +8.3 ps
+of hold slack at FF. The commits after c34f27a add run records, narrow this README's open items and move the
+model's unit tests within the test command; none changes what the flow, the bench or the sign-off configuration
+reads.
 
-![Routed block of sign-off 7 (65ce3b1): staging SRAMs on the west edge, table SRAMs in the north-east corner, M7 straps over all](runs/routed.png)
+![Routed block of release 1.0 (c34f27a): staging SRAMs on the west edge, table SRAMs in the north-east corner, M7 straps over all](runs/routed.png)
 
 The specification is in `doc/specification.rst`, the port-level interface in `doc/interface.rst`, the review
 findings with their covering runs in `doc/design_review.rst` and the notes for chip integration in
@@ -22,32 +22,31 @@ findings with their covering runs in `doc/design_review.rst` and the notes for c
 
 ## Targets and results
 
-Figures come from sign-off 7 (fresh clone of 65ce3b1, `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record`, 03:25 to
-07:36 on 2026-12-21) unless the row says otherwise. The block is flat, so its flat timing is the timing of this
-level.
+Figures come from release 1.0 (fresh clone of c34f27a, `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release`, 08:53
+to 12:17 on 2026-12-21). The block is flat, so its flat timing is the timing of this level.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 976.5625 ps in `func`, 10 ns in `shift`, slack not negative in every mode at every corner (5% derates, 30 ps setup and 10 ps hold uncertainty) | setup +0.2 ps (`func`, SS); hold +10.0 ps (FF), +26.4 ps (SS); `shift` setup +5.01 ns, hold +10.0 ps; 55,222 endpoints timed | sign-off 7 |
-| Outline | die of at most 54,300 um2, about 1.1 tall to 1 wide, 54% utilization at the start | 222.156 x 244.350 um (54,284 um2), fixed at RTL freeze; 53.93% at the floorplan | sign-off 7 |
-| Stall test | random `e_ready` patterns give the symbols and reports of an unstalled run | three stalled passes equal the unstalled pass on the RTL and on both netlists; a planted fault in one carrier stage's gate is caught | sign-off 7 (`+test=seven +then=compare`) |
-| Throughput | at least 1,000 symbols per 1,000 cycles with eight bursts tracking | 1,000 | sign-off 7, bench run `workload` |
-| Bench | every run passes on the RTL, the synthesized and the final netlist | 12 of 12 runs on the RTL; 24 gate-level items on both netlists | sign-off 7; the reset checks of 7835d86 on sign-off 7's netlists (`runs/signoff_7.rst`) |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 18 of 20 | sign-off 7 |
-| Coverage | 90% of lines and branches | 99.6% of lines, 97.7% of branches | sign-off 7 |
-| Equivalence with the RTL | final netlist against the RTL (`rtl`) and the synthesized netlist (`equiv`) | both pass with `scan_en` at 0 (scan outputs not compared); 315 of 40,807 compare points of `rtl` rest on 20,000 random cycles, the rest proved | sign-off 7 |
-| Carrier loop latency | at most 8 cycles | 8 cycles | `make check-latency`, sign-off 7 |
-| Staging read to east port | at most 20 cycles, the same for every symbol | 19 cycles for all 8,048 symbols | `make check-latency`, sign-off 7 |
-| Control outputs after reset | never unknown, also with `e_ready` low | none unknown in 4,000 cycles | `make check-reset-x`, sign-off 7 |
-| Clock tree | port registers within 5% of the period (48.8 ps) of the mean arrival, clock pin slew at most 60 ps at TT | port registers within 20.4 ps of the mean; clock pin slew 42.2 ps at TT; mean insertion 436.1 ps at SS, skew 52.6 ps (95.3 in sign-off 5) | sign-off 7 |
-| Scan | 16 chains from `scan_in` to `scan_out`, shifted at 100 MHz | 16 chains of 837 or 838 flip-flops shift through on the final database | `make check-scan`, sign-off 7 |
-| Routing | no overflow, no marker, M1 to M7 | overflow 0 at global route; 0 router markers after detailed route and after both ECO rounds; no DRC deck violation in the 115 windows that the deck ran on; 531 mm of wire | sign-off 7 |
-| Power | from the workload's activity | 83.6 mW over the workload run (internal 46.3, switching 16.1, leakage 1.2; clock 9.1, macros 43.2) | sign-off 7 |
-| Static IR | at most 3% per rail, with sources at the assumed chip M8 crossings (24 um pitch) | 1.06% (7.4 mV), worst rail | sign-off 7 |
-| Utilization | 54% of the core at the floorplan | 53.93% at the floorplan, 56.33% routed with taps (limit 58%) | `make check-utilization`, sign-off 7 |
-| SLVT share | at most 32% of cells | 4.49% of 91,789 cells (4,117 SLVT) | `make check-slvt`, sign-off 7 |
-| Size | about 52,000 placed cells | 91,789 placed cells (85,346 synthesized, 13,404 flip-flops, 3,991 hold buffers) with `EQ_TAPS` = 4 | sign-off 7, `runs/first_synthesis.rst` |
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL` in sign-off 7: every item passed but the ten stale pending rows, now removed. Earlier: `SIGNOFF PASS` in sign-off 5 (not from a fresh clone), `SIGNOFF FAIL` in sign-offs 3, 4 and 6 | sign-offs 3 to 7 |
+| Clock | 976.5625 ps in `func`, 10 ns in `shift`, slack not negative in every mode at every corner (5% derates, 30 ps setup and 10 ps hold uncertainty) | setup +8.5 ps (`func`, SS); hold +8.3 ps (FF), +26.6 ps (SS); `shift` setup +5.04 ns, hold +8.3 ps; 55,222 endpoints timed | release 1.0 |
+| Outline | die of at most 54,300 um2, about 1.1 tall to 1 wide, 54% utilization at the start | 222.156 x 244.350 um (54,284 um2), fixed at RTL freeze; 53.93% at the floorplan | release 1.0 |
+| Stall test | random `e_ready` patterns give the symbols and reports of an unstalled run | three stalled passes equal the unstalled pass on the RTL and on both netlists; a planted fault in one carrier stage's gate is caught | release 1.0 (`+test=seven +then=compare`) |
+| Throughput | at least 1,000 symbols per 1,000 cycles with eight bursts tracking | 1,000 | release 1.0, bench run `workload` |
+| Bench | every run passes on the RTL, the synthesized and the final netlist | 12 of 12 runs on the RTL; 24 gate-level items on both netlists | release 1.0 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 18 of 20 | release 1.0 |
+| Coverage | 90% of lines and branches | 99.6% of lines, 97.7% of branches | release 1.0 |
+| Equivalence with the RTL | final netlist against the RTL (`rtl`) and the synthesized netlist (`equiv`) | both pass with `scan_en` at 0 (scan outputs not compared); 315 of 40,807 compare points of `rtl` rest on 20,000 random cycles, the rest proved | release 1.0 |
+| Carrier loop latency | at most 8 cycles | 8 cycles | `make check-latency`, release 1.0 |
+| Staging read to east port | at most 20 cycles, the same for every symbol | 19 cycles for all 8,048 symbols | `make check-latency`, release 1.0 |
+| Control outputs after reset | never unknown, also with `e_ready` low | none unknown in 4,000 cycles | `make check-reset-x`, release 1.0 |
+| Clock tree | port registers within 5% of the period (48.8 ps) of the mean arrival, clock pin slew at most 60 ps at TT | port registers within 20.7 ps of the mean at SS (15.5 at FF); clock pin slew 40.8 ps at TT; mean insertion 435.6 ps at SS, skew 49.3 ps | release 1.0 |
+| Scan | 16 chains from `scan_in` to `scan_out`, shifted at 100 MHz | 16 chains of 837 or 838 flip-flops shift through on the final database | `make check-scan`, release 1.0 |
+| Routing | no overflow, no marker, M1 to M7 | overflow 0 at global route; 0 router markers after detailed route and after both ECO rounds; no DRC deck violation in the 115 windows that the deck ran on; 532 mm of wire | release 1.0 |
+| Power | from the workload's activity | 83.6 mW over the workload run (internal 46.3, switching 16.1, leakage 1.2; clock 9.2, macros 43.2) | release 1.0 |
+| Static IR | at most 3% per rail, with sources at the assumed chip M8 crossings (24 um pitch) | 1.06% (7.4 mV), worst rail | release 1.0 |
+| Utilization | 54% of the core at the floorplan | 53.93% at the floorplan, 56.36% routed with taps (limit 58%) | `make check-utilization`, release 1.0 |
+| SLVT share | at most 32% of cells | 4.47% of 92,000 cells (4,110 SLVT) | `make check-slvt`, release 1.0 |
+| Size | about 52,000 placed cells | 92,000 placed cells (85,346 synthesized, 13,404 flip-flops, 4,217 hold buffers) with `EQ_TAPS` = 4 | release 1.0, `runs/first_synthesis.rst` |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, with `--release` and the record compared | release 1.0 |
 
 ## Closed and open
 
@@ -56,60 +55,48 @@ generated cases; the RTL of every unit at full size; the self-checking bench wit
 coverage (in CI); the constraints of both modes; the flow from synthesis through scan, clock tree, routing, an ECO
 stage, fill, GDS and the hand-off views (`make views`: LEF, Liberty at SS and FF each from a session of its own,
 netlist, SPEF at SS and FF, SDC of both modes); the project's own checks of scan chains, reset, utilization, SLVT
-share, latencies, pin sides and macro orientation, each seen to fail on a bad input; one uninterrupted `make signoff`
-from a fresh clone (sign-off 3). Closed since sign-off 2: the `rtl` check passes (synthesis now names each
-flip-flop after its RTL register bit and keeps registers with a constant next state), the staging SRAM pairs stand
-0.48 um apart and detailed route leaves no marker, and no cell other than a buffer or inverter is left in a table
-channel after the clock tree.
+share, latencies, pin sides and macro orientation, each seen to fail on a bad input; sign-off and release 1.0 from a
+fresh clone.
 
-Closed since sign-off 4: the hold miss, by a second ECO round on its own extraction of the first round's result.
-
-Closed since sign-off 5: the outline is fixed at its RTL freeze figures and meets the locked die area goal; the
-clock tree aligns the gated branches, which brings the clock skew from 95.3 to 52.6 ps and the port registers within
-20.4 ps of the mean (`runs/clock_spread.rst`); the scan stitch keeps each gated branch's leaves together, which took
-the hold buffers from 5,587 (sign-off 6) to 3,991; the ECO route runs in one pass without the DRT-1231 stop or the
-stale markers, whose causes are found (`runs/eco_route.rst`); the delay buffers' nets are named apart from the
-buffers, so the final netlist reads and every check that reads it passed in sign-off 7; the stall comparison
-against an unstalled run, with its planted fault, and the mid-traffic reset with an access in the first cycle after
-reset (`doc/design_review.rst`); the stall and carrier loop records (`runs/stall.rst`, `runs/carrier_loop.rst`, on
-the paths of sign-offs 5, 6 and 7); the hand-off views built from a clean checkout in sign-off 7, with a netlist that
-holds no name clash; the record file renewed from sign-off 7 (`runs/signoff.csv`); CI runs its two parts side by
-side; the markers that a fresh `drt::check_drc` gave on every routed database are artefacts of the check's own work
-tiles, none a rule violation (`runs/check_drc.rst`). The bench checks that nothing is offered or accepted from the
-second edge at which `rst_n` is sampled low, in every reset that it applies. Its mid-traffic reset meets three
-queued done reports and a waiting last symbol, none of which may appear after it, and the `reset` run offers a beat
-in the first cycle after the power-up reset.
+On the way there: synthesis names each flip-flop after its RTL register bit, so the `rtl` check pairs them; the
+staging SRAM pairs stand 0.48 um apart, and detailed route leaves no marker; a second ECO round on its own
+extraction mends what the first leaves; the outline is fixed at its RTL freeze figures and meets the locked die area
+goal; the clock tree aligns the gated branches, which brought the clock skew from 95.3 ps (sign-off 5) to 49.3 ps
+and the port registers from 43.5 to within 20.7 ps of the mean (`runs/clock_spread.rst`); the scan stitch keeps each
+gated branch's leaves together, which took the hold buffers from 5,587 (sign-off 6) to about 4,000; the ECO route
+runs in one pass without the DRT-1231 stop or the stale markers (`runs/eco_route.rst`); the delay buffers' nets are
+named apart from the buffers, so the final netlist reads; every port buffer stands at its pin, which took the
+`e_ready` port paths from +0.2 ps (sign-off 7) to +23.8 ps (`runs/port_buffers.rst`, `runs/stall.rst`). The stall
+comparison against an unstalled run, with its planted fault, and the mid-traffic reset with an access in the first
+cycle after reset pass on the RTL and both netlists (`doc/design_review.rst`). The stall and carrier loop records
+(`runs/stall.rst`, `runs/carrier_loop.rst`) follow the paths from sign-off 5 to release 1.0. The markers that a
+fresh `drt::check_drc` gives on a routed database are artefacts of the check's own work tiles, none a rule violation
+(`runs/check_drc.rst`). The bench checks that nothing is offered or accepted from the second edge at which `rst_n` is
+sampled low, in every reset that it applies; its mid-traffic reset meets three queued done reports and a waiting
+last symbol, and the `reset` run offers a beat in the first cycle after the power-up reset, whose report and symbol
+halves were each seen to fail on a faulted copy (`runs/reset_checks.rst`).
 
 Open:
 
-- No fresh run has given `SIGNOFF PASS` since the flow changed after sign-off 5: sign-off 7's only failures were the
-  stale pending rows, now removed. The release run (`make signoff SIGNOFF_ARGS=--release` from a fresh clone,
-  comparing the record) has not been made, so there is no release 1.0 yet.
-- Setup slack is +0.2 ps at SS in sign-off 7 (+7.6 in sign-off 6). The worst paths ran from the `e_ready` port
-  straight into the gates of the east output queues, whose port buffer global placement had pulled 123 um from the
-  pin, so the port wire hung on the driving cell of the constraints (129 ps; `runs/stall.rst`, sign-off 7). Since
-  sign-off 7 the flow sets every port buffer at its pin before detailed placement; from sign-off 7's global
-  placement that took setup after the tree from -33.5 to -1.2 ps and at global route from -32.2 to -9.4 ps, overflow
-  0, with no port among the worst endpoints (`runs/port_buffers.rst`). It has not been routed or signed off, so the
-  README's figures are still those of sign-off 7's flow, and the change may move them past the record's 2%.
-- Hold buffers are 3,991 in the final database against an aim of fewer than 2,000. At the tree stage they sit
-  mostly on scan-in hops and SRAM inputs, whose views ask for 50 ps of hold, not on the register spread. The delay
-  buffers that align the branches at SS are BUFx2 cells, which leave branches up to about 47 ps apart at FF.
-  Aligning at FF as well has not been run.
+- Hold buffers are 4,217 in the final database of release 1.0 against an aim of fewer than 2,000. At the tree stage
+  they sit mostly on scan-in hops and SRAM inputs, whose views ask for 50 ps of hold, not on the register spread.
+  The delay buffers that align the branches at SS are BUFx2 cells, which leave branches up to about 47 ps apart at
+  FF. Aligning at FF as well has not been run.
 - CI took 1,506 s (25 minutes) on its last landing, against an aim of 20. Its long pole is the flow through global
   placement, and 12 of global placement's 16 minutes go into one rebuffering pass in its first timing-driven
-  iteration. Removing the buffers before placement took global placement to 5.3 minutes but cost 4.1 ps of setup
-  and 440 hold buffers at global route, so it is not taken (`runs/ci_time.rst`). The model's unit tests now run
-  beside the flow rather than ahead of it (about 50 s).
+  iteration, which removes the synthesis buffers. Removing them before placement took global placement to 5.3
+  minutes but cost 4.1 ps of setup and 440 hold buffers at global route, and moving the timing-driven iterations
+  did not make the pass faster, so neither is taken (`runs/ci_time.rst`). The model's unit tests now run beside the
+  flow rather than ahead of it (about 50 s).
 - The reset bench prints, but does not bound, the edge at which `w_ready` rises after reset, since the interface says
   only that it can rise after edge H + 1; its check on bursts cut by a reset watches only tags with no output
-  expected after the reset. The symbol half of its power-up check was seen to fail on a faulted copy
-  (`runs/reset_checks.rst`).
-- The crossing rule of the ECO lowers the risk of a DRT-1231 stop but the router recreates such crossings (224 after
-  the first round). The in-session retry stays as a fallback; it reuses the router's stale state, so if it acts,
-  only the second round's fresh session clears its markers.
-- The block is 77% above the planned 52,000 cells (91,789 placed in sign-off 7, 85,346 synthesized). The state of eight contexts,
-  the pipeline registers and the hold buffers account for it; no function was cut.
+  expected after the reset.
+- The crossing rule of the ECO lowers the risk of a DRT-1231 stop but the router recreates such crossings (244 kept
+  nets in release 1.0's first round). The in-session retry stays as a fallback; it reuses the router's stale
+  state, so if it acts, only the second round's fresh session clears its markers. It did not act in sign-offs 6 and
+  7 or in release 1.0.
+- The block is 77% above the planned 52,000 cells (92,000 placed in release 1.0, 85,346 synthesized). The state of
+  eight contexts, the pipeline registers and the hold buffers account for it; no function was cut.
 - Two mutants survive that change nothing at the ports (an equalizer saturation compare bit that no value can
   reach, and the reset of a written-beat counter that is cleared again before any use). Two control mutants
   survive for the same reason (a clock gate enable that only adds loads of the same data, and a CORDIC half-step
@@ -134,12 +121,15 @@ signed off.
 The test command is `make test`, which `.ci/run` calls. It runs two parts side by side with pinned thread counts:
 the model's unit tests followed by the sign-off command's lock, design, bench, coverage, mutant and fault checks (7
 jobs), and the flow through global placement with its floorplan check and `signoff run --early` on the placed
-database (8 threads). CI ran it in 1,507 s on the landing of 65ce3b1.
+database (8 threads). CI ran it in 1,506 s on the landing of c34f27a, with the model's unit tests still ahead of
+both parts.
 
 `make signoff` rebuilds every result from the committed files: all stages to GDS, the complete sign-off run, the
 hand-off views, the picture of the routed block, the stall and carrier loop path reports and the project's own
-checks. From a fresh clone of 65ce3b1 it ran as one command in 4 hours 11 minutes with 8 threads, at up to 19.4 GB
-of memory (sign-off 7, `runs/signoff_7.rst`); detailed route and the two ECO rounds take about 90 minutes of it.
+checks. From a fresh clone of c34f27a it ran as one command in 3 hours 23 minutes with 8 threads, at up to 19.6 GB
+of memory (release 1.0, `runs/release_1.0.rst`); detailed route and the two ECO rounds take about an hour of it.
+With `SIGNOFF_ARGS=--release` the sign-off command applies the release bars and compares the record
+`runs/signoff.csv`; with `SIGNOFF_ARGS=--record` it writes the record instead.
 
 | Command | Result |
 |---|---|
