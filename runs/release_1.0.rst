@@ -2,7 +2,7 @@ Release 1.0
 ===========
 
 Release 1.0 is commit c34f27a. ``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release`` ran from a fresh clone of
-that commit with an empty ``build/`` and an empty home folder, as one command from 08:53 to 12:17 on 2026-12-21
+that commit with an empty ``build/``, as one command from 08:53 to 12:17 on 2026-12-21
 (3 h 23 min with the views, the picture, the path reports and the project's own checks), and exited 0. It is the
 first fresh run with each port buffer set at its pin before detailed placement.
 
