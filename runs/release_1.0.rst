@@ -137,8 +137,8 @@ Stages
 On its own extraction the ECO's first round read setup +2.5 ps and hold -20.1 ps at SS (-18.7 ps at FF, 222
 endpoints), added 329 hold buffers, touched 908 nets (244 of them kept nets crossing a gcell line over a pin) and
 ended with 0 markers at setup +8.5 ps and FF hold +10.0 ps. The second round read no violation and changed nothing,
-so its 2.8 minutes are the whole cost of keeping it. Global placement to the first ECO round ran beside experiments of up to 7
-threads; the release run had the other 8 of the machine's 15 cores throughout.
+so its 2.8 minutes are the whole cost of keeping it. Global placement to the first ECO round ran beside
+experiments of up to 7 threads and two short bench runs of up to 3 jobs.
 
 Views
 -----
