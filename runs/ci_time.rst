@@ -108,4 +108,6 @@ took 16.8 minutes at 7 threads and ended at -1.6 ps, but the gain did not last:
 
 Neither change is taken, and CI stays above its aim.
 
-The model's unit tests (50 s) ran ahead of both parts; they now run in the function part, beside the flow.
+The model's unit tests (50 s) ran ahead of both parts; they now run in the function part, beside the flow. With
+that, ``.ci/run`` from a fresh clone of b746667 with an empty home folder passed on this machine in 1,415 s: the
+function part ended after about 7 minutes, the flow part after 1,413 s.

@@ -122,7 +122,7 @@ The test command is `make test`, which `.ci/run` calls. It runs two parts side b
 the model's unit tests followed by the sign-off command's lock, design, bench, coverage, mutant and fault checks (7
 jobs), and the flow through global placement with its floorplan check and `signoff run --early` on the placed
 database (8 threads). CI ran it in 1,506 s on the landing of c34f27a, with the model's unit tests still ahead of
-both parts.
+both parts; `.ci/run` from a fresh clone of b746667 with an empty home folder passed here in 1,415 s.
 
 `make signoff` rebuilds every result from the committed files: all stages to GDS, the complete sign-off run, the
 hand-off views, the picture of the routed block, the stall and carrier loop path reports and the project's own
