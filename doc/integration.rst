@@ -8,9 +8,9 @@ Figures that come from a run name it, and the run is described in the project's 
 Views
 -----
 
-Every view but the SDC is built from the final layout in ``build/flow/final/``. ``make views`` builds the LEF, the
-netlist, both Liberty views, both SPEF files and both SDC files, and ``make final`` builds the GDS. ``make signoff``
-builds all of them.
+Every view is built from the final layout in ``build/flow/final/``. ``make views`` builds the LEF, the netlist, both
+Liberty views, both SPEF files and the four SDC files, and ``make final`` builds the GDS. ``make signoff`` builds all
+of them and checks the SDC files.
 
 .. list-table::
    :header-rows: 1
@@ -41,10 +41,11 @@ builds all of them.
      - ``views-spef``
      - ``flow/view_spef.tcl`` (OpenROAD ``extract_parasitics``)
      - ``build/flow/views/ubr_SS.spef``, ``build/flow/views/ubr_FF.spef``
-   * - SDC, ``func`` and ``shift``
+   * - SDC, ``func`` and ``shift`` at SS and FF
      - ``views-sdc``
-     - A copy of the signed-off constraints of each mode
-     - ``build/flow/views/ubr_func.sdc``, ``build/flow/views/ubr_shift.sdc``
+     - ``flow/view_sdc.tcl`` (OpenROAD), one session for each mode and corner, on the final database and the SPEF of
+       the corner
+     - ``build/flow/views/ubr_func_SS.sdc``, ``ubr_func_FF.sdc``, ``ubr_shift_SS.sdc``, ``ubr_shift_FF.sdc``
 
 The GDS holds the standard cells as instances of the kit's cell layouts. The kit ships no layout of the SRAM macros,
 so the GDS holds them as empty cells under their macro names, and sign-off took them as black boxes by their LEF
@@ -65,9 +66,92 @@ into every arc. There is no Liberty view of the ``shift`` mode, whose port budge
 The SPEF files hold the parasitics of the final layout. The kit has one set of extraction rules, so the script
 extracts once, writes the SS file and copies it to the FF file. Both files therefore hold the same extraction.
 
-The SDC files are the constraints that sign-off read. They source ``/opt/signoff/sdc.tcl``, the sign-off command's
-procedure that sets every port budget against the register nearest the mean clock arrival. A chip flow that reads
-them needs that file or its own equivalent.
+The SDC files hold the constraints of one mode at one corner and read without any other file. They carry the clock,
+its uncertainty, the case analysis of ``scan_en``, the derates, the port driving cell and the port loads as the
+constraints set them, with the clock propagated, and every port delay as a number against ``-clock clk``. The
+constraints set each port budget against the register nearest the mean clock arrival, which the sign-off command's
+procedure picks when the constraints are read. OpenSTA counts such a delay from the propagated clock arrival at that
+register's clock pin, the late arrival for ``-max`` and the early one for ``-min``, at outputs as at inputs, and
+gives it no reconvergence credit. ``flow/view_sdc.tcl`` reads the final database, the SPEF of the corner and then
+the constraints, in the order in which sign-off reads them, and writes each input delay as the budget plus that
+arrival and each output delay as the budget less it. The first lines of each file name its sources, the register
+and both arrivals. The project's final timing (``flow/final_timing.tcl``) reads the constraints before the SPEF and
+so picks another register, ``u_ingress.cfg_buffer_q[10]$_DFF_P_``, whose arrivals at SS in release 1.0 were 0.51 ps
+(late) and 1.00 ps (early) later.
+
+Both modes count from the same register at each corner, with the same arrivals. Release 1.0's final database gave
+these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 18 18
+
+   * - Corner
+     - Register
+     - Late arrival
+     - Early arrival
+   * - SS
+     - ``u_staging.hold_q[34]$_DFF_P_``
+     - 466.9586 ps
+     - 404.2075 ps
+   * - FF
+     - ``u_preamble.sr_valid_q[7]$_DFF_P_``
+     - 274.9713 ps
+     - 239.8611 ps
+
+At SS in functional mode, for example, the west inputs carry 906.9586 ps (``-max``) and 404.2075 ps (``-min``),
+``e_ready`` carries 956.9586 ps, and the outputs carry -76.9586 ps and -404.2075 ps.
+
+The kit's clock gate gives its falling clock arc the condition ``(ENA) + (!ENA * SE)``. With ``scan_en`` held at 1,
+OpenSTA then disables the other clock arcs of every ICG cell, and the clock reaches only the two reset registers,
+the registered ready of the east port and the SRAMs (11 of 13,412 clock pins in release 1.0). Sign-off times the
+clock gates without that condition. The sessions that write and check the SDC views do the same, because they read
+a copy of the kit's sequential Liberty (LVT and SLVT, SS and FF) from which ``flow/icg_liberty.awk`` removes the
+condition. Make writes the copy under ``build/flow/views_sdc/lib/``. A chip session that times the shift views must
+also read the ICG cells with that arc unconditional. With the kit's Liberty as shipped, shift mode has timed paths
+only from ``rst_n``, ``e_ready`` and ``w_valid``, and the reference register of the constraints moves to
+``u_reset.reset_q$_DFF_P_``, 16.07 ps (late) and 25.04 ps (early) later at SS. The functional views are the same
+with either Liberty.
+
+``make check-views-sdc`` (``flow/view_sdc_check.tcl``), which ``make signoff`` runs after the views, compares each
+SDC file with the constraints. For each mode and corner it times the constraints in OpenROAD on the final database
+and the SPEF of the corner, and the SDC file in a plain OpenSTA session that reads the same Liberty files, the
+netlist view, the same SPEF and the SDC file. It takes the worst setup and the worst hold slack of the paths from
+every input and to every output. It fails if a port is missing on either side, if a slack differs by more than
+0.01 ps, or if a port that no case analysis holds has no timed path on either side. ``make check-fails`` gives it
+two bad inputs, which it must reject:
+
+* the functional SS view with the ``e_ready`` input delay 1 ps later,
+* the shift SS view written and checked with the kit's sequential Liberty as shipped, where 179 ports have no timed
+  path.
+
+On release 1.0's final database it gave the figures below. The one port without a timed path in each view is
+``scan_en``, which the case analysis holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - View
+     - Ports compared
+     - Ports with timed paths
+     - Largest difference
+   * - ``func``, SS
+     - 183
+     - 182
+     - 0.0001 ps
+   * - ``func``, FF
+     - 183
+     - 182
+     - 0.0001 ps
+   * - ``shift``, SS
+     - 183
+     - 182
+     - 0.0009 ps
+   * - ``shift``, FF
+     - 183
+     - 182
+     - 0.0001 ps
 
 Timing
 ------

@@ -89,7 +89,8 @@ views-lef: $(VIEWS_DIR)/ubr.lef
 views-netlist: $(VIEWS_DIR)/ubr.v
 views-liberty: $(VIEWS_DIR)/ubr_SS.lib $(VIEWS_DIR)/ubr_FF.lib
 views-spef: $(VIEWS_DIR)/ubr_SS.spef $(VIEWS_DIR)/ubr_FF.spef
-views-sdc: $(VIEWS_DIR)/ubr_func.sdc $(VIEWS_DIR)/ubr_shift.sdc
+VIEW_SDC_FILES = $(foreach mode,func shift,$(VIEWS_DIR)/ubr_$(mode)_SS.sdc $(VIEWS_DIR)/ubr_$(mode)_FF.sdc)
+views-sdc: $(VIEW_SDC_FILES)
 
 # stamps: content hashes of each stage's inputs and settings
 $(BACKEND_STAMPS)/cts_tree: flow/cts.tcl $(BACKEND_SCRIPTS) $(FUNC_SDC) $(BACKEND_INPUT) backend-always
@@ -204,10 +205,94 @@ $(VIEWS_DIR)/ubr_%.lib: $(FINAL_DIR)/ubr.odb $(VIEWS_DIR)/ubr_%.spef $(BACKEND_D
 	$(BACKEND_ENV) VIEW_CORNER=$* VIEW_SDC=$(BACKEND_DIR)/views_func.sdc /usr/bin/time -v -o $(BACKEND_LOGS)/view_liberty_$*.time \
 	  $(OPENROAD_RUN) -log $(BACKEND_LOGS)/view_liberty_$*.log flow/view_liberty.tcl > /dev/null
 
-# the signed-off constraints are the view
-$(VIEWS_DIR)/%.sdc: constraints/%.sdc
+# the kit's sequential liberty with the clock gates mended, read by every
+# session of the sdc views and their check
+VIEW_LIB_DIR = $(BACKEND_DIR)/views_sdc/lib
+KIT_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+VIEW_LIBS = $(foreach vt,$(FLOW_VT),$(foreach corner,SS FF,$(patsubst $(KIT_LIB_DIR)/%,$(VIEW_LIB_DIR)/%, \
+  $(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_*.lib))))
+
+$(VIEW_LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib flow/icg_liberty.awk
 	@mkdir -p $(@D)
-	cp $< $@
+	awk -f flow/icg_liberty.awk $< > $@.new
+	mv $@.new $@
+
+# the constraints of each mode with every port delay resolved to a number
+# against the mean clock arrival of the final layout, one mode and corner a
+# session
+VIEW_SDC_INPUTS = $(FINAL_DIR)/ubr.odb $(VIEW_LIBS) flow/view_sdc.tcl $(BACKEND_SCRIPTS)
+
+$(VIEWS_DIR)/ubr_func_%.sdc: $(VIEWS_DIR)/ubr_%.spef $(FUNC_SDC) $(VIEW_SDC_INPUTS)
+	@mkdir -p $(BACKEND_LOGS) $(VIEWS_DIR)
+	VIEW_MODE=func VIEW_CORNER=$* VIEW_CONSTRAINTS=$(FUNC_SDC) VIEW_SDC_FILE=$@ VIEW_LIB_DIR=$(VIEW_LIB_DIR) \
+	  $(call backend_run,view_sdc_func_$*,flow/view_sdc.tcl)
+
+$(VIEWS_DIR)/ubr_shift_%.sdc: $(VIEWS_DIR)/ubr_%.spef $(SHIFT_SDC) $(VIEW_SDC_INPUTS)
+	@mkdir -p $(BACKEND_LOGS) $(VIEWS_DIR)
+	VIEW_MODE=shift VIEW_CORNER=$* VIEW_CONSTRAINTS=$(SHIFT_SDC) VIEW_SDC_FILE=$@ VIEW_LIB_DIR=$(VIEW_LIB_DIR) \
+	  $(call backend_run,view_sdc_shift_$*,flow/view_sdc.tcl)
+
+# each sdc view in a plain sta session against the signed-off constraints
+# in openroad: the worst setup and hold slack of every port path, at the
+# corner's spef, must agree to 0.01 ps, and only a port that case analysis
+# holds may have no timed path
+VIEW_CHECK_DIR = $(BACKEND_DIR)/views_check
+VIEW_CHECK_SLACKS = $(foreach mode,func shift,$(VIEW_CHECK_DIR)/ubr_$(mode)_SS.slacks $(VIEW_CHECK_DIR)/ubr_$(mode)_FF.slacks)
+VIEW_CHECK_INPUTS = $(FINAL_DIR)/ubr.odb $(VIEW_LIBS) flow/view_sdc_check.tcl $(BACKEND_SCRIPTS)
+.PHONY: check-views-sdc check-views-sdc-fails check-views-sdc-late-fails check-views-sdc-untimed-fails
+
+$(VIEW_CHECK_DIR)/ubr_func_%.slacks: $(VIEWS_DIR)/ubr_%.spef $(FUNC_SDC) $(VIEW_CHECK_INPUTS)
+	@mkdir -p $(BACKEND_LOGS) $(@D)
+	CHECK_SIDE=constraints CHECK_MODE=func CHECK_CORNER=$* CHECK_CONSTRAINTS=$(FUNC_SDC) CHECK_SLACKS=$@ VIEW_LIB_DIR=$(VIEW_LIB_DIR) \
+	  $(call backend_run,view_sdc_check_func_$*,flow/view_sdc_check.tcl)
+
+$(VIEW_CHECK_DIR)/ubr_shift_%.slacks: $(VIEWS_DIR)/ubr_%.spef $(SHIFT_SDC) $(VIEW_CHECK_INPUTS)
+	@mkdir -p $(BACKEND_LOGS) $(@D)
+	CHECK_SIDE=constraints CHECK_MODE=shift CHECK_CORNER=$* CHECK_CONSTRAINTS=$(SHIFT_SDC) CHECK_SLACKS=$@ VIEW_LIB_DIR=$(VIEW_LIB_DIR) \
+	  $(call backend_run,view_sdc_check_shift_$*,flow/view_sdc_check.tcl)
+
+# $(call view_check,mode,corner,view,slacks,liberty folder)
+view_check = $(BACKEND_ENV) CHECK_SIDE=view CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_VIEW=$(3) CHECK_SLACKS=$(4) \
+  VIEW_LIB_DIR=$(5) sta -no_init -no_splash -exit -threads $(NUM_THREADS) flow/view_sdc_check.tcl
+
+check-views-sdc: $(VIEW_SDC_FILES) $(VIEWS_DIR)/ubr.v $(VIEW_CHECK_SLACKS) $(VIEW_LIBS) flow/view_sdc_check.tcl
+	@mkdir -p $(BACKEND_LOGS)
+	@status=0; \
+	for mode in func shift; do for corner in SS FF; do \
+	  log=$(BACKEND_LOGS)/view_sdc_check_$${mode}_$${corner}_view.log; \
+	  $(call view_check,$${mode},$${corner},$(VIEWS_DIR)/ubr_$${mode}_$${corner}.sdc,$(VIEW_CHECK_DIR)/ubr_$${mode}_$${corner}.slacks,$(VIEW_LIB_DIR)) \
+	    > $$log 2>&1 || status=1; \
+	  grep -h '^VIEW_SDC_CHECK' $$log || tail -5 $$log; \
+	  grep -q "^VIEW_SDC_CHECK $$mode $$corner: .*: PASS$$" $$log || status=1; \
+	done; done; \
+	if [ $$status -ne 0 ]; then echo "check-views-sdc: FAIL"; exit 1; fi; \
+	echo "check-views-sdc: PASS"
+
+check-fails: check-views-sdc-fails
+check-views-sdc-fails: check-views-sdc-late-fails check-views-sdc-untimed-fails
+
+# the functional view at SS with the e_ready input delay 1 ps later must
+# fail on that port's setup slack
+check-views-sdc-late-fails: $(VIEWS_DIR)/ubr_func_SS.sdc $(VIEWS_DIR)/ubr.v $(VIEW_CHECK_DIR)/ubr_func_SS.slacks $(VIEW_LIBS) flow/view_sdc_check.tcl
+	@mkdir -p $(CHECK_DIR)
+	awk '/^set_input_delay -clock clk -max / && / e_ready\]$$/ {$$5 = sprintf("%.4f", $$5 + 1); changed++} {print} \
+	  END {exit changed != 1}' $< > $(CHECK_DIR)/view_sdc_late_ready.sdc || \
+	  { echo "$@: no single -max input delay of e_ready in $<"; exit 1; }
+	$(call expect_failure,$(CHECK_DIR)/view_sdc_late_ready.out,e_ready setup slack differs.*difference (0\.99|1\.00)[0-9]* ps, \
+	  $(call view_check,func,SS,$(CHECK_DIR)/view_sdc_late_ready.sdc,$(VIEW_CHECK_DIR)/ubr_func_SS.slacks,$(VIEW_LIB_DIR)))
+
+# shift mode at SS on the kit's own sequential liberty, view and both sides
+# of the check: the clock stops at the clock gates, so the west data inputs
+# lose every timed path and the check must fail on them
+KIT_VIEW = $(CHECK_DIR)/view_sdc_kit_shift_SS
+check-views-sdc-untimed-fails: $(VIEWS_DIR)/ubr_SS.spef $(VIEWS_DIR)/ubr.v $(SHIFT_SDC) flow/view_sdc.tcl $(VIEW_CHECK_INPUTS)
+	@mkdir -p $(BACKEND_LOGS) $(CHECK_DIR)
+	VIEW_MODE=shift VIEW_CORNER=SS VIEW_CONSTRAINTS=$(SHIFT_SDC) VIEW_SDC_FILE=$(KIT_VIEW).sdc VIEW_LIB_DIR=$(KIT_LIB_DIR) \
+	  $(call backend_run,view_sdc_kit_shift_SS,flow/view_sdc.tcl)
+	CHECK_SIDE=constraints CHECK_MODE=shift CHECK_CORNER=SS CHECK_CONSTRAINTS=$(SHIFT_SDC) CHECK_SLACKS=$(KIT_VIEW).slacks \
+	  VIEW_LIB_DIR=$(KIT_LIB_DIR) $(call backend_run,view_sdc_check_kit_shift_SS,flow/view_sdc_check.tcl)
+	$(call expect_failure,$(KIT_VIEW).out,w_data\[0\] has no timed path on either side and no case analysis holds it, \
+	  $(call view_check,shift,SS,$(KIT_VIEW).sdc,$(KIT_VIEW).slacks,$(KIT_LIB_DIR)))
 
 # per stage: time, memory and the figures that the scripts print
 backend-summary:

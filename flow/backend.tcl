@@ -14,6 +14,22 @@ proc corner_libs {corner} {
   return $libs
 }
 
+# the corner's liberty with the sequential files taken from VIEW_LIB_DIR,
+# where make writes copies whose clock gate arcs hold in shift mode
+proc view_libs {corner} {
+  set libs {}
+  foreach lib [corner_libs $corner] {
+    if {[string match asap7sc7p5t_SEQ_* [file tail $lib]]} {
+      set lib $::env(VIEW_LIB_DIR)/[file tail $lib]
+      if {![file exists $lib]} {
+        fail "no liberty $lib"
+      }
+    }
+    lappend libs $lib
+  }
+  return $libs
+}
+
 # repair and stage reports see the slow and the fast corner together
 proc read_both_corners {} {
   suppress_message STA 1212

@@ -138,7 +138,7 @@ With `SIGNOFF_ARGS=--release` the sign-off command applies the release bars and 
 | `make bench`, `make function` | sign-off function checks |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | flow stages, each saving a database under `build/flow/` |
 | `make cts`, `make groute`, `make droute`, `make eco`, `make final` | clock tree (with scan stitching on the tree), global route, detailed route, ECO in two rounds on the routed database (the second on its own extraction of the first), fill with database, DEF and GDS |
-| `make views` | LEF, Liberty (SS, FF), netlist, SPEF (SS, FF), SDC under `build/flow/views/` |
+| `make views` | LEF, Liberty (SS, FF), netlist, SPEF (SS, FF), SDC (both modes at SS and FF) under `build/flow/views/`; `make check-views-sdc` compares the SDC views' port slacks with the constraints' |
 | `make checks`, `make check-fails` | the project's own checks, and each on a bad input |
 | `make power-sources` | the IR feed points in `signoff/ubr.power.toml`, from the power grid |
 | `make path-reports` | worst stall and carrier loop paths of the final database, SS and FF, under `build/flow/reports/` |
