@@ -1,7 +1,8 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and a second time later. Each row below is a
+The plan was reviewed against the requirements before design work, a second time later, and a third time for the
+power and area recovery of release 1.1 (rows P1 to P5). Each row below is a
 fault that a concrete case showed, the fix now in the specification, and the bench run or layout run that covers it.
 Bench runs are named by their ``+test`` plusarg. The comparison ``compare`` runs in the same bench run as ``seven``,
 after it (``+test=seven +then=compare``). It offers the west stream of the stall case once with ``e_ready`` high,
@@ -123,3 +124,41 @@ stalled passes must give the symbols and reports of the unstalled one.
        continuation descriptors with no open tag give an error report.
      - ``reset`` (a reset after the first data beat of an entry write, after which the stream resumes with a
        continuation descriptor of a closed burst in the first cycle and then the rest of the cut write).
+   * - P1
+     - Scan chains sorted inside each branch from the latest clock to the earliest end each branch on its earliest
+       flip-flop and start the next on its latest, so every crossing between gated branches launches early and
+       captures late, on top of the branch offset.
+     - high
+     - Each crossing leaves the latest flip-flop of one branch and enters the earliest of the next, the leaves of a
+       branch follow their clock arrival, and the branches of a band go from the latest to the earliest. Crossings
+       and hops inside a branch are counted apart.
+     - The stitch's own count of crossings and inside hops under the hold margin at FF before repair, and the hold
+       buffers on scan inputs by stage, against release 1.0 (hold buffers by class, in the run records).
+   * - P2
+     - Aligning the branches at FF with delay buffers cannot clear hold between branches, because the derates on
+       two unshared subtrees cost more than the reconvergence credit gives back.
+     - high
+     - The logic class is sized from FF hold slack with derates and reconvergence credit, counted by the pair of
+       clock gates that exchange the short paths. Its buffers stay in the budget with that cause.
+     - The hold report before repair (endpoints between branches at FF, the gate pairs), before and after.
+   * - P3
+     - The hold budget did not close: removing every scan and SRAM buffer still left more than the total aim.
+     - medium
+     - Release 1.0's repair buffers are counted by the endpoints they reach and by the stage that added them, and
+       each class has its own aim. The total aim is 2,500.
+     - Hold buffers by class and stage in the release 1.1 record against release 1.0.
+   * - P4
+     - An SRAM clock advance chosen from SS setup slack gives too little at FF, where SRAM input hold binds, so
+       most SRAM hold buffers stay.
+     - medium
+     - Each SRAM's advance is set from its input hold at FF and checked against its input setup at SS, the chip
+       enables and addresses included. Both corners' values are in the specification's clocking section.
+     - SRAM input hold at FF and setup at SS for each SRAM before repair, and the hold buffers on SRAM inputs by
+       stage, against release 1.0.
+   * - P5
+     - The power split counted the clock twice. Non-macro power is 40.4 mW, of which 9.2 mW is the clock network,
+       and with LVT and SLVT only, a threshold swap can move only the SLVT cells.
+     - medium
+     - The baseline is 40.4 mW of non-macro power, each lever's share is reported on the same workload, and the SLVT
+       count must not rise above 4,110.
+     - The power split in the release 1.1 record against release 1.0, on the sign-off workload.

@@ -12,6 +12,10 @@ VIEWS_DIR = $(BACKEND_DIR)/views
 # clock tree
 CTS_CLUSTER_SIZE ?= 16
 CTS_CLUSTER_DIAMETER ?= 20
+# below a clock gate: registers a leaf buffer, and the half perimeter in
+# um of their box
+CTS_GATE_LEAF_SIZE ?= 20
+CTS_GATE_LEAF_SPAN ?= 30
 CTS_MACRO_TOLERANCE ?= 8
 # port registers further than this from the mean at the slow corner are
 # hung again, unless more than the branch limit share one gated branch;
@@ -22,16 +26,31 @@ CTS_PORT_BRANCH_LIMIT ?= 4
 # wires; routed wires add up to a third at the typical corner, whose limit
 # is 60 ps
 CTS_SINK_SLEW_PS ?= 45
+# each sram's clock advance on the register mean at the slow corner, in
+# ps, as derived in the specification's clocking section
+CTS_SRAM_ADVANCE_PS ?= \
+  u_staging.u_sram.g_sram[0].u_sram 50 u_staging.u_sram.g_sram[1].u_sram 60 \
+  u_staging.u_sram.g_sram[2].u_sram 60 u_staging.u_sram.g_sram[3].u_sram 75 \
+  u_modem_table.u_sram.g_sram[0].u_sram 40 u_modem_table.u_sram.g_sram[1].u_sram 20 \
+  u_modem_table.u_sram.g_sram[2].u_sram 25 u_modem_table.u_sram.g_sram[3].u_sram 25
 # gated branches are aligned on this quantile of their register means at
 # the slow corner, to within half a delay buffer or this tolerance in ps
 CTS_GATE_QUANTILE ?= 0.95
 CTS_GATE_TOLERANCE ?= 4
+# a late gate moves one net up the tree only where that net has a pin
+# within this many um of it
+CTS_GATE_MOVE_SPAN ?= 40
 
 # repair margins in ps, and a bound on setup repair, which otherwise
 # keeps working on paths that it cannot mend
 SETUP_MARGIN_PS ?= 0
 HOLD_MARGIN_PS ?= 10
 REPAIR_SETUP_ITERATIONS ?= 3000
+
+# power recovery after the tree's repair: the share of paths with slack
+# that it works on, and the setup slack in ps that it leaves on them
+POWER_RECOVERY_PCT ?= 100
+POWER_RECOVERY_MARGIN_PS ?= 20
 
 # global route: capacity held back on m2 to m7, and the worst setup slack
 # in ps from which detailed routing is still worth starting
@@ -52,8 +71,9 @@ FINAL_LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(FLOW_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
 
-export BACKEND_INPUT BACKEND_DIR STITCH_DB CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_TOLERANCE CTS_PORT_TOLERANCE CTS_PORT_BRANCH_LIMIT CTS_SINK_SLEW_PS CTS_GATE_QUANTILE CTS_GATE_TOLERANCE
+export BACKEND_INPUT BACKEND_DIR STITCH_DB CTS_GATE_LEAF_SIZE CTS_GATE_LEAF_SPAN CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_TOLERANCE CTS_PORT_TOLERANCE CTS_PORT_BRANCH_LIMIT CTS_SINK_SLEW_PS CTS_GATE_QUANTILE CTS_GATE_TOLERANCE CTS_GATE_MOVE_SPAN CTS_SRAM_ADVANCE_PS
 export SETUP_MARGIN_PS HOLD_MARGIN_PS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_SPEF REPAIR_SETUP_ITERATIONS GROUTE_ADJUSTMENT GROUTE_MIN_SETUP_PS SHIFT_SDC
+export POWER_RECOVERY_PCT POWER_RECOVERY_MARGIN_PS
 
 # save_image renders without a display
 BACKEND_ENV = OUT_DIR=$(abspath $(BACKEND_DIR)) QT_QPA_PLATFORM=offscreen
@@ -77,9 +97,10 @@ endef
 
 BACKEND_SCRIPTS = flow/backend.tcl flow/common.tcl
 
-.PHONY: backend-always cts groute droute eco final views views-lef views-netlist views-liberty views-spef views-sdc backend-summary
+.PHONY: backend-always cts recovery groute droute eco final views views-lef views-netlist views-liberty views-spef views-sdc backend-summary
 
 cts: $(BACKEND_DIR)/cts.odb
+recovery: $(BACKEND_DIR)/recovered.odb
 groute: $(BACKEND_DIR)/groute.ok
 droute: $(BACKEND_DIR)/droute.odb
 eco: $(BACKEND_DIR)/eco.odb
@@ -94,15 +115,18 @@ views-sdc: $(VIEW_SDC_FILES)
 
 # stamps: content hashes of each stage's inputs and settings
 $(BACKEND_STAMPS)/cts_tree: flow/cts.tcl $(BACKEND_SCRIPTS) $(FUNC_SDC) $(BACKEND_INPUT) backend-always
-	$(call backend_stamp,FLOW_VT=$(FLOW_VT) DONT_USE_CELLS=$(DONT_USE_CELLS) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) CTS_MACRO_TOLERANCE=$(CTS_MACRO_TOLERANCE) CTS_PORT_TOLERANCE=$(CTS_PORT_TOLERANCE) CTS_PORT_BRANCH_LIMIT=$(CTS_PORT_BRANCH_LIMIT) CTS_SINK_SLEW_PS=$(CTS_SINK_SLEW_PS) CTS_GATE_QUANTILE=$(CTS_GATE_QUANTILE) CTS_GATE_TOLERANCE=$(CTS_GATE_TOLERANCE))
+	$(call backend_stamp,FLOW_VT=$(FLOW_VT) DONT_USE_CELLS=$(DONT_USE_CELLS) CTS_GATE_LEAF_SIZE=$(CTS_GATE_LEAF_SIZE) CTS_GATE_LEAF_SPAN=$(CTS_GATE_LEAF_SPAN) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) CTS_MACRO_TOLERANCE=$(CTS_MACRO_TOLERANCE) CTS_PORT_TOLERANCE=$(CTS_PORT_TOLERANCE) CTS_PORT_BRANCH_LIMIT=$(CTS_PORT_BRANCH_LIMIT) CTS_SINK_SLEW_PS=$(CTS_SINK_SLEW_PS) CTS_GATE_QUANTILE=$(CTS_GATE_QUANTILE) CTS_GATE_TOLERANCE=$(CTS_GATE_TOLERANCE) CTS_GATE_MOVE_SPAN=$(CTS_GATE_MOVE_SPAN) CTS_SRAM_ADVANCE_PS=$(CTS_SRAM_ADVANCE_PS))
 
-$(BACKEND_STAMPS)/stitch: flow/scan_stitch.tcl flow/common.tcl $(BACKEND_DIR)/cts_tree.odb backend-always
-	$(call backend_stamp,FLOW_VT=$(FLOW_VT))
+$(BACKEND_STAMPS)/stitch: flow/scan_stitch.tcl $(BACKEND_SCRIPTS) $(FUNC_SDC) $(BACKEND_DIR)/cts_tree.odb backend-always
+	$(call backend_stamp,FLOW_VT=$(FLOW_VT) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS))
 
 $(BACKEND_STAMPS)/cts: flow/cts_repair.tcl flow/clock_report.tcl $(BACKEND_SCRIPTS) $(FUNC_SDC) $(STITCH_DB) backend-always
 	$(call backend_stamp,FLOW_VT=$(FLOW_VT) DONT_USE_CELLS=$(DONT_USE_CELLS) SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) REPAIR_SETUP_ITERATIONS=$(REPAIR_SETUP_ITERATIONS))
 
-$(BACKEND_STAMPS)/groute: flow/groute.tcl $(BACKEND_SCRIPTS) $(FUNC_SDC) $(BACKEND_DIR)/cts.odb backend-always
+$(BACKEND_STAMPS)/recovery: flow/power_recovery.tcl $(BACKEND_SCRIPTS) $(FUNC_SDC) $(BACKEND_DIR)/cts.odb backend-always
+	$(call backend_stamp,FLOW_VT=$(FLOW_VT) DONT_USE_CELLS=$(DONT_USE_CELLS) POWER_RECOVERY_PCT=$(POWER_RECOVERY_PCT) POWER_RECOVERY_MARGIN_PS=$(POWER_RECOVERY_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS))
+
+$(BACKEND_STAMPS)/groute: flow/groute.tcl $(BACKEND_SCRIPTS) $(FUNC_SDC) $(BACKEND_DIR)/recovered.odb backend-always
 	$(call backend_stamp,GROUTE_ADJUSTMENT=$(GROUTE_ADJUSTMENT) GROUTE_MIN_SETUP_PS=$(GROUTE_MIN_SETUP_PS) SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) REPAIR_SETUP_ITERATIONS=$(REPAIR_SETUP_ITERATIONS))
 
 $(BACKEND_STAMPS)/droute: flow/droute.tcl $(BACKEND_SCRIPTS) $(BACKEND_DIR)/groute.ok backend-always
@@ -129,6 +153,10 @@ $(BACKEND_DIR)/cts.odb: $(BACKEND_STAMPS)/cts
 	@mkdir -p $(BACKEND_LOGS)
 	$(call backend_run,cts_repair,flow/cts_repair.tcl)
 	$(call clock_reports,$@,,cts)
+
+$(BACKEND_DIR)/recovered.odb: $(BACKEND_STAMPS)/recovery
+	@mkdir -p $(BACKEND_LOGS)
+	$(call backend_run,power_recovery,flow/power_recovery.tcl)
 
 # groute.ok stands only for a global route that detailed routing may start
 # from; groute.odb and the pictures are written either way
@@ -301,7 +329,7 @@ backend-summary:
 	    "$$(grep -o 'Elapsed (wall clock) time (h:mm:ss or m:ss): .*' $$log | cut -d' ' -f8)" \
 	    "$$(grep -o 'Maximum resident set size (kbytes): .*' $$log | cut -d' ' -f6)"; \
 	done
-	@for log in cts_repair groute droute eco final_timing_SS final_timing_FF; do \
+	@for log in cts_repair power_recovery groute droute eco final_timing_SS final_timing_FF; do \
 	  test -f $(BACKEND_LOGS)/$$log.log && grep -h '^STAGE' $(BACKEND_LOGS)/$$log.log; \
 	done; true
 	@for log in $(BACKEND_LOGS)/clock_*.log; do \
@@ -343,3 +371,59 @@ path-reports: $(FINAL_DIR)/ubr.odb $(VIEWS_DIR)/ubr_SS.spef $(VIEWS_DIR)/ubr_FF.
 	  REPORT_DIR=$(BACKEND_DIR)/reports $(call backend_run,path_report_$$corner,flow/path_report.tcl); \
 	done
 	@grep -h '^STALL .* gates unit\|^LOOP' $(BACKEND_LOGS)/path_report_SS.log $(BACKEND_LOGS)/path_report_FF.log
+
+# workload power of a flow database at the typical corner, on its own
+# parasitic estimate or on POWER_SPEF, with the activity of the last
+# sign-off run
+POWER_DB ?= $(BACKEND_DIR)/groute.odb
+POWER_SPEF ?=
+POWER_ACTIVITY ?= build/signoff/ubr/activity/activity.tcl
+POWER_TAG ?= $(basename $(notdir $(POWER_DB)))
+POWER_MIN_PCT ?= 99
+.PHONY: power-report
+power-report: flow/power_report.tcl $(BACKEND_SCRIPTS)
+	@mkdir -p $(BACKEND_LOGS)
+	POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_TAG=$(POWER_TAG) \
+	  POWER_MIN_PCT=$(POWER_MIN_PCT) POWER_LIMITS=signoff/ubr.limits.toml \
+	  $(call backend_run,power_$(POWER_TAG),flow/power_report.tcl)
+	@grep -h '^ANNOTATE\|^POWER' $(BACKEND_LOGS)/power_$(POWER_TAG).log
+
+# rc of the estimates before routing, correlated with the extraction of a
+# routed database: rc-layers writes flow/rc_layers.tcl, and rc-gap compares
+# endpoint slacks on that extraction and on both estimates of the same
+# netlist, with the flow's rc and with the correlated values
+RC_DIR ?= build/rc
+RC_SOURCE_DIR ?= $(BACKEND_DIR)
+RC_DATA_NAME ?= $(RC_SOURCE_DIR)
+RC_RUN = $(BACKEND_ENV) RC_DIR=$(abspath $(RC_DIR)) $(OPENROAD_RUN)
+.PHONY: rc-layers rc-gap
+rc-layers: scripts/rc_wires.py scripts/rc_lengths.tcl scripts/rc_layers.py
+	@mkdir -p $(RC_DIR)
+	PYTHONPATH=scripts $(ODB_PYTHON) scripts/rc_wires.py --db $(RC_SOURCE_DIR)/droute.odb --out $(RC_DIR)/routed.csv
+	RC_DB=$(RC_SOURCE_DIR)/groute.odb $(RC_RUN) -log $(RC_DIR)/lengths.log scripts/rc_lengths.tcl > $(RC_DIR)/lengths.out
+	$(PYTHON) scripts/rc_layers.py --routed $(RC_DIR)/routed.csv --extracted $(RC_SOURCE_DIR)/eco.spef \
+	  --estimates $(RC_DIR) --platform $(PLATFORM_DIR)/setRC.tcl --data "$(RC_DATA_NAME)" --out flow/rc_layers.tcl
+
+rc-gap: scripts/rc_timing.tcl scripts/rc_gap.py flow/rc_layers.tcl
+	@mkdir -p $(RC_DIR)
+	RC_DB=$(RC_SOURCE_DIR)/droute.odb RC_SPEF=$(RC_SOURCE_DIR)/eco.spef $(RC_RUN) \
+	  -log $(RC_DIR)/timing_extracted.log scripts/rc_timing.tcl > $(RC_DIR)/timing_extracted.out
+	for set in platform flow; do \
+	  RC_DB=$(RC_SOURCE_DIR)/groute.odb RC_SET=$$set $(RC_RUN) \
+	    -log $(RC_DIR)/timing_$$set.log scripts/rc_timing.tcl > $(RC_DIR)/timing_$$set.out || exit 1; \
+	done
+	$(PYTHON) scripts/rc_gap.py --dir $(RC_DIR) --hold-margin $(HOLD_MARGIN_PS)
+
+# hold endpoints by class on the stitched database before repair, and the
+# final database's hold buffers by the endpoints they reach and by the
+# stage that added them
+.PHONY: hold-reports
+hold-reports: $(STITCH_DB) $(SCAN_CHAINS) $(FINAL_DIR)/ubr.odb flow/hold_report.tcl scripts/hold_classes.py
+	@mkdir -p $(BACKEND_LOGS)
+	HOLD_DB=$(STITCH_DB) HOLD_CHAINS=$(SCAN_CHAINS) HOLD_TAG=stitched \
+	  $(call backend_run,hold_report,flow/hold_report.tcl)
+	PYTHONPATH=scripts $(ODB_PYTHON) scripts/hold_classes.py --db $(FINAL_DIR)/ubr.odb --chains $(SCAN_CHAINS) \
+	  --earlier tree=$(BACKEND_DIR)/cts.odb recovery=$(BACKEND_DIR)/recovered.odb groute=$(BACKEND_DIR)/groute.odb \
+	  eco_1=$(BACKEND_DIR)/eco_1.odb --tag final > $(BACKEND_LOGS)/hold_classes.log 2>&1 || \
+	  { tail -5 $(BACKEND_LOGS)/hold_classes.log; exit 1; }
+	@grep -h '^HOLD' $(BACKEND_LOGS)/hold_report.log $(BACKEND_LOGS)/hold_classes.log

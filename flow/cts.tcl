@@ -45,6 +45,126 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_cts
 
+# gated branches
+# The builder gives each gate's net a tree of its own, three or four
+# levels deep with about seven registers a buffer, and those buffers take
+# most of the clock power. Each gate's registers are grouped again into
+# compact clusters, each under one buffer, and the clusters hang from one
+# buffer below the gate, or from the gate itself when there is one.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tree_master [[ord::get_db] findMaster $cts_buffer]
+
+# groups of at most size sinks whose box has at most the given half
+# perimeter, split at the median of the longer side
+proc sink_groups {sinks size span} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $size && $width + $height <= $span} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [sink_groups [lrange $sorted $half end] $size $span]]
+}
+
+proc centre {points} {
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 1]
+    incr sum_y [lindex $point 2]
+  }
+  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+proc tree_buffer {name source x y} {
+  set buffer [odb::dbInst_create [ord::get_db_block] $::tree_master clk_gated_buffer_$name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create [ord::get_db_block] clk_gated_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
+set leaf_size $::env(CTS_GATE_LEAF_SIZE)
+set leaf_span [expr {round($::env(CTS_GATE_LEAF_SPAN) * $dbu)}]
+set removed 0
+set added 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gate_net [[$gate findITerm GCLK] getNet]
+  if {$gate_net eq "NULL"} {
+    continue
+  }
+
+  # the builder's buffers and nets below the gate, and the sinks they reach
+  set buffers {}
+  set sinks {}
+  set nets [list $gate_net]
+  for {set next 0} {$next < [llength $nets]} {incr next} {
+    foreach iterm [[lindex $nets $next] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match BUF* [$master getName]]} {
+        lappend buffers $inst
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } elseif {[$master isSequential] || [$master isBlock]} {
+        lassign [$iterm getAvgXY] ok x y
+        lappend sinks [list $iterm $x $y]
+      } else {
+        # the builder's balancing loads go with its tree
+        lappend buffers $inst
+      }
+    }
+  }
+  if {![llength $buffers] || ![llength $sinks]} {
+    continue
+  }
+
+  foreach sink $sinks {
+    [lindex $sink 0] disconnect
+  }
+  foreach buffer $buffers {
+    odb::dbInst_destroy $buffer
+  }
+  foreach net [lrange $nets 1 end] {
+    odb::dbNet_destroy $net
+  }
+  incr removed [llength $buffers]
+
+  set groups [sink_groups $sinks $leaf_size $leaf_span]
+  set source $gate_net
+  if {[llength $groups] > 1} {
+    set centres [lmap group $groups {list {} {*}[centre $group]}]
+    set source [tree_buffer $added $gate_net {*}[centre $centres]]
+    incr added
+  }
+  foreach group $groups {
+    set leaf [tree_buffer $added $source {*}[centre $group]]
+    incr added
+    foreach sink $group {
+      [lindex $sink 0] connect $leaf
+    }
+  }
+}
+puts "gated branches: $removed buffers and loads of the builder replaced by $added buffers"
+legalize
+estimate_parasitics -placement
+
 # leaf clusters
 # The builder sometimes leaves a leaf buffer far from part of its
 # registers, whose clock slew then passes the limit. Those registers move
@@ -322,12 +442,23 @@ proc gate_driver {clock_pin} {
   return [$output getInst]
 }
 
+# A gate moves up only to a net with a pin near it, since a long wire to
+# its clock pin passes the clock slew limit.
 proc earlier_gate {clock_pin} {
   set driver [gate_driver $clock_pin]
   if {$driver eq {}} {
     return 0
   }
   set source [[$driver findITerm A] getNet]
+  lassign [$clock_pin getAvgXY] ok gate_x gate_y
+  set nearest 1e30
+  foreach iterm [$source getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    set nearest [expr {min($nearest, abs($x - $gate_x) + abs($y - $gate_y))}]
+  }
+  if {$nearest > $::env(CTS_GATE_MOVE_SPAN) * [[ord::get_db_block] getDbUnitsPerMicron]} {
+    return 0
+  }
   set own [string match clk_gate_delay_* [$driver getName]]
   $clock_pin disconnect
   $clock_pin connect $source
@@ -486,22 +617,37 @@ foreach iterm [port_register_clocks] {
 }
 set free_nets [tree_nets $clock_net]
 
+# Each sram is clocked ahead of the register mean by its own advance at
+# the slow corner, which the specification derives from its input hold at
+# the fast corner and its input setup at the slow one.
+set advance {}
+foreach {name value} $::env(CTS_SRAM_ADVANCE_PS) {
+  dict set advance $name $value
+}
 set hung {}
 set index 0
 foreach iterm $macro_clocks {
+  set macro [string map {\\ {}} [[$iterm getInst] getName]]
+  if {![dict exists $advance $macro]} {
+    fail "no clock advance given for $macro"
+  }
+  set macro_target [expr {$target - [dict get $advance $macro]}]
   lassign [$iterm getAvgXY] ok pin_x pin_y
   set start {}
   set start_cost 1e30
   foreach candidate $free_nets {
     lassign $candidate net arrival x y
-    set cost [expr {abs($arrival + 40.0 - $target) + 0.05 * (abs($x - $pin_x) + abs($y - $pin_y)) / double([$block getDbUnitsPerMicron])}]
+    set cost [expr {abs($arrival + 40.0 - $macro_target) + 0.05 * (abs($x - $pin_x) + abs($y - $pin_y)) / double([$block getDbUnitsPerMicron])}]
     if {$cost < $start_cost} {
       set start_cost $cost
       set start $net
     }
   }
-  lappend hung [hang_buffer $iterm $start $clock_net $index]
+  lappend hung [list {*}[hang_buffer $iterm $start $clock_net $index] $macro_target]
   incr index
+}
+if {[dict size $advance] != [llength $macro_clocks]} {
+  fail "clock advances given for [dict size $advance] srams, [llength $macro_clocks] found"
 }
 
 # a gated branch whose port registers are mostly off is left whole, since
@@ -512,7 +658,7 @@ dict for {root iterms} $off_by_branch {
     continue
   }
   foreach iterm $iterms {
-    lappend hung [hang_buffer $iterm [$iterm getNet] $root $index]
+    lappend hung [list {*}[hang_buffer $iterm [$iterm getNet] $root $index] $target]
     incr index
   }
 }
@@ -584,7 +730,7 @@ proc hang_sink {iterm buffer root target tolerance} {
   lassign $best source error
   $input disconnect
   $input connect $source
-  puts [format "%s on %s: %+.1f ps from the register mean" $sink_pin [$source getName] $error]
+  puts [format "%s on %s: %+.1f ps from its target" $sink_pin [$source getName] $error]
   return [expr {$source ne $current}]
 }
 
@@ -593,7 +739,7 @@ proc hang_sink {iterm buffer root target tolerance} {
 for {set pass 0} {$pass < 3} {incr pass} {
   set changed 0
   foreach hang $hung {
-    incr changed [hang_sink {*}$hang $target $tolerance]
+    incr changed [hang_sink {*}$hang $tolerance]
   }
   if {!$changed} {
     break
@@ -607,10 +753,10 @@ if {[catch {check_placement -verbose} result]} {
 }
 estimate_parasitics -placement
 foreach hang $hung {
-  lassign $hang iterm buffer
+  lassign $hang iterm buffer root sink_target
   set sink_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  puts [format "%s arrival %.1f ps, register mean %.1f ps" $sink_pin \
-    [late_arrival [get_pins $sink_pin]] $target]
+  puts [format "%s arrival %.1f ps, target %.1f ps, register mean %.1f ps" $sink_pin \
+    [late_arrival [get_pins $sink_pin]] $sink_target $target]
 }
 
 # port delays now follow the mean register arrival

@@ -1,7 +1,7 @@
 source $::env(FLOW_HOME_DIR)/backend.tcl
 set_thread_count $::env(NUM_THREADS)
 
-read_db $::env(BACKEND_DIR)/cts.odb
+read_db $::env(BACKEND_DIR)/recovered.odb
 read_both_corners
 set_flow_dont_use
 read_func_sdc_after_tree

@@ -1,9 +1,13 @@
-source $::env(FLOW_HOME_DIR)/common.tcl
+source $::env(FLOW_HOME_DIR)/backend.tcl
 set_thread_count $::env(NUM_THREADS)
 
 # the database with its clock tree built, so that chains can follow the
-# tree's leaves
+# tree's leaves, timed at the fast corner, where shift hold binds
 read_db $::env(STITCH_INPUT)
+read_one_corner FF
+read_func_sdc_after_tree
+set_backend_rc
+estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -84,6 +88,18 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+
+# late clock arrival at each flop
+sta::worst_slack_cmd max
+set arrival {}
+foreach entry $flops {
+  set inst [lindex $entry 0]
+  set late [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  if {![string is double -strict $late] || abs($late) > 1e20} {
+    fail "flop [$inst getName] has no clock arrival"
+  }
+  dict set arrival $inst $late
+}
 set total [llength $flops]
 if {$total < $chains} {
   fail "only $total scan flops for $chains chains"
@@ -160,17 +176,76 @@ for {set band 0} {$band < $chains} {incr band} {
     }
     dict lappend leaves [$clock getName] $inst
   }
-  # Leaves of one gated branch follow each other too. A hop between
-  # branches meets their clock offset at FF, where the flop's clock to
-  # output leaves little for hold, so each such hop costs hold buffers.
+  # Leaves of one gated branch follow each other too, from its earliest
+  # leaf to its latest. A hop between branches meets their clock offset at
+  # FF, where the flop's clock to output leaves little for hold, so it
+  # leaves the latest flop of one branch and enters the earliest of the
+  # next.
   set branches {}
   dict for {leaf insts} $leaves {
-    dict lappend branches [branch_gate [$block findNet $leaf]] {*}$insts
+    set sum 0.0
+    foreach inst $insts {
+      set sum [expr {$sum + [dict get $arrival $inst]}]
+    }
+    dict lappend branches [branch_gate [$block findNet $leaf]] [list [expr {$sum / [llength $insts]}] $insts]
+  }
+  # The branches of a band go from the latest to the earliest, so that
+  # each crossing also gains what its two branches are apart. Their gates
+  # are aligned to a few ps, but the hop still pays the derates on both
+  # unshared subtrees.
+  set means {}
+  dict for {gate branch_leaves} $branches {
+    set sum 0.0
+    set size 0
+    foreach leaf $branch_leaves {
+      lassign $leaf leaf_mean insts
+      set sum [expr {$sum + $leaf_mean * [llength $insts]}]
+      incr size [llength $insts]
+    }
+    lappend means [list $gate [expr {$sum / $size}]]
+  }
+  set ordered [lmap entry [lsort -real -decreasing -index 1 $means] {lindex $entry 0}]
+
+  set members {}
+  set crossings 0
+  set inside 0
+  foreach gate $ordered {
+    set branch_leaves [dict get $branches $gate]
+    set sequence {}
+    foreach leaf [lsort -real -index 0 $branch_leaves] {
+      lappend sequence {*}[lindex $leaf 1]
+    }
+    set earliest [lindex $sequence 0]
+    set latest [lindex $sequence 0]
+    foreach inst $sequence {
+      if {[dict get $arrival $inst] < [dict get $arrival $earliest]} {
+        set earliest $inst
+      }
+      if {[dict get $arrival $inst] > [dict get $arrival $latest]} {
+        set latest $inst
+      }
+    }
+    set middle {}
+    foreach inst $sequence {
+      if {$inst ne $earliest && $inst ne $latest} {
+        lappend middle $inst
+      }
+    }
+    set sequence [list $earliest {*}$middle]
+    if {$latest ne $earliest} {
+      lappend sequence $latest
+    }
+    if {[llength $members]} {
+      incr crossings
+    }
+    incr inside [expr {[llength $sequence] - 1}]
+    lappend members {*}$sequence
   }
   set chain [lindex $ranked $band 0]
-  dict set order $chain [concat {*}[dict values $branches]]
-  puts [format "scan band %2d: chain %2d, %d flops on %d leaf nets of %d branches, columns %.2f um wide" \
-    $band $chain $count [dict size $leaves] [dict size $branches] [expr {$column_width / double($dbu)}]]
+  dict set order $chain $members
+  dict set hop_kind $chain [list $crossings $inside]
+  puts [format "scan band %2d: chain %2d, %d flops on %d leaf nets of %d branches, %d crossings, %d hops inside branches, columns %.2f um wide" \
+    $band $chain $count [dict size $leaves] [dict size $branches] $crossings $inside [expr {$column_width / double($dbu)}]]
 }
 
 proc output_net {inst} {
@@ -319,6 +394,40 @@ if {$added} {
   if {[catch {check_placement -verbose} result]} {
     fail "check_placement: $result"
   }
+}
+
+# shift hold at the fast corner before any repair, crossings between
+# branches and hops inside a branch apart
+estimate_parasitics -placement
+set margin $::env(HOLD_MARGIN_PS)
+foreach kind {crossing inside} {
+  dict set short $kind 0
+  dict set hops $kind 0
+  dict set worst $kind 1e30
+  dict set deficit $kind 0.0
+}
+dict for {chain members} $order {
+  set previous_gate {}
+  foreach inst $members {
+    set gate [branch_gate [[$inst findITerm CLK] getNet]]
+    if {$previous_gate ne {}} {
+      set kind [expr {$gate eq $previous_gate ? "inside" : "crossing"}]
+      set slack [get_property [get_pins [$inst getName]/SI] slack_min]
+      dict incr hops $kind
+      if {$slack < $margin} {
+        dict incr short $kind
+        dict set deficit $kind [expr {[dict get $deficit $kind] + $margin - $slack}]
+      }
+      if {$slack < [dict get $worst $kind]} {
+        dict set worst $kind $slack
+      }
+    }
+    set previous_gate $gate
+  }
+}
+foreach kind {crossing inside} {
+  puts [format "SCAN_HOPS %s %d hops, %d below the %s ps hold margin at FF by %.0f ps in all, worst %.1f ps" \
+    $kind [dict get $hops $kind] [dict get $short $kind] $margin [dict get $deficit $kind] [dict get $worst $kind]]
 }
 
 write_db $::env(STITCH_DB)

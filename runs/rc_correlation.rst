@@ -1,0 +1,286 @@
+RC correlation: estimates before routing against extraction
+===========================================================
+
+In release 1.0 the repair at global route worked on estimated parasitics and left the routed block short of hold, so
+the ECO, on the extraction of the same netlist, found 222 endpoints under the 10 ps hold margin and inserted 329
+hold buffers. The same estimate also put setup 12 ps worse than the extraction did.
+
+.. code-block:: text
+
+   STAGE groute slow setup_wns -9.4 setup_tns -86.8 hold_wns 0.0 hold_tns 0.0
+   STAGE groute fast worst_setup 176.7 worst_hold 4.3
+   STAGE eco_before slow setup_wns 0.0 setup_tns 0.0 hold_wns -20.1 hold_tns -20.1
+   STAGE eco_before fast setup_wns 0.0 setup_tns 0.0 hold_wns -18.7 hold_tns -276.1
+   [INFO RSZ-0046] Found 222 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 329 hold buffers.
+
+Cause
+-----
+
+The kit's ``setRC.tcl`` is a correlation made on other designs. On this block the global route estimate with it
+gives signal nets 28% more capacitance and 25% more resistance in total than the extraction, and a median net 73%
+more capacitance. The kit's M2 resistance is 56% above the extracted value and its M6 capacitance 53% above. The
+estimate's own lengths add to this, since it counts the stubs from pins to the route as M2 wire (266,000 um of M2
+against 146,000 um routed, about 0.47 um a pin) and places two V1 on each pin. The clock tree's placement estimate
+used M5 (19.3 ohm/um), although 64% of the routed clock wire lies on M2 and M3 (1,137 of the 2,845 clock nets lie on
+them only) despite the clock layer range of M4 to M7.
+
+Method
+------
+
+The data are release 1.0's databases: ``droute.odb`` with ``eco.spef``, its extraction by the ECO's first step, and
+``groute.odb``, which keeps the global route guides. The two databases hold the same instances, masters, locations
+and connections (one hash over all of them), so nets and endpoints compare by name.
+
+``make rc-layers`` reads the routed length on each layer and the vias of every net from the router's wire paths
+(``scripts/rc_wires.py``), and the global route and placement estimates' own lengths through unit passes, in which
+one layer carries 1 fF/um and one cut layer 1 kohm a via (``scripts/rc_lengths.tcl``). The estimate from the guides
+reproduces the global route log (-9.4 ps, -86.8 ps, +4.3 ps), and the unit lengths reproduce its per-net values to
+0.01 ohm and 0.0001 fF. Extracted resistance and capacitance per net were then regressed on the routed lengths and
+via counts (91,215 nets, 2,845 of them clock nets). Resistance fits to R² 0.99999 and capacitance to R² 0.98. The
+placement estimate also joins every pin by the mean resistance of V2 to V6, and the fit allows for that.
+
+Correlated values
+-----------------
+
+``scripts/rc_layers.py`` writes ``flow/rc_layers.tcl``, which ``make rc-gap`` sources after the kit's file. The
+global route capacitance of each layer is the extracted value times the routed length over the estimate's length on
+that layer, so the totals match layer by layer. Resistance is fitted on the estimate's lengths by least squares,
+each net weighted by its extracted capacitance, since that is the load its resistance delays. Vias take their
+extracted values, except V1, which is scaled by the routed count over the estimate's (0.47) for the estimate's two
+vias a pin. The placement capacitance matches the total over the Steiner length, and its resistance is weighted in
+the same way. The clock's M5 setting is replaced by its own fitted value. M1, which no routed wire uses, and V6 to
+V8 keep the kit's values.
+
+Per-layer values, in ohm/um and fF/um (extracted resistance is the same for signal and clock nets to within 0.3% on
+M2 to M5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Kit R
+     - Extracted R
+     - Flow R
+     - Kit C
+     - Extracted C, signal
+     - Extracted C, clock
+     - Flow C
+     - Routed (um)
+     - Estimate (um)
+   * - M2
+     - 46.2
+     - 29.7
+     - 49.0
+     - 0.185
+     - 0.167
+     - 0.174
+     - 0.092
+     - 145,989
+     - 265,936
+   * - M3
+     - 36.3
+     - 31.3
+     - 36.8
+     - 0.154
+     - 0.157
+     - 0.157
+     - 0.163
+     - 240,571
+     - 232,264
+   * - M4
+     - 20.3
+     - 18.0
+     - 17.7
+     - 0.189
+     - 0.163
+     - 0.158
+     - 0.203
+     - 90,252
+     - 71,282
+   * - M5
+     - 19.3
+     - 19.0
+     - 19.2
+     - 0.172
+     - 0.152
+     - 0.118
+     - 0.145
+     - 39,203
+     - 39,763
+   * - M6
+     - 11.9
+     - 11.9
+     - 11.5
+     - 0.176
+     - 0.115
+     - no data
+     - 0.116
+     - 14,028
+     - 14,027
+   * - M7
+     - 12.5
+     - 12.5
+     - 12.2
+     - 0.147
+     - 0.194
+     - no data
+     - 0.196
+     - 1,542
+     - 1,538
+
+Vias, in ohm: V1 is 17.2 in the kit, 17.5 extracted and 8.2 in the flow (604,771 in the estimate against 284,465
+routed). V2 and V3 are 17.2 in the kit and 17.7 and 17.8 extracted and in the flow (the estimate has 257,218 V2
+against 551,563 routed). V4 and V5 are 11.8 in the kit and 12.0 and 12.3 extracted and in the flow. Placement, in
+ohm/um and fF/um: signal 32.3 and 0.173 in the kit, 39.3 and 0.162 in the flow; clock 19.3 and 0.172 (M5), 25.8 and
+0.157.
+
+Per-net ratio of estimate to extraction, signal nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate
+     - C total
+     - C median (10% to 90%)
+     - R total
+     - R median (10% to 90%)
+   * - global route, flow (kit)
+     - 1.28
+     - 1.73 (1.07 to 4.06)
+     - 1.25
+     - 1.42 (1.07 to 2.12)
+   * - global route, correlated
+     - 1.00
+     - 1.18 (0.72 to 2.61)
+     - 1.10
+     - 1.17 (0.86 to 1.71)
+   * - placement, flow (kit)
+     - 1.07
+     - 1.11 (0.85 to 1.65)
+     - 0.68
+     - 0.57 (0.46 to 0.81)
+   * - placement, correlated
+     - 1.00
+     - 1.04 (0.79 to 1.54)
+     - 0.81
+     - 0.65 (0.51 to 0.92)
+
+On clock nets the global route estimate moves from 1.24 to 1.01 in capacitance and from 1.24 to 1.12 in resistance.
+The spread stays wide on small nets, whose estimate is dominated by the pin stubs.
+
+Timing gap
+----------
+
+``make rc-gap`` times the same netlist on the extraction and on both estimates, with the flow's values (the kit's, with the clock as M5) and with the
+correlated ones, both corners in one session as ``read_both_corners`` loads them and the constraints as after the tree. The
+shift is the mean slack difference from the extraction over the endpoints that the extraction puts within 30 ps of a
+miss. Missed and invented endpoints are those under the 10 ps hold margin at FF in the extraction and not in the
+estimate, and the reverse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics
+     - SS setup WNS
+     - SS setup TNS
+     - SS setup shift
+     - SS hold WNS
+     - FF setup WNS
+     - FF hold WNS
+     - FF hold shift
+     - FF hold < 10 ps
+     - Missed (by > 5 ps)
+     - Invented (by > 5 ps)
+   * - extraction
+     - +2.5
+     - 0
+     - 0
+     - -20.1
+     - +187.6
+     - -18.7
+     - 0
+     - 222
+     - 0
+     - 0
+   * - global route, flow (kit)
+     - -9.4
+     - -86.8
+     - -20.3
+     - +20.5
+     - +176.7
+     - +4.3
+     - +0.8
+     - 61
+     - 184 (63)
+     - 23 (3)
+   * - global route, correlated
+     - +13.4
+     - 0
+     - +4.5
+     - +17.9
+     - +185.1
+     - +2.7
+     - -0.2
+     - 231
+     - 142 (45)
+     - 151 (42)
+   * - placement, flow (kit)
+     - +1.0
+     - 0
+     - +5.7
+     - +27.5
+     - +167.4
+     - +9.6
+     - +0.5
+     - 2
+     - 220 (81)
+     - 0
+   * - placement, correlated
+     - -5.4
+     - -5.4
+     - +9.1
+     - +27.0
+     - +158.0
+     - -5.2
+     - +0.2
+     - 183
+     - 197 (74)
+     - 158 (97)
+
+At global route the correlated values remove the 20 ps setup pessimism and raise the count of hold endpoints under the
+margin from 61 to 231 against 222 in the extraction. The two sets still agree only in part: 80 of the 222 are found,
+and 45 are missed by more than 5 ps. Of those, 29 are write-data pins of table SRAM 3
+(``u_modem_table.u_sram.g_sram[3].u_sram/wd_in``). On the worst of its paths (``wd_in[35]``, -18.7 ps extracted,
++8.8 ps estimated, from ``report_checks`` on both) the launch clock through the egress gated branch arrives 21 ps
+later in the estimate than in the extraction and the data 9 ps later, while the capture clock arrives 4 ps later.
+Most of the clock trunk nets on that path, on M4 and M5, extract at 0.08 to 0.12 fF/um against layer means of 0.15
+to 0.17 (``net7948``, 73 um, 7.8 fF extracted and 11.2 fF estimated). The worst SS hold endpoint, a scan input fed
+straight from its port (``u_fetch.g_ctx[6].win_mid_q[9]/SI`` from ``scan_in[7]``), is at least 38 ps better in every
+estimate, and its port net, 140 um on M2 and M3 at the west edge, extracts at 11.8 fF against 21.4 fF estimated.
+Both cases are long wires that extract well under their layer's mean, which points to few neighbours. No value per
+layer reaches them, so they stay with the ECO. The placement estimate now finds nearly as many hold endpoints as the extraction (183), but
+mostly different ones. Its one clock wire value serves both the M4 and M5 trunks and the M2 and M3 leaves.
+
+``make rc-layers`` took 2 min 11 s (routed wires 14 s, unit passes 1 min 45 s, fit 19 s) and ``make rc-gap`` 4 min
+58 s, three OpenROAD sessions of 4 threads, of which the one on the extraction peaked at 2.4 GB resident.
+
+Decision
+--------
+
+The flow keeps the kit's values. With the correlated ones, repair at global route would see setup 11 ps better than
+the extraction (+13.4 against +2.5 ps) and so leave the routed block short of setup, and of the 222 hold endpoints
+that the extraction puts under the margin it would find 80 and invent 151. Hold buffers at global route would then
+rise by about the invented endpoints, while the ECO would still repair the 142 that the estimate misses. The
+placement estimate with the correlated values invents 158 endpoints by more than 5 ps, which the tree's repair
+would buffer. The ECO's class therefore stays above its aim of 100 buffers, with the two long-wire cases above as
+its cause.
+
+Not checked
+-----------
+
+The flow was not run with the correlated values, so their effect on the tree (built on the clock wire value), on
+``repair_design``'s buffering and on the ECO's hold buffers is not known. The values were fitted and judged on the
+same database, with no second design state to test them on. Global placement and placement still source the kit's
+``setRC.tcl`` directly. Only ``func`` was compared, not ``shift``. Why 64% of the clock wire lies below M4 was not
+examined.

@@ -144,6 +144,7 @@ With `SIGNOFF_ARGS=--release` the sign-off command applies the release bars and 
 | `make path-reports` | worst stall and carrier loop paths of the final database, SS and FF, under `build/flow/reports/` |
 | `make signoff` | everything above and the complete sign-off run |
 | `make cell-count` | per-unit cell count at `EQ_TAPS` 4, 5 and 6 |
+| `make power-report POWER_DB=...` | workload power at TT of a flow database (global route by default) with the last sign-off run's activity, `runs/power_estimate.rst` |
 | `make flow-ci` | the flow through global placement with its checks and `signoff run --early` |
 
 `build/` holds every result and can be removed. A stage reruns when the content of its inputs changes.
