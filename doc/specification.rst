@@ -382,6 +382,78 @@ Scan uses SDFH flip-flops stitched by location into 16 chains from ``scan_in`` o
 the east edge. Flip-flops have no asynchronous reset, so none needs a reset multiplexer. In ``shift`` every port is
 budgeted at 45% of the period for inputs and 40% for outputs.
 
+Each SRAM is clocked ahead of the registers by its own advance. The SRAM views require 50 ps of input hold at every
+corner, while the logic that drives the inputs is about 0.59 times as fast at FF as at SS (clock insertion 274.9
+against 468.7 ps in release 1.0), so input hold binds at FF. The advance is set at SS, where the tree is built. It is
+the largest shortfall of the SRAM's inputs against the 10 ps hold repair margin at FF before repair, divided by 0.59
+and rounded up to 5 ps, but no more than the worst input setup slack at SS before repair less 15 ps. The chip enables
+and addresses, which the registered ready gates, are among those inputs. The figures below come from release 1.0's
+tree stage. The wire from the tree buffer to an SRAM clock pin has the same delay at both corners, so the advance
+reached at FF can be less than 0.59 times the advance at SS. The advances reached are those of run 2's final database
+on its extraction, against the mean arrival of the registers, and a negative one means the SRAM is clocked after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 14 10 10
+
+   * - SRAM
+     - Hold shortfall at FF (ps)
+     - Input setup slack at SS (ps)
+     - Advance at SS (ps)
+     - Reached at SS (ps)
+     - Reached at FF (ps)
+   * - ``u_staging.u_sram.g_sram[0]``
+     - 27.2
+     - 281.0
+     - 50
+     - 47.7
+     - 23.4
+   * - ``u_staging.u_sram.g_sram[1]``
+     - 34.1
+     - 296.6
+     - 60
+     - 54.1
+     - 28.3
+   * - ``u_staging.u_sram.g_sram[2]``
+     - 33.1
+     - 315.4
+     - 60
+     - 57.6
+     - 26.4
+   * - ``u_staging.u_sram.g_sram[3]``
+     - 43.3
+     - 217.7
+     - 75
+     - 85.1
+     - 45.9
+   * - ``u_modem_table.u_sram.g_sram[0]``
+     - 31.4
+     - 57.6
+     - 40
+     - 42.8
+     - 10.3
+   * - ``u_modem_table.u_sram.g_sram[1]``
+     - 52.3
+     - 36.7
+     - 20
+     - 8.4
+     - -8.8
+   * - ``u_modem_table.u_sram.g_sram[2]``
+     - 23.3
+     - 41.1
+     - 25
+     - 38.6
+     - 8.1
+   * - ``u_modem_table.u_sram.g_sram[3]``
+     - 14.6
+     - 130.5
+     - 25
+     - 83.5
+     - 36.6
+
+Hold buffers on the SRAM inputs cover what the advance leaves, which is most at the table SRAMs whose chip enable
+setup limits the advance.
+
 Floorplan
 ---------
 

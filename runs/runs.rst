@@ -298,14 +298,34 @@ project's own extraction for detailed route 2 and ECO 1, the sign-off command's 
      - 0
      - 0 (router, both ECO rounds), 0 (deck)
      - 30,027
+   * - run 1: SRAM clock advances, path-order stitch, power recovery
+     - f9931a4 without the gated regrouping and the band order, from release 1.0's placement
+     - global route
+     - -7.8
+     - -29.4
+     - +9.1 (FF), +14.4 (SS)
+     - 0
+     - not run
+     - 29,857
+   * - run 2: release 1.1 candidate (working build)
+     - f9931a4, from release 1.0's placement
+     - complete sign-off run, SIGNOFF FAIL on the record alone
+     - +12.1
+     - 0
+     - +9.8 (FF), +22.6 (SS)
+     - 0
+     - 0 (router, both ECO rounds), 0 (deck)
+     - 29,671
 
 Records: ``first_synthesis.rst``, ``place_1.rst``, ``place_2.rst``, ``groute_1.rst``, ``cts_2.rst`` (placement 3 and
 both tries of clock tree 2), ``groute_2.rst``, ``droute.rst`` (detailed routes 1 and 2), ``eco_1.rst``,
 ``signoff_1.rst`` (sign-offs 1 and 2), ``signoff_3.rst`` (sign-off 3 from a fresh clone, the ECO stop and
 sign-offs 4 and 5, with the stages from placement 4 on), ``clock_spread.rst`` (clock tree 4), ``eco_route.rst`` (the ECO
 route in one pass), ``signoff_6.rst``, ``signoff_7.rst``, ``port_buffers.rst`` (port buffers at their pins), ``check_drc.rst`` (OpenROAD's own DRC on the routed block),
-``ci_time.rst`` (the two global placement runs above), ``reset_checks.rst`` (the power-up check on a faulted copy)
-and ``release_1.0.rst``; ``stall.rst`` and ``carrier_loop.rst`` tell how the stall and the carrier loop
+``ci_time.rst`` (the two global placement runs above), ``reset_checks.rst`` (the power-up check on a faulted copy),
+``release_1.0.rst``, ``hold_classes.rst`` (hold buffers by class, runs 1 and 2), ``power_recovery.rst`` (the power
+levers and the tree variants, runs 1 and 2), ``power_estimate.rst`` (the workload power of a flow database) and
+``rc_correlation.rst`` (the estimates before routing against release 1.0's extraction); ``stall.rst`` and ``carrier_loop.rst`` tell how the stall and the carrier loop
 closed. Pictures: ``place.png`` (placement 2), ``groute_congestion.png``
 (global route 2) and ``routed.png`` (the routed block of release 1.0, drawn from its GDS by ``make final-image``).
 ``signoff.csv`` holds the main figures of sign-off 7, written by the sign-off command's ``--record``, which the record

@@ -10,9 +10,19 @@ Release 1.0 is commit c34f27a. From a fresh clone of that commit with an empty `
 NUM_THREADS=8 SIGNOFF_ARGS=--release` ran as one command and gave `SIGNOFF PASS` (30 checks passed, 4 not
 applicable, nothing pending), compared within 2% with the record of sign-off 7, and every check of the project's own
 passed (`runs/release_1.0.rst`). The block is signed off at 1.024 GHz with +8.5 ps of setup slack at SS and +8.3 ps
-of hold slack at FF. The commits after c34f27a add run records, narrow this README's open items and move the
-model's unit tests within the test command; none changes what the flow, the bench or the sign-off configuration
-reads.
+of hold slack at FF. The commits from c34f27a to f01f518 add run records and move the model's unit tests within the
+test command, and change nothing that the flow, the bench or the sign-off configuration reads. Later commits change
+the flow for release 1.1, so release 1.0 is built from its own commit.
+
+Release 1.1, which takes hold buffers and power out of the block without changing its function, outline,
+constraints or margins, is in progress and not released. Its flow candidate, commit f9931a4, ran as `make signoff
+NUM_THREADS=8` in a working build from release 1.0's placement, whose synthesis to placement it leaves unchanged
+(run 2, 18:13 to 21:04 on 2026-12-21, 2 hours 51 minutes from the clock tree on). Every check of the sign-off
+command and of the project's own passed except the sign-off command's record comparison: the cell area (-2.5%) and
+the wire length (+4.8%) moved past 2% of the record of sign-off 7, so the verdict was `SIGNOFF FAIL`, and the record
+has to be renewed from a fresh clone before the release run. Run 2 has +12.1 ps of setup slack at SS and +9.8 ps of
+hold slack at FF, 1,788 hold buffers against release 1.0's 4,217, and 39.15 mW outside the macros against 40.41 mW.
+The commits after f9931a4 change the tree's settings, judged at the tree stage only (below), and the records.
 
 ![Routed block of release 1.0 (c34f27a): staging SRAMs on the west edge, table SRAMs in the north-east corner, M7 straps over all](runs/routed.png)
 
@@ -48,6 +58,49 @@ to 12:17 on 2026-12-21). The block is flat, so its flat timing is the timing of 
 | Size | about 52,000 placed cells | 92,000 placed cells (85,346 synthesized, 13,404 flip-flops, 4,217 hold buffers) with `EQ_TAPS` = 4 | release 1.0, `runs/first_synthesis.rst` |
 | Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, with `--release` and the record compared | release 1.0 |
 
+## Release 1.1 aims
+
+Release 1.0 is the final database of the release run; run 2 is the candidate's working-build run of commit f9931a4.
+Hold buffers are counted by the endpoints that they reach and by the stage that added them (`make hold-reports`,
+`runs/hold_classes.rst`); the power split is the sign-off command's, on the same workload
+(`runs/power_recovery.rst`).
+
+| Aim | Release 1.0 | Run 2 | Met |
+|---|---|---|---|
+| Hold buffers, all | 4,217 | 1,788 | at most 2,500: yes |
+| Scan inputs, before routing | 686 | 342 | at most 300: no |
+| SRAM inputs, before routing | 1,978 | 159 | at most 150: no |
+| ECO rounds | 329 | 116 | at most 100: no |
+| Logic between gates before routing, with global route's repair | 1,224 | 1,171 | at most 1,950: yes |
+| Power outside the macros | 40.41 mW (clock 9.15, sequential 9.01, combinational 22.24) | 39.15 mW (clock 7.82, sequential 9.11, combinational 22.23) | at most 36.4 mW: no |
+| SLVT cells | 4,110 | 2,539 (2.86% of 88,640) | at most 4,110: yes |
+| Worst setup at SS, worst hold at FF (`func`) | +8.5 ps, +8.3 ps | +12.1 ps, +9.8 ps | at least +5 ps: yes |
+| Placed cells, cell area | 92,000, 13,483 um2 | 88,640, 13,126 um2 | |
+| Clock skew, port registers, clock pin slew at TT | 49.3 ps, 20.7 ps, 40.8 ps | 63.1 ps, 31.9 ps, 32.3 ps | port registers within 48.8 ps, slew at most 60 ps: yes |
+| Wire, static IR | 532 mm, 1.06% | 556 mm, 1.06% | IR at most 3%: yes |
+
+The classes above their aims stand with their causes. The scan crossings between gated branches pay the 5% derates on
+both unshared subtrees below the gates, which no order of the chains removes; ordering each band's branches from the
+latest to the earliest, with each crossing leaving a branch's latest flip-flop, took the crossings under the margin
+from 446 to 208, for 31 mm more scan wire. Each SRAM's clock advance is limited by its chip-enable setup at SS, and
+the wire from its tree buffer has the same delay at FF as at SS, so the table SRAMs reach less advance at FF than
+they need; in run 2 table SRAM 1 reached none. The ECO still finds endpoints that the global route estimate does not
+see: a correlation of the estimates with release 1.0's extraction matched the totals but found only 80 of the
+extraction's 222 hold endpoints and read setup 11 ps optimistic, so it was not adopted (`runs/rc_correlation.rst`).
+Power: the recovery step (`repair_timing -recover_power`) moved the workload power by under 0.1 mW; regrouping each
+clock gate's registers under fewer buffers took the clock network from 9.15 to 7.82 mW. Most of the rest is the
+flip-flops' clock pins (about 7.7 mW) and combinational logic already at the smallest sizes that the flow allows.
+
+Run 2's routed block is drawn in `runs/routed_run2.png`.
+
+After f9931a4, the tree limits a gate's move up the tree to nets of fewer than 8 loads (in run 2 a delay buffer's
+net drove nine gates, whose clock pins read 53.4 ps of slew at TT before routing and 53.2 ps on the final
+extraction in the flow's own report, against the limit of 60 ps; the sign-off command's clock slew figure was
+32.3 ps), tries up to twelve
+source nets for each hung sink, and groups up to 48 registers within 70 um under one buffer. On release 1.0's
+placement that tree gave 1,166 hold buffers at the tree stage against run 2's 1,479, and 37.59 mW outside the macros
+after the tree's repair against 39.21 mW, on the flow's own estimate. It has not been routed or signed off.
+
 ## Closed and open
 
 Closed: the specification, the interface, the review table and the integration notes; the reference model and its
@@ -76,13 +129,19 @@ sampled low, in every reset that it applies; its mid-traffic reset meets three q
 last symbol, and the `reset` run offers a beat in the first cycle after the power-up reset, whose report and symbol
 halves were each seen to fail on a faulted copy (`runs/reset_checks.rst`).
 
+Closed for release 1.1 so far: the hand-off SDC views hold every port delay as a number resolved from the final
+layout and read without any file of the sign-off command, and `make check-views-sdc` shows that each gives the port
+slacks of the constraints in a plain OpenSTA session (on release 1.0's final database, within 0.0009 ps at 182 of
+183 ports; `doc/integration.rst`). The locked bench and cases are unchanged.
+
 Open:
 
-- Hold buffers are 4,217 in the final database of release 1.0 against an aim of fewer than 2,000. At the tree stage
-  they sit mostly on scan-in hops and SRAM inputs, whose views ask for 50 ps of hold, not on the register spread.
-  The delay buffers that align the branches at SS are BUFx2 cells, which leave branches up to about 47 ps apart at
-  FF. Aligning at FF as well has not been run.
-- CI took 1,506 s (25 minutes) on its last landing, against an aim of 20. Its long pole is the flow through global
+- Release 1.1: the record of a fresh clone with `--record`, then the release run with `--release` from a fresh
+  clone. Power outside the macros is 39.15 mW in run 2 against the aim of 36.4 mW, and the scan, SRAM and ECO
+  classes of hold buffers stand above their aims (table above). The tree settings after f9931a4 are judged at the
+  tree stage only. The power recovery step adds hold buffers (79 in run 2) and gives no power on this workload; it
+  stays for the SLVT count.
+- CI took 1,415 s (24 minutes) on its last landing (f01f518), against an aim of 20. Its long pole is the flow through global
   placement, and 12 of global placement's 16 minutes go into one rebuffering pass in its first timing-driven
   iteration, which removes the synthesis buffers. Removing them before placement took global placement to 5.3
   minutes but cost 4.1 ps of setup and 440 hold buffers at global route, and moving the timing-driven iterations
@@ -121,8 +180,7 @@ signed off.
 The test command is `make test`, which `.ci/run` calls. It runs two parts side by side with pinned thread counts:
 the model's unit tests followed by the sign-off command's lock, design, bench, coverage, mutant and fault checks (7
 jobs), and the flow through global placement with its floorplan check and `signoff run --early` on the placed
-database (8 threads). CI ran it in 1,506 s on the landing of c34f27a, with the model's unit tests still ahead of
-both parts; `.ci/run` from a fresh clone of b746667 with an empty home folder passed here in 1,415 s.
+database (8 threads). CI ran it in 1,415 s on the landing of f01f518.
 
 `make signoff` rebuilds every result from the committed files: all stages to GDS, the complete sign-off run, the
 hand-off views, the picture of the routed block, the stall and carrier loop path reports and the project's own
@@ -137,13 +195,15 @@ With `SIGNOFF_ARGS=--release` the sign-off command applies the release bars and 
 | `make cases` | regenerates `tests/cases/` and `rtl/ubr_sine_table.sv` from the model |
 | `make bench`, `make function` | sign-off function checks |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | flow stages, each saving a database under `build/flow/` |
-| `make cts`, `make groute`, `make droute`, `make eco`, `make final` | clock tree (with scan stitching on the tree), global route, detailed route, ECO in two rounds on the routed database (the second on its own extraction of the first), fill with database, DEF and GDS |
+| `make cts`, `make recovery`, `make groute`, `make droute`, `make eco`, `make final` | clock tree (with scan stitching on the tree), power recovery, global route, detailed route, ECO in two rounds on the routed database (the second on its own extraction of the first), fill with database, DEF and GDS |
 | `make views` | LEF, Liberty (SS, FF), netlist, SPEF (SS, FF), SDC (both modes at SS and FF) under `build/flow/views/`; `make check-views-sdc` compares the SDC views' port slacks with the constraints' |
 | `make checks`, `make check-fails` | the project's own checks, and each on a bad input |
 | `make power-sources` | the IR feed points in `signoff/ubr.power.toml`, from the power grid |
 | `make path-reports` | worst stall and carrier loop paths of the final database, SS and FF, under `build/flow/reports/` |
 | `make signoff` | everything above and the complete sign-off run |
 | `make cell-count` | per-unit cell count at `EQ_TAPS` 4, 5 and 6 |
+| `make hold-reports` | hold endpoints by class before repair, and the final database's hold buffers by class and stage, `runs/hold_classes.rst` |
+| `make rc-layers`, `make rc-gap` | per-layer RC of the estimates against a routed database's extraction, and the timing gap between them, `runs/rc_correlation.rst` |
 | `make power-report POWER_DB=...` | workload power at TT of a flow database (global route by default) with the last sign-off run's activity, `runs/power_estimate.rst` |
 | `make flow-ci` | the flow through global placement with its checks and `signoff run --early` |
 
