@@ -442,8 +442,8 @@ proc gate_driver {clock_pin} {
   return [$output getInst]
 }
 
-# A gate moves up only to a net with a pin near it, since a long wire to
-# its clock pin passes the clock slew limit.
+# A gate moves up only to a net with a pin near it and few loads, since a
+# long wire or a heavy net at its clock pin passes the clock slew limit.
 proc earlier_gate {clock_pin} {
   set driver [gate_driver $clock_pin]
   if {$driver eq {}} {
@@ -457,6 +457,15 @@ proc earlier_gate {clock_pin} {
     set nearest [expr {min($nearest, abs($x - $gate_x) + abs($y - $gate_y))}]
   }
   if {$nearest > $::env(CTS_GATE_MOVE_SPAN) * [[ord::get_db_block] getDbUnitsPerMicron]} {
+    return 0
+  }
+  set loads 0
+  foreach iterm [$source getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads >= $::env(CTS_GATE_MOVE_LOADS)} {
     return 0
   }
   set own [string match clk_gate_delay_* [$driver getName]]
@@ -694,7 +703,7 @@ proc hang_sink {iterm buffer root target tolerance} {
     set offset [expr {$reached - $source_arrival}]
   }
   set tried [list $current]
-  for {set trial 0} {$trial < 6 && abs([lindex $best 1]) > $tolerance} {incr trial} {
+  for {set trial 0} {$trial < 12 && abs([lindex $best 1]) > $tolerance} {incr trial} {
     set choice {}
     set choice_cost 1e30
     foreach candidate $candidates {

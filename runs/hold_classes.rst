@@ -394,4 +394,6 @@ registers within 70 um under one buffer (the settings after f9931a4), release 1.
 
 Scan inputs fell to 268 and logic with mixed to 634, but the SRAM inputs rose to 264: table SRAMs 1 to 3 reached
 their advance at SS and arrived 8 to 27 ps after the register mean at FF. Choosing the SRAM's source net by its
-arrival at FF, where the hold binds, was not tried. This tree has not gone past the tree stage.
+arrival at FF, where the hold binds, was not tried. Its global route (commit after f9931a4, working build) had no overflow and -2.7 ps of setup at SS, with 38 hold
+buffers from the power recovery and 170 from global route's repair, 1,374 in all, against run 2's 1,672 at the same
+point. It has not been routed.

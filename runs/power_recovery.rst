@@ -156,4 +156,5 @@ The aim of 36.4 mW is not met. Of the 39.15 mW, 9.11 mW is the flip-flops, most 
 clock pins behind enabled gates, and 22.23 mW is combinational logic that synthesis and repair already built from
 the smallest cells that the flow allows (its dont-use list bars the kit's ``xp`` and ``x1p`` sizes), of which
 downsizing found almost nothing to take. The regrouped tree with up to 48 registers a buffer read a further 1.6 mW
-lower after the tree's repair than run 2's, on the flow's estimate, and has not been routed.
+lower than run 2's after the tree's repair (37.59 against 39.21 mW) and at global route (38.99 against 40.64 mW), on
+the flow's estimate, and has not been routed.

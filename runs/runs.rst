@@ -316,6 +316,15 @@ project's own extraction for detailed route 2 and ECO 1, the sign-off command's 
      - 0
      - 0 (router, both ECO rounds), 0 (deck)
      - 29,671
+   * - regrouped tree of 48 within 70 um with limited gate moves, to global route
+     - the commit after 30424d6, from release 1.0's placement (working build)
+     - global route
+     - -2.7
+     - -12.3
+     - +1.0 (FF), +11.6 (SS)
+     - 0
+     - not run
+     - 29,479
 
 Records: ``first_synthesis.rst``, ``place_1.rst``, ``place_2.rst``, ``groute_1.rst``, ``cts_2.rst`` (placement 3 and
 both tries of clock tree 2), ``groute_2.rst``, ``droute.rst`` (detailed routes 1 and 2), ``eco_1.rst``,

@@ -99,7 +99,9 @@ extraction in the flow's own report, against the limit of 60 ps; the sign-off co
 32.3 ps), tries up to twelve
 source nets for each hung sink, and groups up to 48 registers within 70 um under one buffer. On release 1.0's
 placement that tree gave 1,166 hold buffers at the tree stage against run 2's 1,479, and 37.59 mW outside the macros
-after the tree's repair against 39.21 mW, on the flow's own estimate. It has not been routed or signed off.
+after the tree's repair against 39.21 mW, on the flow's own estimate. Its global route had no overflow and -2.7 ps
+of setup at SS (run 2: -3.3 ps), 1,374 hold buffers up to there (run 2: 1,672) and 38.99 mW on the global route
+estimate (run 2: 40.64 mW). It has not been routed or signed off.
 
 ## Closed and open
 
