@@ -82,9 +82,9 @@ Hold buffers are counted by the endpoints that they reach and by the stage that 
 The classes above their aims stand with their causes. The scan crossings between gated branches pay the 5% derates on
 both unshared subtrees below the gates, which no order of the chains removes; ordering each band's branches from the
 latest to the earliest, with each crossing leaving a branch's latest flip-flop, took the crossings under the margin
-from 446 to 208, for 31 mm more scan wire. Each SRAM's clock advance is limited by its chip-enable setup at SS, and
-the wire from its tree buffer has the same delay at FF as at SS, so the table SRAMs reach less advance at FF than
-they need; in run 2 table SRAM 1 reached none. The ECO still finds endpoints that the global route estimate does not
+from 446 to 208, for 31 mm more scan wire. The staging SRAMs need no hold buffer with their advances. A table SRAM's
+advance is limited by its chip-enable setup at SS, and the wire from its tree buffer has the same delay at FF as at
+SS, so the table SRAMs reach less advance at FF than they need; in run 2 table SRAM 1 reached none. The ECO still finds endpoints that the global route estimate does not
 see: a correlation of the estimates with release 1.0's extraction matched the totals but found only 80 of the
 extraction's 222 hold endpoints and read setup 11 ps optimistic, so it was not adopted (`runs/rc_correlation.rst`).
 Power: the recovery step (`repair_timing -recover_power`) moved the workload power by under 0.1 mW; regrouping each
@@ -96,8 +96,8 @@ Run 2's routed block is drawn in `runs/routed_run2.png`.
 After f9931a4, the tree limits a gate's move up the tree to nets of fewer than 8 loads (in run 2 a delay buffer's
 net drove nine gates, whose clock pins read 53.4 ps of slew at TT before routing and 53.2 ps on the final
 extraction in the flow's own report, against the limit of 60 ps; the sign-off command's clock slew figure was
-32.3 ps), tries up to twelve
-source nets for each hung sink, and groups up to 48 registers within 70 um under one buffer. On release 1.0's
+32.3 ps), tries up to twelve source nets for each hung sink, and groups up to 48 registers within 70 um under one
+buffer. On release 1.0's
 placement that tree gave 1,166 hold buffers at the tree stage against run 2's 1,479, and 37.59 mW outside the macros
 after the tree's repair against 39.21 mW, on the flow's own estimate. Its global route had no overflow and -2.7 ps
 of setup at SS (run 2: -3.3 ps), 1,374 hold buffers up to there (run 2: 1,672) and 38.99 mW on the global route
