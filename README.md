@@ -82,7 +82,7 @@ Hold buffers are counted by the endpoints that they reach and by the stage that 
 The classes above their aims stand with their causes. The scan crossings between gated branches pay the 5% derates on
 both unshared subtrees below the gates, which no order of the chains removes; ordering each band's branches from the
 latest to the earliest, with each crossing leaving a branch's latest flip-flop, took the crossings under the margin
-from 446 to 208, for 31 mm more scan wire. The staging SRAMs need no hold buffer with their advances. A table SRAM's
+from 446 to 208, for 31 mm more scan wire. With their advances the staging SRAMs keep two inputs under the hold margin before repair. A table SRAM's
 advance is limited by its chip-enable setup at SS, and the wire from its tree buffer has the same delay at FF as at
 SS, so the table SRAMs reach less advance at FF than they need; in run 2 table SRAM 1 reached none. The ECO still finds endpoints that the global route estimate does not
 see: a correlation of the estimates with release 1.0's extraction matched the totals but found only 80 of the
