@@ -55,8 +55,9 @@ The LEF gives the outline, the signal pins on M4 (west and east edges) and M5 (s
 M7 straps, and obstructions over M1 to M7.
 
 The netlist is the final Verilog netlist without fill and tap cells. It holds the sixteen scan chains from
-``scan_in`` to ``scan_out``. Each chain visits the flip-flops of one clock leaf in a row, so the chip must not
-reorder them without the block's clock tree.
+``scan_in`` to ``scan_out``. Each chain visits the flip-flops behind one clock gate in a row, leaf by leaf, and
+enters and leaves each gate's flip-flops by clock arrival, so the chip must not reorder them without the block's
+clock tree.
 
 The Liberty views are timing models of the ``func`` mode only, at SS and FF. Each is written in a session with one
 corner loaded, because with several loaded the fast view takes the slow clock-to-output. They are timed on the

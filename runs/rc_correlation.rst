@@ -61,11 +61,11 @@ M2 to M5):
    * - Layer
      - Kit R
      - Extracted R
-     - Flow R
+     - Correlated R
      - Kit C
      - Extracted C, signal
      - Extracted C, clock
-     - Flow C
+     - Correlated C
      - Routed (um)
      - Estimate (um)
    * - M2
@@ -129,10 +129,10 @@ M2 to M5):
      - 1,542
      - 1,538
 
-Vias, in ohm: V1 is 17.2 in the kit, 17.5 extracted and 8.2 in the flow (604,771 in the estimate against 284,465
-routed). V2 and V3 are 17.2 in the kit and 17.7 and 17.8 extracted and in the flow (the estimate has 257,218 V2
-against 551,563 routed). V4 and V5 are 11.8 in the kit and 12.0 and 12.3 extracted and in the flow. Placement, in
-ohm/um and fF/um: signal 32.3 and 0.173 in the kit, 39.3 and 0.162 in the flow; clock 19.3 and 0.172 (M5), 25.8 and
+Vias, in ohm: V1 is 17.2 in the kit, 17.5 extracted and 8.2 correlated (604,771 in the estimate against 284,465
+routed). V2 and V3 are 17.2 in the kit and 17.7 and 17.8 extracted and correlated (the estimate has 257,218 V2
+against 551,563 routed). V4 and V5 are 11.8 in the kit and 12.0 and 12.3 extracted and correlated. Placement, in
+ohm/um and fF/um: signal 32.3 and 0.173 in the kit, 39.3 and 0.162 correlated; clock 19.3 and 0.172 (M5), 25.8 and
 0.157.
 
 Per-net ratio of estimate to extraction, signal nets:
