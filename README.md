@@ -143,7 +143,9 @@ Open:
   classes of hold buffers stand above their aims (table above). The tree settings after f9931a4 are judged at the
   tree stage only. The power recovery step adds hold buffers (79 in run 2) and gives no power on this workload; it
   stays for the SLVT count.
-- CI took 1,415 s (24 minutes) on its last landing (f01f518), against an aim of 20. Its long pole is the flow through global
+- CI took 1,415 s (24 minutes) on its last landing (f01f518), against an aim of 20. A local `.ci/run` of f3d846b
+  from a fresh clone with an empty home folder, with nothing else running, passed in 794 s, global placement taking
+  566 s of it; the landing's own time is not yet known. Its long pole is the flow through global
   placement, and 12 of global placement's 16 minutes go into one rebuffering pass in its first timing-driven
   iteration, which removes the synthesis buffers. Removing them before placement took global placement to 5.3
   minutes but cost 4.1 ps of setup and 440 hold buffers at global route, and moving the timing-driven iterations
