@@ -604,6 +604,108 @@ proc hang_buffer {iterm source root index} {
   return [list $iterm $buffer $root]
 }
 
+# The wire from a far tree net to a hung buffer has the same delay at FF as
+# at SS, while the register tree is about 0.59 times as fast at FF, so a
+# long wire leaves the advance reached at FF well short of 0.59 times the
+# advance at SS. A hung buffer fed from farther than CTS_HANG_SEGMENT_UM
+# takes repeaters spaced evenly from the source's driver to it, so that
+# its path is mostly cell delay, as the registers' is.
+proc hang_source {buffer} {
+  set net [[$buffer findITerm A] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clk_hang_repeater_* [[$driver getInst] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+proc net_driver_xy {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return {}
+  }
+  lassign [$driver getAvgXY] ok x y
+  return [list $x $y]
+}
+
+# a point outside every macro's box and halo, moved to the nearest edge
+proc outside_macros {x y} {
+  set block [ord::get_db_block]
+  set halo [expr {round(($::env(MACRO_HALO) + 1.0) * [$block getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      lassign [lindex [lsort -real -index 0 $moves] 0] cost x y
+    }
+  }
+  return [list $x $y]
+}
+
+# feed the hung buffer from source through as many repeaters as its
+# distance needs; the repeaters of an earlier choice are removed first
+proc set_chain {buffer source} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set input [$buffer findITerm A]
+  set net [$input getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clk_hang_repeater_* [[$driver getInst] getName]]} {
+      break
+    }
+    set repeater [$driver getInst]
+    set upstream [[$repeater findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+    }
+    odb::dbNet_destroy $net
+    [$repeater findITerm A] disconnect
+    odb::dbInst_destroy $repeater
+    set net $upstream
+  }
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  lassign [$input getAvgXY] ok pin_x pin_y
+  set start [net_driver_xy $source]
+  set count 0
+  if {$start ne {}} {
+    lassign $start x0 y0
+    set distance [expr {(abs($pin_x - $x0) + abs($pin_y - $y0)) / double($dbu)}]
+    set count [expr {max(0, int(ceil($distance / $::env(CTS_HANG_SEGMENT_UM))) - 1)}]
+  }
+  set previous $source
+  for {set k 1} {$k <= $count} {incr k} {
+    set name "[$buffer getName]_[incr ::repeater_index]"
+    set name [string map {clk_hang_buffer_ clk_hang_repeater_} $name]
+    lassign [outside_macros [expr {round($x0 + ($pin_x - $x0) * $k / double($count + 1))}] \
+      [expr {round($y0 + ($pin_y - $y0) * $k / double($count + 1))}]] x y
+    set repeater [odb::dbInst_create $block $::buffer_master $name]
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    set net [odb::dbNet_create $block [string map {clk_hang_repeater_ clk_hang_chain_} $name]]
+    $net setSigType CLOCK
+    [$repeater findITerm Y] connect $net
+    [$repeater findITerm A] connect $previous
+    set previous $net
+  }
+  $input connect $previous
+  return $count
+}
+set repeater_index 0
+
 # The port registers are found, and every net measured, before any buffer
 # exists: a buffer left floating while timing is updated stays unsearched
 # once connected.
@@ -673,20 +775,37 @@ dict for {root iterms} $off_by_branch {
 }
 legalize
 
+# late arrival at the input of the first cell fed from the hung sink's
+# source: the first repeater, or the hung buffer itself
+proc chain_start_arrival {buffer} {
+  set first $buffer
+  set net [[$buffer findITerm A] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clk_hang_repeater_* [[$driver getInst] getName]]} {
+      break
+    }
+    set first [$driver getInst]
+    set net [[$first findITerm A] getNet]
+  }
+  return [late_arrival [get_pins [$first getName]/A]]
+}
+
 proc hang_sink {iterm buffer root target tolerance} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set sink_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   set input [$buffer findITerm A]
   lassign [$input getAvgXY] ok pin_x pin_y
   set candidates [tree_nets $root]
-  set current [$input getNet]
+  set current [hang_source $buffer]
+  set_chain $buffer $current
 
   # one hung sink a net where the branch has nets to spare, so that no
   # choice shifts another one's arrival
   set taken {}
   foreach other [[ord::get_db_block] getInsts] {
     if {[string match clk_hang_buffer_* [$other getName]] && $other ne $buffer} {
-      lappend taken [[$other findITerm A] getNet]
+      lappend taken [hang_source $other]
     }
   }
   set spare 0
@@ -698,7 +817,7 @@ proc hang_sink {iterm buffer root target tolerance} {
   set reached [sink_arrival $sink_pin]
   set best [list $current [expr {[finite $reached] ? $reached - $target : 1e30}]]
   set offset 40.0
-  set source_arrival [late_arrival [get_pins [$buffer getName]/A]]
+  set source_arrival [chain_start_arrival $buffer]
   if {[finite $reached] && [finite $source_arrival]} {
     set offset [expr {$reached - $source_arrival}]
   }
@@ -723,8 +842,7 @@ proc hang_sink {iterm buffer root target tolerance} {
     }
     lassign $choice source arrival
     lappend tried $source
-    $input disconnect
-    $input connect $source
+    set_chain $buffer $source
     set reached [sink_arrival $sink_pin]
     if {![finite $reached]} {
       continue
@@ -737,9 +855,8 @@ proc hang_sink {iterm buffer root target tolerance} {
   }
 
   lassign $best source error
-  $input disconnect
-  $input connect $source
-  puts [format "%s on %s: %+.1f ps from its target" $sink_pin [$source getName] $error]
+  set repeaters [set_chain $buffer $source]
+  puts [format "%s on %s through %d repeaters: %+.1f ps from its target" $sink_pin [$source getName] $repeaters $error]
   return [expr {$source ne $current}]
 }
 
