@@ -152,7 +152,8 @@ stalled passes must give the symbols and reports of the unstalled one.
        most SRAM hold buffers stay.
      - medium
      - Each SRAM's advance is set from its input hold at FF and checked against its input setup at SS, the chip
-       enables and addresses included. Both corners' values are in the specification's clocking section.
+       enables and addresses included. Both corners' values are in the specification's clocking section. A hung
+       SRAM clock fed from farther than 60 um takes repeaters, so that its advance at FF follows the one at SS.
      - SRAM input hold at FF and setup at SS for each SRAM before repair, and the hold buffers on SRAM inputs by
        stage, against release 1.0.
    * - P5

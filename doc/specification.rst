@@ -388,8 +388,9 @@ against 468.7 ps in release 1.0), so input hold binds at FF. The advance is set 
 the largest shortfall of the SRAM's inputs against the 10 ps hold repair margin at FF before repair, divided by 0.59
 and rounded up to 5 ps, but no more than the worst input setup slack at SS before repair less 15 ps. The chip enables
 and addresses, which the registered ready gates, are among those inputs. The figures below come from release 1.0's
-tree stage. The wire from the tree buffer to an SRAM clock pin has the same delay at both corners, so the advance
-reached at FF can be less than 0.59 times the advance at SS. The advances reached are those of run 2's final database
+tree stage. A wire has about the same delay at both corners, so the tree buffer hung beside each SRAM clock pin is
+fed through repeaters at most 60 um apart where its source lies farther away; an unbuffered long wire left the
+advance reached at FF well under 0.59 times the advance at SS. The advances reached are those of run 2's final database
 on its extraction, against the mean arrival of the registers, and a negative one means the SRAM is clocked after it.
 
 .. list-table::

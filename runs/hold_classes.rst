@@ -397,3 +397,77 @@ their advance at SS and arrived 8 to 27 ps after the register mean at FF. Choosi
 arrival at FF, where the hold binds, was not tried. Its global route (commit after f9931a4, working build) had no overflow and -2.7 ps of setup at SS, with 38 hold
 buffers from the power recovery and 170 from global route's repair, 1,374 in all, against run 2's 1,672 at the same
 point. It has not been routed.
+
+Run 3: repeaters on the SRAM hangs
+----------------------------------
+
+On the tree after f9931a4 the hung buffers of table SRAMs 1 to 3 were fed from tree nets 150 to 260 um away, and
+the wire to each took about 89 ps at SS and at FF alike (on placement parasitics, table SRAM 3: 180 ps ahead of the
+register mean at its source's driver, 90 ps ahead at the hung buffer's input, at both corners less 88 to 90 ps). The
+registers' tree is mostly cell delay and runs 0.58 times as fast at FF as at SS, so an advance set at SS through such
+a wire turns into a delay at FF. Commit 2a77980 feeds a hung buffer whose source's driver lies farther than
+``CTS_HANG_SEGMENT_UM`` (60 um) through BUFx12 repeaters spaced evenly from that driver, moved out of the macros'
+halos. Run 3 is that tree on release 1.0's placement, to global route, at 4 threads (working build), against the
+tree of the run before at the same thread count. Clock arrival against the register mean, midway between early and
+late, at global route:
+
+.. list-table:: Table SRAM clock advance at global route (ps ahead of the register mean)
+   :header-rows: 1
+
+   * - SRAM
+     - Repeaters
+     - SS, before
+     - SS, run 3
+     - FF, before
+     - FF, run 3
+   * - table 0
+     - 2
+     - 47.8
+     - 35.3
+     - 15.3
+     - 12.2
+   * - table 1
+     - 2
+     - 14.8
+     - 27.5
+     - -9.2
+     - 6.4
+   * - table 2
+     - 3
+     - 27.5
+     - 29.0
+     - -12.2
+     - 4.7
+   * - table 3
+     - 3
+     - 21.8
+     - 29.7
+     - -27.1
+     - 4.9
+
+Before repair, on the stitched database (the reports' lines, with their tags set to the two runs):
+
+.. code-block:: text
+
+   HOLD_REPORT before scan_crossing   endpoints   188 worst    -8.7 ps deficit   1002.0 ps
+   HOLD_REPORT before sram            endpoints   153 worst   -31.6 ps deficit   3285.6 ps
+   HOLD_REPORT before logic_crossing  endpoints   471 worst   -16.4 ps deficit   3177.7 ps
+   HOLD_REPORT run3   scan_crossing   endpoints   191 worst    -8.7 ps deficit   1011.9 ps
+   HOLD_REPORT run3   sram            endpoints   126 worst   -16.0 ps deficit   1712.4 ps
+   HOLD_REPORT run3   logic_crossing  endpoints   386 worst    -9.0 ps deficit   2235.0 ps
+
+The logic crossings fell as well: the long hang wires had loaded the leaf nets that fed them, and delayed those
+leaves' registers against the rest. Hold buffers by stage (tags set likewise):
+
+.. code-block:: text
+
+   HOLD before tree       logic=418 mixed=216 scan_crossing=237 scan_port=31 sram=264 total=1166
+   HOLD before all        logic=476 mixed=272 scan_crossing=309 scan_port=33 sram=284 total=1374
+   HOLD run3   tree       logic=372 mixed=137 scan_crossing=240 scan_port=16 sram=143 total=908
+   HOLD run3   recovery   logic=13 mixed=6 scan_crossing=17 scan_port=1 sram=0 total=37
+   HOLD run3   groute     logic=50 mixed=19 scan_crossing=48 scan_port=4 sram=9 total=130
+   HOLD run3   all        logic=435 mixed=162 scan_crossing=305 scan_port=21 sram=152 total=1075
+
+Global route had no overflow, setup -4.8 ps at SS (-2.7 before) and 87,183 cells, and the workload power outside the
+macros read 39.08 mW on the global route estimate (38.99 before; the repeaters draw about 0.1 mW). The flow takes the
+repeaters. Run 3 was not routed; the record run (``release_1.1.rst``) routes the same flow at 8 threads.

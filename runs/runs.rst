@@ -325,6 +325,15 @@ project's own extraction for detailed route 2 and ECO 1, the sign-off command's 
      - 0
      - not run
      - 29,479
+   * - run 3: repeaters on the SRAM hangs, to global route (4 threads)
+     - 2a77980, from release 1.0's placement (working build)
+     - global route
+     - -4.8
+     - -53.4
+     - +2.4 (FF), +21.1 (SS)
+     - 0
+     - not run
+     - 29,463
 
 Records: ``first_synthesis.rst``, ``place_1.rst``, ``place_2.rst``, ``groute_1.rst``, ``cts_2.rst`` (placement 3 and
 both tries of clock tree 2), ``groute_2.rst``, ``droute.rst`` (detailed routes 1 and 2), ``eco_1.rst``,
@@ -332,7 +341,7 @@ both tries of clock tree 2), ``groute_2.rst``, ``droute.rst`` (detailed routes 1
 sign-offs 4 and 5, with the stages from placement 4 on), ``clock_spread.rst`` (clock tree 4), ``eco_route.rst`` (the ECO
 route in one pass), ``signoff_6.rst``, ``signoff_7.rst``, ``port_buffers.rst`` (port buffers at their pins), ``check_drc.rst`` (OpenROAD's own DRC on the routed block),
 ``ci_time.rst`` (the two global placement runs above), ``reset_checks.rst`` (the power-up check on a faulted copy),
-``release_1.0.rst``, ``hold_classes.rst`` (hold buffers by class, runs 1 and 2), ``power_recovery.rst`` (the power
+``release_1.0.rst``, ``hold_classes.rst`` (hold buffers by class, runs 1 to 3), ``power_recovery.rst`` (the power
 levers and the tree variants, runs 1 and 2), ``power_estimate.rst`` (the workload power of a flow database) and
 ``rc_correlation.rst`` (the estimates before routing against release 1.0's extraction); ``stall.rst`` and ``carrier_loop.rst`` tell how the stall and the carrier loop
 closed. Pictures: ``place.png`` (placement 2), ``groute_congestion.png``
