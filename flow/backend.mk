@@ -26,9 +26,11 @@ CTS_HANG_SEGMENT_UM ?= 60
 CTS_PORT_TOLERANCE ?= 25
 CTS_PORT_BRANCH_LIMIT ?= 4
 # leaf nets split above this clock pin slew at the slow corner on placed
-# wires; routed wires add up to a third at the typical corner, whose limit
-# is 60 ps
-CTS_SINK_SLEW_PS ?= 45
+# wires. The typical corner's limit is 60 ps: on the record run of 2a77980
+# the extracted slew at TT reached up to 1.43 times the tree stage's
+# placed estimate at SS over its 682 leaf nets (61.3 ps from 46.2), and
+# 40 x 1.43 is 57 ps
+CTS_SINK_SLEW_PS ?= 40
 # each sram's clock advance on the register mean at the slow corner, in
 # ps, as derived in the specification's clocking section
 CTS_SRAM_ADVANCE_PS ?= \
