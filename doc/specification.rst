@@ -390,8 +390,9 @@ and rounded up to 5 ps, but no more than the worst input setup slack at SS befor
 and addresses, which the registered ready gates, are among those inputs. The figures below come from release 1.0's
 tree stage. A wire has about the same delay at both corners, so the tree buffer hung beside each SRAM clock pin is
 fed through repeaters at most 60 um apart where its source lies farther away; an unbuffered long wire left the
-advance reached at FF well under 0.59 times the advance at SS. The advances reached are those of run 2's final database
-on its extraction, against the mean arrival of the registers, and a negative one means the SRAM is clocked after it.
+advance reached at FF well under 0.59 times the advance at SS. The advances reached are those of the final database of the
+record run of commit 96566bc on its extraction, against the mean arrival of the registers, and a negative one would
+mean the SRAM is clocked after it.
 
 .. list-table::
    :header-rows: 1
@@ -407,50 +408,50 @@ on its extraction, against the mean arrival of the registers, and a negative one
      - 27.2
      - 281.0
      - 50
-     - 47.7
-     - 23.4
+     - 50.5
+     - 24.2
    * - ``u_staging.u_sram.g_sram[1]``
      - 34.1
      - 296.6
      - 60
-     - 54.1
-     - 28.3
+     - 54.9
+     - 27.7
    * - ``u_staging.u_sram.g_sram[2]``
      - 33.1
      - 315.4
      - 60
-     - 57.6
-     - 26.4
+     - 58.9
+     - 30.7
    * - ``u_staging.u_sram.g_sram[3]``
      - 43.3
      - 217.7
      - 75
-     - 85.1
-     - 45.9
+     - 75.8
+     - 38.1
    * - ``u_modem_table.u_sram.g_sram[0]``
      - 31.4
      - 57.6
      - 40
-     - 42.8
-     - 10.3
+     - 44.6
+     - 19.5
    * - ``u_modem_table.u_sram.g_sram[1]``
      - 52.3
      - 36.7
      - 20
-     - 8.4
-     - -8.8
+     - 35.3
+     - 9.5
    * - ``u_modem_table.u_sram.g_sram[2]``
      - 23.3
      - 41.1
      - 25
-     - 38.6
-     - 8.1
+     - 29.8
+     - 6.9
    * - ``u_modem_table.u_sram.g_sram[3]``
      - 14.6
      - 130.5
      - 25
-     - 83.5
-     - 36.6
+     - 56.5
+     - 22.5
 
 Hold buffers on the SRAM inputs cover what the advance leaves, which is most at the table SRAMs whose chip enable
 setup limits the advance.

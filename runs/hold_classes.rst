@@ -471,3 +471,80 @@ leaves' registers against the rest. Hold buffers by stage (tags set likewise):
 Global route had no overflow, setup -4.8 ps at SS (-2.7 before) and 87,183 cells, and the workload power outside the
 macros read 39.08 mW on the global route estimate (38.99 before; the repeaters draw about 0.1 mW). The flow takes the
 repeaters. Run 3 was not routed; the record run (``release_1.1.rst``) routes the same flow at 8 threads.
+
+Record runs
+-----------
+
+Two fresh clones ran ``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--record``, each with its build seeded with the
+synthesis-to-placement outputs of release 1.0's placement, whose content stamps matched (``release_1.1.rst``). The
+first, of commit 2a77980, built the same tree as run 3 to the last buffer (908 hold buffers at the tree stage at 8
+threads as at 4) and failed only the clock pin slew limit at TT. The second, of commit 96566bc, splits leaf nets
+above 40 ps of estimated slew rather than 45, and passed. With its 81 further leaf splits the gated branches' mean
+arrivals at FF after the tree's repair spread over 37.2 ps against 25.4 (all registers over 48.8 against 33.5 ps),
+while the spread inside a branch stayed as it was (3.5 ps on average against 3.4); the gates are aligned at SS. The
+logic endpoints under the margin before repair rose from 386 to 581, the scan crossings from 191 to 232. Why the
+splits moved the branch means apart at FF was not traced.
+
+.. code-block:: text
+
+   SCAN_HOPS crossing 803 hops, 232 below the 10 ps hold margin at FF by 1221 ps in all, worst -9.5 ps
+   SCAN_HOPS inside 12585 hops, 44 below the 10 ps hold margin at FF by 100 ps in all, worst 2.8 ps
+   HOLD_REPORT stitched scan_crossing   endpoints   232 worst    -9.5 ps deficit   1221.4 ps
+   HOLD_REPORT stitched sram            endpoints    82 worst   -29.6 ps deficit   1522.8 ps
+   HOLD_REPORT stitched logic_crossing  endpoints   581 worst   -23.2 ps deficit   5520.4 ps
+   HOLD final tree logic=755 mixed=140 scan_crossing=285 scan_inside=0 scan_port=28 sram=95 total=1303
+   HOLD final recovery logic=19 mixed=7 scan_crossing=19 scan_inside=0 scan_port=0 sram=1 total=46
+   HOLD final groute logic=48 mixed=5 scan_crossing=51 scan_inside=0 scan_port=1 sram=6 total=111
+   HOLD final eco_1 logic=58 mixed=45 scan_crossing=54 scan_inside=1 scan_port=0 sram=17 total=175
+   HOLD final last logic=0 mixed=0 scan_crossing=0 scan_inside=0 scan_port=0 sram=0 total=0
+   HOLD final all logic=880 mixed=197 scan_crossing=409 scan_inside=1 scan_port=29 sram=119 total=1635
+
+Table SRAM 1 keeps 39 inputs under the margin before repair (worst -29.6 ps at FF): its chip-enable setup at SS
+(28.0 ps before repair) bounds its advance. Against the class aims, counted as for run 2:
+
+.. list-table:: Hold buffers against their aims, record runs
+   :header-rows: 1
+
+   * - Class
+     - Release 1.0
+     - Run 2
+     - Record, 2a77980 (clock slew failed)
+     - Record, 96566bc
+     - Aim
+   * - scan inputs, tree and recovery
+     - 686
+     - 342
+     - 274
+     - 332
+     - 300
+   * - SRAM inputs, tree and recovery
+     - 1,978
+     - 159
+     - 143
+     - 96
+     - 150
+   * - ECO rounds
+     - 329
+     - 116
+     - 217
+     - 175
+     - 100
+   * - logic and mixed, tree and recovery, and global route's repair
+     - 1,224
+     - 1,171
+     - 658
+     - 1,032
+     - 1,950
+   * - all
+     - 4,217
+     - 1,788
+     - 1,292
+     - 1,635
+     - 2,500
+
+In the record of 96566bc the SRAM, logic and total aims are met; the scan class misses by 32 and the ECO class by 75.
+The ECO rounds mend what extraction finds under the margin and the global route estimate did not. One difference
+seen between the two: the gated leaf nets, which the placement estimate takes on M5, are routed mostly on M2 and M3
+(29 mm of their 39 mm in the record of 2a77980), where the resistance per um is about twice M5's; on that record the
+extracted clock pin slew at TT reached up to 1.17 times the global route estimate's on the same leaf. How much of the
+ECO's 175 buffers that explains was not measured.

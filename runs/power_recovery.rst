@@ -158,3 +158,60 @@ the smallest cells that the flow allows (its dont-use list bars the kit's ``xp``
 downsizing found almost nothing to take. The regrouped tree with up to 48 registers a buffer read a further 1.6 mW
 lower than run 2's after the tree's repair (37.59 against 39.21 mW) and at global route (38.99 against 40.64 mW), on
 the flow's estimate, and has not been routed.
+
+Record runs
+-----------
+
+The sign-off command's power check on the same workload at TT, with its own split:
+
+.. list-table:: Workload power at sign-off (mW)
+   :header-rows: 1
+
+   * - Part
+     - Release 1.0
+     - Run 2
+     - Record, 2a77980
+     - Record, 96566bc
+   * - macros
+     - 43.21
+     - 43.21
+     - 43.21
+     - 43.21
+   * - clock network
+     - 9.15
+     - 7.82
+     - 6.34
+     - 6.71
+   * - flip-flops
+     - 9.01
+     - 9.11
+     - 9.15
+     - 9.10
+   * - combinational
+     - 22.24
+     - 22.23
+     - 22.13
+     - 22.30
+   * - outside the macros
+     - 40.41
+     - 39.15
+     - 37.62
+     - 38.11
+   * - all
+     - 83.62
+     - 82.36
+     - 80.83
+     - 81.32
+
+The record of 2a77980 carries the tree of up to 48 registers within 70 um a buffer, and its clock network took
+1.48 mW less than run 2's; it failed the clock pin slew limit at TT. The leaf splits that mended that in 96566bc
+(81 more leaf buffers and 343 more hold buffers) took back 0.37 mW of the clock and 0.17 mW of the logic. The levers
+with their shares against release 1.0, in the record of 96566bc: the regrouped gated tree 2.44 mW of the clock
+network; the recovery step gave under 0.1 mW where it was measured (runs 1 and 2, not in the record runs); and nothing in the flip-flops or the combinational logic, which moved by
++0.09 and +0.06 mW. The workload flow's own power report (``make power-report`` with the sign-off's TT parasitics and
+activity) read 37.58 mW outside the macros on the record of 2a77980, against the command's 37.62.
+
+The aim of 36.4 mW is missed by 1.7 mW. Three levers were tried: the recovery step (downsizing and threshold swaps),
+regrouping the gates' registers under fewer buffers, and larger groups. What remains is the flip-flops' clock pins
+behind enabled gates and combinational logic already at the smallest allowed sizes, which only a change of the RTL
+(more or finer gating, fewer registers) could move; none was made.

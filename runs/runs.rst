@@ -334,6 +334,24 @@ project's own extraction for detailed route 2 and ECO 1, the sign-off command's 
      - 0
      - not run
      - 29,463
+   * - record run of 2a77980 (fresh clone, build seeded to placement)
+     - 2a77980
+     - complete sign-off run with ``--record``, SIGNOFF FAIL on clock pin slew at TT (61.3 ps)
+     - +7.0
+     - 0
+     - +5.7 (FF), +22.8 (SS)
+     - 0
+     - 0 (router, both ECO rounds), 0 (deck)
+     - 29,490
+   * - record run of 96566bc (fresh clone, build seeded to placement)
+     - 96566bc
+     - complete sign-off run with ``--record``, SIGNOFF PASS, record written
+     - +8.4
+     - 0
+     - +7.0 (FF), +25.3 (SS)
+     - 0
+     - 0 (router, both ECO rounds), 0 (deck)
+     - 29,556
 
 Records: ``first_synthesis.rst``, ``place_1.rst``, ``place_2.rst``, ``groute_1.rst``, ``cts_2.rst`` (placement 3 and
 both tries of clock tree 2), ``groute_2.rst``, ``droute.rst`` (detailed routes 1 and 2), ``eco_1.rst``,
@@ -341,10 +359,11 @@ both tries of clock tree 2), ``groute_2.rst``, ``droute.rst`` (detailed routes 1
 sign-offs 4 and 5, with the stages from placement 4 on), ``clock_spread.rst`` (clock tree 4), ``eco_route.rst`` (the ECO
 route in one pass), ``signoff_6.rst``, ``signoff_7.rst``, ``port_buffers.rst`` (port buffers at their pins), ``check_drc.rst`` (OpenROAD's own DRC on the routed block),
 ``ci_time.rst`` (the two global placement runs above), ``reset_checks.rst`` (the power-up check on a faulted copy),
-``release_1.0.rst``, ``hold_classes.rst`` (hold buffers by class, runs 1 to 3), ``power_recovery.rst`` (the power
+``release_1.0.rst``, ``release_1.1.rst`` (the runs judged for release 1.1 and the record runs), ``hold_classes.rst`` (hold buffers by class, runs 1 to 3 and the record runs), ``power_recovery.rst`` (the power
 levers and the tree variants, runs 1 and 2), ``power_estimate.rst`` (the workload power of a flow database) and
 ``rc_correlation.rst`` (the estimates before routing against release 1.0's extraction); ``stall.rst`` and ``carrier_loop.rst`` tell how the stall and the carrier loop
 closed. Pictures: ``place.png`` (placement 2), ``groute_congestion.png``
 (global route 2) and ``routed.png`` (the routed block of release 1.0, drawn from its GDS by ``make final-image``).
-``signoff.csv`` holds the main figures of sign-off 7, written by the sign-off command's ``--record``, which the record
-check compares each later run with; release 1.0 lay within 2% of every one.
+``routed_record_1.1.png`` is the routed block of the record run of 96566bc. ``signoff.csv`` holds the main figures
+of that record run, written by the sign-off command's ``--record``, which the record check compares each later run
+with; until then it held sign-off 7's, within 2% of which release 1.0 lay.
