@@ -1,0 +1,151 @@
+Release 1.1
+===========
+
+Release 1.1 takes hold buffers and power out of the block without changing its function, outline, constraints or
+margins. It is not released yet: the record of its flow is renewed (the record run of commit 96566bc below, SIGNOFF
+PASS), and the release run, ``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release`` from a fresh clone with an empty
+``build/``, has not been made. The figures below are the record run's until then.
+
+Aims
+----
+
+The aims count hold buffers by the endpoints that they reach and by the stage that added them (``hold_classes.rst``),
+and power over the sign-off workload at TT, split by the sign-off command into macros, clock network, flip-flops and
+combinational logic (``power_recovery.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Aim
+     - Release 1.0
+     - Record run of 96566bc
+     - Met
+   * - hold buffers, all
+     - 4,217
+     - 1,635
+     - at most 2,500: yes
+   * - scan inputs, tree stage and recovery
+     - 686
+     - 332
+     - at most 300: no
+   * - SRAM inputs, tree stage and recovery
+     - 1,978
+     - 96
+     - at most 150: yes
+   * - ECO rounds
+     - 329
+     - 175
+     - at most 100: no
+   * - logic and mixed before routing, with global route's repair
+     - 1,224
+     - 1,032
+     - at most 1,950: yes
+   * - power outside the macros (mW)
+     - 40.41
+     - 38.11
+     - at most 36.4: no
+   * - SLVT cells
+     - 4,110
+     - 2,796
+     - at most 4,110: yes
+   * - worst setup at SS, worst hold at FF, ``func`` (ps)
+     - +8.5, +8.3
+     - +8.4, +7.0
+     - at least +5: yes
+
+Release 1.0 against the record run
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (c34f27a)
+     - Record run (96566bc)
+   * - verdict
+     - SIGNOFF PASS with ``--release``
+     - SIGNOFF PASS with ``--record`` (29 passed, 5 not applicable)
+   * - setup, ``func`` at SS (ps)
+     - +8.5
+     - +8.4
+   * - hold, ``func`` at FF / SS (ps)
+     - +8.3 / +26.6
+     - +7.0 / +25.3
+   * - setup, ``shift`` at SS (ns)
+     - +5.04
+     - +5.04
+   * - clock skew, the command's figure (ps)
+     - 49.3
+     - 64.9
+   * - port registers from the mean, worst (ps)
+     - 20.7
+     - 31.9
+   * - clock latency at SS, clock pin slew at TT (ps)
+     - 435.6, 40.8
+     - 443.9, 55.2
+   * - placed cells, hold buffers
+     - 92,000, 4,217
+     - 88,151, 1,635
+   * - hold buffers: scan, SRAM, ECO, logic and mixed with global route
+     - 686, 1,978, 329, 1,224
+     - 332, 96, 175, 1,032
+   * - cell area (um2), utilization with taps (%)
+     - 13,483, 56.36
+     - 13,012, 55.47
+   * - SLVT cells
+     - 4,110 (4.47%)
+     - 2,796 (3.17%)
+   * - power (mW): all, macros, clock network, flip-flops, combinational
+     - 83.62, 43.21, 9.15, 9.01, 22.24
+     - 81.32, 43.21, 6.71, 9.10, 22.30
+   * - power outside the macros (mW)
+     - 40.41
+     - 38.11
+   * - wire (mm), vias, router markers
+     - 532, 923,628, 0
+     - 552, 910,464, 0
+   * - static drop, worst rail
+     - 1.06%
+     - 1.06%
+   * - run time of ``make signoff``
+     - 3 h 23 min from an empty build
+     - 1 h 51 min from a build seeded to placement
+
+The record run passed every project check as well: scan shift through 16 chains of 837 or 838 flip-flops,
+four-state reset, utilization, SLVT share, carrier loop 8 cycles and staging-to-port 19 cycles, pin sides and macro
+orientation, the SDC views against the constraints (182 of 183 ports within 0.0009 ps in all four views). Its
+picture is ``routed_record_1.1.png``.
+
+Judged runs
+-----------
+
+Each idea was judged at the tree stage and at global route on release 1.0's placement before a routed run. The
+records of each are in ``hold_classes.rst`` and ``power_recovery.rst``; ``runs.rst`` has a row for each.
+
+Run 1 (the SRAM clock advances, the path-order scan stitch and the power recovery step, to global route): 1,773 hold
+buffers to global route against release 1.0's 3,888 there, setup -7.8 ps at SS, overflow 0. SRAM inputs took 123
+buffers at the tree stage against 1,978.
+
+Run 2 (commit f9931a4: run 1 with each gate's registers regrouped, up to 20 within 30 um a buffer, and the branches
+of each scan band ordered from the latest to the earliest; ``make signoff`` in a working build, 18:13 to 21:04 on
+2026-12-21): every check passed but the record comparison, against sign-off 7's record; setup +12.1 ps, hold
++9.8 ps; 1,788 hold buffers; 39.15 mW outside the macros.
+
+Tree after run 2 (commit 5bf1b9d: up to 48 registers within 70 um a buffer, gate moves limited to nets of fewer
+than 8 loads, twelve tries a hung sink; to global route at 4 threads): 1,374 hold buffers to global route, setup
+-2.7 ps, 38.99 mW on the global route estimate; table SRAMs 9 to 27 ps behind the register mean at FF.
+
+Run 3 (commit 2a77980: repeaters on the hung SRAM clocks; to global route at 4 threads): 1,075 hold buffers to global
+route, SRAM class 152, setup -4.8 ps, 39.08 mW on the estimate; table SRAMs 5 to 12 ps ahead at FF.
+
+Record run of 2a77980 (fresh clone, build seeded to placement, ``--record``, 22:30 to 00:17 on 2026-12-21/22):
+SIGNOFF FAIL on the clock pin slew at TT alone, 61.3 ps against 60 at six registers of one leaf net of 34, routed on
+M2 and M3; its tree-stage estimate was 46.2 ps at SS against the split threshold of 45. Setup +7.0 ps, hold +5.7 ps;
+1,292 hold buffers (ECO 217); 37.62 mW outside the macros. Its record was not kept.
+
+Record run of 96566bc (leaf nets split above 40 ps; fresh clone, build seeded to placement, ``--record``, 23:58 to
+01:49): SIGNOFF PASS, every project check passed, ``runs/signoff.csv`` written. The figures are in the tables above.
+
+The build of each record run was seeded by copying release 1.0's synthesis, scan, floorplan, power grid and
+placement outputs with their content stamps, which matched the commit's files; the flow then started at the clock
+tree. The release run is to start from an empty build.

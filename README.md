@@ -15,14 +15,14 @@ test command, and change nothing that the flow, the bench or the sign-off config
 the flow for release 1.1, so release 1.0 is built from its own commit.
 
 Release 1.1, which takes hold buffers and power out of the block without changing its function, outline,
-constraints or margins, is in progress and not released. Its flow candidate, commit f9931a4, ran as `make signoff
-NUM_THREADS=8` in a working build from release 1.0's placement, whose synthesis to placement it leaves unchanged
-(run 2, 18:13 to 21:04 on 2026-12-21, 2 hours 51 minutes from the clock tree on). Every check of the sign-off
-command and of the project's own passed except the sign-off command's record comparison: the cell area (-2.5%) and
-the wire length (+4.8%) moved past 2% of the record of sign-off 7, so the verdict was `SIGNOFF FAIL`, and the record
-has to be renewed from a fresh clone before the release run. Run 2 has +12.1 ps of setup slack at SS and +9.8 ps of
-hold slack at FF, 1,788 hold buffers against release 1.0's 4,217, and 39.15 mW outside the macros against 40.41 mW.
-The commits after f9931a4 change the tree's settings, judged at the tree stage only (below), and the records.
+constraints or margins, is in progress and not released. Its record is renewed: `make signoff NUM_THREADS=8
+SIGNOFF_ARGS=--record` of commit 96566bc from a fresh clone, with its build seeded with release 1.0's synthesis to
+placement outputs (whose content stamps matched), gave `SIGNOFF PASS` (29 checks passed, 5 not applicable) and every
+project check passed (23:58 on 2026-12-21 to 01:49 on 2026-12-22). It has +8.4 ps of setup slack at SS and +7.0 ps
+of hold slack at FF, 1,635 hold buffers against release 1.0's 4,217, and 38.11 mW outside the macros against
+40.41 mW. The release run, `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release` from a fresh clone with an empty
+`build/`, has not been made; until it is, the release 1.1 figures below are the record run's
+(`runs/release_1.1.rst`). The commits after 96566bc change records and documents only.
 
 ![Routed block of release 1.0 (c34f27a): staging SRAMs on the west edge, table SRAMs in the north-east corner, M7 straps over all](runs/routed.png)
 
@@ -60,48 +60,50 @@ to 12:17 on 2026-12-21). The block is flat, so its flat timing is the timing of 
 
 ## Release 1.1 aims
 
-Release 1.0 is the final database of the release run; run 2 is the candidate's working-build run of commit f9931a4.
-Hold buffers are counted by the endpoints that they reach and by the stage that added them (`make hold-reports`,
+Release 1.0 is the final database of its release run; the record run is that of commit 96566bc. Hold buffers are
+counted by the endpoints that they reach and by the stage that added them (`make hold-reports`,
 `runs/hold_classes.rst`); the power split is the sign-off command's, on the same workload
 (`runs/power_recovery.rst`).
 
-| Aim | Release 1.0 | Run 2 | Met |
+| Aim | Release 1.0 | Record run | Met |
 |---|---|---|---|
-| Hold buffers, all | 4,217 | 1,788 | at most 2,500: yes |
-| Scan inputs, before routing | 686 | 342 | at most 300: no |
-| SRAM inputs, before routing | 1,978 | 159 | at most 150: no |
-| ECO rounds | 329 | 116 | at most 100: no |
-| Logic between gates before routing, with global route's repair | 1,224 | 1,171 | at most 1,950: yes |
-| Power outside the macros | 40.41 mW (clock 9.15, sequential 9.01, combinational 22.24) | 39.15 mW (clock 7.82, sequential 9.11, combinational 22.23) | at most 36.4 mW: no |
-| SLVT cells | 4,110 | 2,539 (2.86% of 88,640) | at most 4,110: yes |
-| Worst setup at SS, worst hold at FF (`func`) | +8.5 ps, +8.3 ps | +12.1 ps, +9.8 ps | at least +5 ps: yes |
-| Placed cells, cell area | 92,000, 13,483 um2 | 88,640, 13,126 um2 | |
-| Clock skew, port registers, clock pin slew at TT | 49.3 ps, 20.7 ps, 40.8 ps | 63.1 ps, 31.9 ps, 32.3 ps | port registers within 48.8 ps, slew at most 60 ps: yes |
-| Wire, static IR | 532 mm, 1.06% | 556 mm, 1.06% | IR at most 3%: yes |
+| Hold buffers, all | 4,217 | 1,635 | at most 2,500: yes |
+| Scan inputs, tree stage and recovery | 686 | 332 | at most 300: no |
+| SRAM inputs, tree stage and recovery | 1,978 | 96 | at most 150: yes |
+| ECO rounds | 329 | 175 | at most 100: no |
+| Logic between gates before routing, with global route's repair | 1,224 | 1,032 | at most 1,950: yes |
+| Power outside the macros | 40.41 mW (clock 9.15, flip-flops 9.01, combinational 22.24) | 38.11 mW (clock 6.71, flip-flops 9.10, combinational 22.30) | at most 36.4 mW: no |
+| SLVT cells | 4,110 | 2,796 (3.17% of 88,151) | at most 4,110: yes |
+| Worst setup at SS, worst hold at FF (`func`) | +8.5 ps, +8.3 ps | +8.4 ps, +7.0 ps | at least +5 ps: yes |
+| Placed cells, cell area | 92,000, 13,483 um2 | 88,151, 13,012 um2 | |
+| Clock skew, port registers, clock pin slew at TT | 49.3 ps, 20.7 ps, 40.8 ps | 64.9 ps, 31.9 ps, 55.2 ps | port registers within 48.8 ps, slew at most 60 ps: yes |
+| Wire, static IR | 532 mm, 1.06% | 552 mm, 1.06% | IR at most 3%: yes |
 
-The classes above their aims stand with their causes. The scan crossings between gated branches pay the 5% derates on
-both unshared subtrees below the gates, which no order of the chains removes; ordering each band's branches from the
-latest to the earliest, with each crossing leaving a branch's latest flip-flop, took the crossings under the margin
-from 446 to 208, for 31 mm more scan wire. With their advances the staging SRAMs keep two inputs under the hold margin before repair. A table SRAM's
-advance is limited by its chip-enable setup at SS, and the wire from its tree buffer has the same delay at FF as at
-SS, so the table SRAMs reach less advance at FF than they need; in run 2 table SRAM 1 reached none. The ECO still finds endpoints that the global route estimate does not
-see: a correlation of the estimates with release 1.0's extraction matched the totals but found only 80 of the
-extraction's 222 hold endpoints and read setup 11 ps optimistic, so it was not adopted (`runs/rc_correlation.rst`).
-Power: the recovery step (`repair_timing -recover_power`) moved the workload power by under 0.1 mW; regrouping each
-clock gate's registers under fewer buffers took the clock network from 9.15 to 7.82 mW. Most of the rest is the
-flip-flops' clock pins (about 7.7 mW) and combinational logic already at the smallest sizes that the flow allows.
+Three aims stand missed with their best figures and causes:
 
-Run 2's routed block is drawn in `runs/routed_run2.png`.
+- Scan inputs, 332 (best 274, in the record run of 2a77980, which failed the clock pin slew limit). The crossings
+  between gated branches pay the 5% derates on both unshared subtrees below the gates, which no order of the chains
+  removes. Five band orders were judged, and the kept one (each crossing leaves a branch's latest flip-flop and
+  enters the next one's earliest, leaves by arrival, branches of a band from the latest to the earliest) took the
+  crossings under the margin from 446 to 208 on run 2's tree, for 31 mm more scan wire.
+- ECO rounds, 175 (best 116, run 2). The ECO mends what extraction finds under the margin and the global route
+  estimate does not. A layer-by-layer correlation of the estimates with release 1.0's extraction matched the totals
+  but found only 80 of the extraction's 222 hold endpoints and read setup 11 ps optimistic, so it was not adopted
+  (`runs/rc_correlation.rst`). The gated leaf clock nets are routed mostly on M2 and M3 while the placement
+  estimate takes clock wires on M5; how much of the ECO's count that explains was not measured.
+- Power outside the macros, 38.11 mW (best 37.62, the record run of 2a77980). The recovery step
+  (`repair_timing -recover_power`) moved it by under 0.1 mW; regrouping each clock gate's registers under fewer
+  buffers, then larger groups, took the clock network from 9.15 to 6.71 mW. The rest is the flip-flops' clock pins
+  behind enabled gates and combinational logic already at the smallest sizes the flow allows; only an RTL change
+  could move it, and none was made.
 
-After f9931a4, the tree limits a gate's move up the tree to nets of fewer than 8 loads (in run 2 a delay buffer's
-net drove nine gates, whose clock pins read 53.4 ps of slew at TT before routing and 53.2 ps on the final
-extraction in the flow's own report, against the limit of 60 ps; the sign-off command's clock slew figure was
-32.3 ps), tries up to twelve source nets for each hung sink, and groups up to 48 registers within 70 um under one
-buffer. On release 1.0's
-placement that tree gave 1,166 hold buffers at the tree stage against run 2's 1,479, and 37.59 mW outside the macros
-after the tree's repair against 39.21 mW, on the flow's own estimate. Its global route had no overflow and -2.7 ps
-of setup at SS (run 2: -3.3 ps), 1,374 hold buffers up to there (run 2: 1,672) and 38.99 mW on the global route
-estimate (run 2: 40.64 mW). It has not been routed or signed off.
+The SRAM class met its aim once the hung SRAM clocks took repeaters (run 3, `runs/hold_classes.rst`): a long
+unbuffered wire has the same delay at FF as at SS and had left the table SRAMs behind the register mean at FF. The
+record run of 2a77980 failed the clock pin slew limit at TT (61.3 ps at six registers of one leaf routed on M2 and
+M3); 96566bc splits leaf nets above 40 ps of estimated slew rather than 45, which passed at 55.2 ps but cost 343 hold
+buffers and 0.5 mW, and moved the gated branches' means at FF apart (37.2 ps against 25.4), for a cause not traced.
+
+The record run's routed block is drawn in `runs/routed_record_1.1.png`.
 
 ## Closed and open
 
@@ -134,15 +136,20 @@ halves were each seen to fail on a faulted copy (`runs/reset_checks.rst`).
 Closed for release 1.1 so far: the hand-off SDC views hold every port delay as a number resolved from the final
 layout and read without any file of the sign-off command, and `make check-views-sdc` shows that each gives the port
 slacks of the constraints in a plain OpenSTA session (on release 1.0's final database, within 0.0009 ps at 182 of
-183 ports; `doc/integration.rst`). The locked bench and cases are unchanged.
+183 ports; `doc/integration.rst`), and on the record run's final database as well. The record of release 1.1's
+flow is renewed from a fresh clone (`runs/signoff.csv`, record run of 96566bc). The SRAM, logic and total hold buffer
+aims, the SLVT count and the margins are met in that record. The locked bench and cases are unchanged.
 
 Open:
 
-- Release 1.1: the record of a fresh clone with `--record`, then the release run with `--release` from a fresh
-  clone. Power outside the macros is 39.15 mW in run 2 against the aim of 36.4 mW, and the scan, SRAM and ECO
-  classes of hold buffers stand above their aims (table above). The tree settings after f9931a4 are judged at the
-  tree stage only. The power recovery step adds hold buffers (79 in run 2) and gives no power on this workload; it
-  stays for the SLVT count.
+- Release 1.1: the release run, `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release` from a fresh clone with an
+  empty `build/`, then the hand-off views' figures in the integration notes. Power outside the macros is 38.11 mW in
+  the record run against the aim of 36.4 mW, and the scan (332 against 300) and ECO (175 against 100) classes of hold
+  buffers stand above their aims (section above). The power recovery step adds hold buffers (46 in the record run)
+  and gives no power on this workload; it stays for the SLVT count. The clock pin slew at TT is 55.2 ps against the
+  limit of 60: the limit binds at the gated leaves routed on M2 and M3, and the tree's leaf split sees only a
+  placement estimate.
+- The figures in the integration notes are still release 1.0's.
 - CI took 1,415 s (24 minutes) on its last landing (f01f518), against an aim of 20. A local `.ci/run` of f3d846b
   from a fresh clone with an empty home folder, with nothing else running, passed in 794 s, global placement taking
   566 s of it; the landing's own time is not yet known. Its long pole is the flow through global
