@@ -284,3 +284,24 @@ The flow was not run with the correlated values, so their effect on the tree (bu
 same database, with no second design state to test them on. Global placement and placement still source the kit's
 ``setRC.tcl`` directly. Only ``func`` was compared, not ``shift``. Why 64% of the clock wire lies below M4 was not
 examined.
+
+Record run of 96566bc
+---------------------
+
+``make rc-gap`` on the record run's own databases (its global route, its detailed route and the ECO's extraction of
+it), with the correlated values fitted on release 1.0 and never fitted on this run:
+
+.. code-block:: text
+
+   parasitics                SS WNS  SS TNS  shift  FF hold WNS  shift  < margin  missed  by 5 ps  invented  by 5 ps
+   extracted                    1.3     0.0   +0.0         -3.7   +0.0       195       0        0         0        0
+   global_routing_platform     -5.9   -20.1  -15.8          6.9   +1.2        12     188      118         5        2
+   global_routing_flow          9.0     0.0   +8.8          2.7   +0.0       131     147       73        83       31
+   placement_platform           0.4     0.0   +8.7         10.1   +0.8         0     195      132         0        0
+   placement_flow              -4.3    -4.3  +12.0          4.2   +0.5        51     184      133        40       27
+
+The flow's global route estimate leaves 12 hold endpoints under the margin after its own repair; the extraction of
+the routed block puts 195 there, 188 of them missed by the estimate and 118 by more than 5 ps, for which the ECO
+added 175 buffers. The mean shift of FF hold slack is only +1.2 ps, so the gap is a scatter of single endpoints, not
+a bias that one correction removes; the correlated values find 131 of the 195 and invent 83, as on release 1.0. The
+class stays above its aim with this cause. Only this one remedy (a layer-by-layer correlation) was tried for it.
