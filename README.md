@@ -21,8 +21,8 @@ placement outputs (whose content stamps matched), gave `SIGNOFF PASS` (29 checks
 project check passed (23:58 on 2026-12-21 to 01:49 on 2026-12-22). It has +8.4 ps of setup slack at SS and +7.0 ps
 of hold slack at FF, 1,635 hold buffers against release 1.0's 4,217, and 38.11 mW outside the macros against
 40.41 mW. The release run, `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release` from a fresh clone with an empty
-`build/`, has not been made; until it is, the release 1.1 figures below are the record run's
-(`runs/release_1.1.rst`). The commits after 96566bc change records and documents only.
+`build/`, has not been made; until it is, the release 1.1 figures (in "Release 1.1 aims" below) are the record
+run's, and the targets table holds release 1.0's (`runs/release_1.1.rst`). The commits after 96566bc change records and documents only.
 
 ![Routed block of release 1.0 (c34f27a): staging SRAMs on the west edge, table SRAMs in the north-east corner, M7 straps over all](runs/routed.png)
 
