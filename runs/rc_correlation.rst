@@ -305,3 +305,48 @@ the routed block puts 195 there, 188 of them missed by the estimate and 118 by m
 added 175 buffers. The mean shift of FF hold slack is only +1.2 ps, so the gap is a scatter of single endpoints, not
 a bias that one correction removes; the correlated values find 131 of the 195 and invent 83, as on release 1.0. The
 class stays above its aim with this cause. Only this one remedy (a layer-by-layer correlation) was tried for it.
+
+Hold repair on both estimates
+-----------------------------
+
+A second remedy for the ECO's class, judged on the record run of 96566bc: global route's repair, after its hold
+repair on the kit's values, sourced the correlated values, estimated again, repaired hold in both modes with the
+same 10 ps margin, and went back to the kit's values before legalizing:
+
+.. code-block:: tcl
+
+   source $::env(FLOW_HOME_DIR)/rc_layers.tcl
+   estimate_parasitics -global_routing
+   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+   set_case_analysis 1 [get_ports scan_en]
+   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -verbose
+   set_case_analysis 0 [get_ports scan_en]
+   set_backend_rc
+   estimate_parasitics -global_routing
+
+It ran from the record run's power recovery database through global route, detailed route and both ECO rounds
+(working build, 8 threads, 01:56 to 02:43 on 2026-12-22), and was not signed off. Hold buffers by stage against the
+record run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Record run
+     - Both estimates
+   * - global route
+     - 111
+     - 222
+   * - ECO, first round
+     - 175
+     - 123
+   * - ECO, second round
+     - 0
+     - 0
+   * - all
+     - 1,635
+     - 1,694
+
+The worst FF hold on the extraction before the ECO was -0.1 ps against -3.7, and the flow's worst SS setup after the
+ECO +5.3 ps against +8.6 (both on the flow's own extraction). The ECO class fell by 52 buffers and stays above its aim
+of 100, while global route added 111 and the total rose by 59, so the flow does not take it.

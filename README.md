@@ -89,8 +89,12 @@ Three aims stand missed with their best figures and causes:
 - ECO rounds, 175 (best 116, run 2). The ECO mends what extraction finds under the margin and the global route
   estimate does not. A layer-by-layer correlation of the estimates with release 1.0's extraction matched the totals
   but found only 80 of the extraction's 222 hold endpoints and read setup 11 ps optimistic, so it was not adopted
-  (`runs/rc_correlation.rst`). The gated leaf clock nets are routed mostly on M2 and M3 while the placement
-  estimate takes clock wires on M5; how much of the ECO's count that explains was not measured.
+  (`runs/rc_correlation.rst`). On the record run the estimate missed 188 of the extraction's 195 endpoints under
+  the margin, with a mean shift of only +1.2 ps: a scatter of single endpoints. Repairing hold at global route on
+  both the kit's and the correlated values took the ECO's buffers from 175 to 123 but added 111 at global route, so
+  it was not taken. Only these two remedies were tried for this class, not three. The gated leaf clock nets are
+  routed mostly on M2 and M3 while the placement estimate takes clock wires on M5; how much of the ECO's count that
+  explains was not measured.
 - Power outside the macros, 38.11 mW (best 37.62, the record run of 2a77980). The recovery step
   (`repair_timing -recover_power`) moved it by under 0.1 mW; regrouping each clock gate's registers under fewer
   buffers, then larger groups, took the clock network from 9.15 to 6.71 mW. The rest is the flip-flops' clock pins
