@@ -352,6 +352,15 @@ project's own extraction for detailed route 2 and ECO 1, the sign-off command's 
      - 0
      - 0 (router, both ECO rounds), 0 (deck)
      - 29,556
+   * - hold repair at global route on both estimates, to the ECO
+     - 96566bc with a changed global route script (``rc_correlation.rst``), from the record run's recovery database
+     - ECO, both rounds (flow's extraction)
+     - +5.3
+     - 0
+     - +10.0 (FF), +26.6 (SS)
+     - 0
+     - 0 (router, first ECO round), deck not run
+     - 29,561
 
 Records: ``first_synthesis.rst``, ``place_1.rst``, ``place_2.rst``, ``groute_1.rst``, ``cts_2.rst`` (placement 3 and
 both tries of clock tree 2), ``groute_2.rst``, ``droute.rst`` (detailed routes 1 and 2), ``eco_1.rst``,
