@@ -347,6 +347,6 @@ record run:
      - 1,635
      - 1,694
 
-The worst FF hold on the extraction before the ECO was -0.1 ps against -3.7, and the flow's worst SS setup after the
-ECO +5.3 ps against +8.6 (both on the flow's own extraction). The ECO class fell by 52 buffers and stays above its aim
+The worst FF hold on the extraction before the ECO was -0.1 ps against -3.7, and on the flow's extraction after the
+second round the worst SS setup was +6.0 ps against +8.4 and the worst FF hold +6.9 ps against +7.0. The ECO class fell by 52 buffers and stays above its aim
 of 100, while global route added 111 and the total rose by 59, so the flow does not take it.

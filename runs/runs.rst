@@ -354,10 +354,10 @@ project's own extraction for detailed route 2 and ECO 1, the sign-off command's 
      - 29,556
    * - hold repair at global route on both estimates, to the ECO
      - 96566bc with a changed global route script (``rc_correlation.rst``), from the record run's recovery database
-     - ECO, both rounds (flow's extraction)
-     - +5.3
+     - ECO, both rounds (flow's extraction after the second round)
+     - +6.0
      - 0
-     - +10.0 (FF), +26.6 (SS)
+     - +6.9 (FF), +25.4 (SS)
      - 0
      - 0 (router, first ECO round), deck not run
      - 29,561
