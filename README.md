@@ -154,10 +154,10 @@ Open:
   limit of 60: the limit binds at the gated leaves routed on M2 and M3, and the tree's leaf split sees only a
   placement estimate.
 - The figures in the integration notes are still release 1.0's.
-- CI took 1,415 s (24 minutes) on its last landing (f01f518), against an aim of 20. A local `.ci/run` of f3d846b
-  from a fresh clone with an empty home folder, with nothing else running, passed in 794 s, global placement taking
-  566 s of it; the landing's own time is not yet known. Its long pole is the flow through global
-  placement, and 12 of global placement's 16 minutes go into one rebuffering pass in its first timing-driven
+- CI time against the aim of 20 minutes: the last landing's CI (b822ca4) passed in 925 s, the one before
+  (f01f518) in 1,415 s, so the time depends on the CI machine and one landing within the aim does not close it. A
+  local `.ci/run` of 07b82a2 from a fresh clone with an empty home folder, with nothing else running, passed in
+  680 s, global placement taking 467 s of it. Its long pole is the flow through global placement, and 12 of global placement's 16 minutes go into one rebuffering pass in its first timing-driven
   iteration, which removes the synthesis buffers. Removing them before placement took global placement to 5.3
   minutes but cost 4.1 ps of setup and 440 hold buffers at global route, and moving the timing-driven iterations
   did not make the pass faster, so neither is taken (`runs/ci_time.rst`). The model's unit tests now run beside the
