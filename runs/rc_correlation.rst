@@ -304,7 +304,8 @@ The flow's global route estimate leaves 12 hold endpoints under the margin after
 the routed block puts 195 there, 188 of them missed by the estimate and 118 by more than 5 ps, for which the ECO
 added 175 buffers. The mean shift of FF hold slack is only +1.2 ps, so the gap is a scatter of single endpoints, not
 a bias that one correction removes; the correlated values find 131 of the 195 and invent 83, as on release 1.0. The
-class stays above its aim with this cause. Only this one remedy (a layer-by-layer correlation) was tried for it.
+class stays above its aim with this cause. At this point only one remedy (a layer-by-layer correlation) had been tried
+for it; the two below followed.
 
 Hold repair on both estimates
 -----------------------------
@@ -350,3 +351,74 @@ record run:
 The worst FF hold on the extraction before the ECO was -0.1 ps against -3.7, and on the flow's extraction after the
 second round the worst SS setup was +6.0 ps against +8.4 and the worst FF hold +6.9 ps against +7.0. The ECO class fell by 52 buffers and stays above its aim
 of 100, while global route added 111 and the total rose by 59, so the flow does not take it.
+
+Clock nets routed first
+-----------------------
+
+The third remedy for the ECO's class, judged at global route on the record run of 96566bc and not carried into the
+flow. ``scripts/clock_first_gap.sh``, given the record run's flow build folder, made the figures of this section: the
+timing sets at ``NUM_THREADS=3`` (04:17 to 04:31 on 2026-12-22, beside the release run's 8 threads), the path split
+(``scripts/hold_gap_paths.tcl`` and ``scripts/hold_gap_paths.py``) at 4 threads, 04:31 to 04:35, with the commands
+of the script's last step, which was added after the timing sets had run.
+
+Cause. On the 196 FF hold paths that the extraction of the routed block puts under the 10 ps margin, the global
+route estimate of the same netlist is 7.1 ps optimistic on average (standard deviation 4.2 ps). Split along each
+path, estimate minus extraction:
+
+.. code-block:: text
+
+                                      pairs    mean     sd     min     max
+   all pairs (196 pairs)
+     slack                              196   +7.05   4.15    -0.0   +16.8
+     launch clock                       194  +32.71   2.81   +24.8   +39.0
+     data path                          194   +2.08   3.41    -1.7   +16.5
+     required (capture side)            196  +27.68   3.29   +19.5   +42.7
+   SRAM input (44 pairs)
+     slack                               44  +11.39   4.26    +2.6   +16.7
+     data path                           44   +6.91   3.40    -0.3   +16.5
+   scan input (58 pairs)
+     slack                               58   +5.36   4.11    -0.0   +16.8
+     data path                           58   +0.80   2.11    -1.7    +6.4
+   logic (92 pairs)
+     slack                               92   +6.12   2.32    +0.5   +13.0
+     launch clock                        92  +33.95   1.51   +31.0   +39.0
+     data path                           92   +0.58   1.30    -1.1    +5.9
+     required (capture side)             92  +28.41   2.37   +24.7   +35.8
+
+The estimate puts the whole clock about 30 ps late at FF, which moves launch and capture together. On these paths
+it puts the launch clock about 5 ps later than the capture side, while the data path of the logic paths is within
+0.6 ps on average: the hold endpoints that the estimate misses are those where its clock arrivals at the two
+registers are wrong in opposite directions. The SRAM inputs add a data path error of 6.9 ps. The clock tree is fixed
+once it is built, so its nets can be routed before the repair that needs their delays.
+
+Method. ``scripts/clock_first_route.tcl`` finds the clock nets from the ``clk`` port through buffers, inverters and
+clock gates (2,007 nets, of which 2 have no load and no parasitics and are left out), destroys every other signal
+net in its session, and routes the clock nets in detail alone on the global route database (683 s at 3 threads,
+0 markers), then extracts them. ``scripts/spef_merge.py`` puts their parasitics into the global route estimate of
+every other net, written by ``estimate_parasitics -global_routing -spef_file``, and ``scripts/clock_first_timing.tcl``
+times each set. The estimate is read back from its SPEF, so its row differs from the ``make rc-gap`` row above (its
+own session reads SS setup -5.9 ps; the SPEF read back reads +5.6 ps). As a bound, the clock nets of the routed
+block's own extraction were put into the estimate in the same way.
+
+.. code-block:: text
+
+   parasitics                    SS WNS   SS TNS  FF hold  <margin  found  missed  by 5 ps  invented  by 5 ps
+   extracted                        1.3      0.0     -3.7      195    195       0        0         0        0
+   estimate                         5.6      0.0      6.7       35     15     180      106        20        4
+   clock_routed_first             -20.9   -598.0      2.4      100     69     126       74        31        9
+   clock_from_routed_block         -7.2    -71.6      3.6      108    105      90       33         3        0
+
+Result. With the clock routed first, global route would find 69 of the extraction's 195 hold endpoints under the
+margin (15 with the estimate), invent 31 and still miss 126, 74 of them by more than 5 ps. At the record run's ratio
+of ECO buffers to missed endpoints (175 to 188) that leaves about 117 buffers for the ECO, above the aim of 100; this
+is an estimate, not a routed run. The clock routed alone also extracts without the signal wires beside it, and global
+route would then read setup at SS 22 ps worse than the extraction (-20.9 against +1.3 ps, TNS -598 ps), which its
+setup repair would pay for. Even the clock nets of the finished layout, with their neighbours, find only 105 of the
+195: the rest lies in the signal nets' estimate and in coupling that only the routed neighbours give.
+
+Decision. Not taken into the flow, and not routed. Three remedies were tried for this class (the layer correlation,
+hold repair on both estimates, the clock routed first), and the ECO's class stays above its aim of 100 buffers: the
+best routed figure is 116 (run 2), the record run's is 175.
+
+The remedy's scripts were seen to fail once on a bad input: the first run listed the 2 clock nets without a load,
+which have no parasitics, and ``scripts/spef_merge.py`` stopped with "2 listed nets are not in clock_first.spef".

@@ -361,6 +361,15 @@ project's own extraction for detailed route 2 and ECO 1, the sign-off command's 
      - 0
      - 0 (router, first ECO round), deck not run
      - 29,561
+   * - clock nets routed first, judged at global route
+     - record run of 96566bc, its global route database, scripts ``clock_first_gap.sh`` (``rc_correlation.rst``)
+     - global route, clock nets routed in detail alone; timing on their extraction with the estimate of the rest
+     - -20.9
+     - -598.0
+     - +2.4 (FF)
+     - not run
+     - 0 (router, clock nets alone)
+     - not measured
 
 Records: ``first_synthesis.rst``, ``place_1.rst``, ``place_2.rst``, ``groute_1.rst``, ``cts_2.rst`` (placement 3 and
 both tries of clock tree 2), ``groute_2.rst``, ``droute.rst`` (detailed routes 1 and 2), ``eco_1.rst``,
