@@ -146,7 +146,8 @@ stalled passes must give the symbols and reports of the unstalled one.
      - medium
      - Release 1.0's repair buffers are counted by the endpoints they reach and by the stage that added them, and
        each class has its own aim. The total aim is 2,500.
-     - Hold buffers by class and stage in the release 1.1 record against release 1.0.
+     - Hold buffers by class and stage in release 1.1 against release 1.0: 1,635 against 4,217 (release run of
+       4da1e39, equal to its record run's), with the ECO class's three remedies in the RC correlation record.
    * - P4
      - An SRAM clock advance chosen from SS setup slack gives too little at FF, where SRAM input hold binds, so
        most SRAM hold buffers stay.
@@ -162,4 +163,5 @@ stalled passes must give the symbols and reports of the unstalled one.
      - medium
      - The baseline is 40.4 mW of non-macro power, each lever's share is reported on the same workload, and the SLVT
        count must not rise above 4,110.
-     - The power split in the release 1.1 record against release 1.0, on the sign-off workload.
+     - The power split in release 1.1 against release 1.0, on the sign-off workload: 38.11 mW outside the macros
+       against 40.41 mW, the clock network 6.71 against 9.15 mW (release run of 4da1e39).

@@ -80,8 +80,9 @@ and both arrivals. The project's final timing (``flow/final_timing.tcl``) reads 
 so picks another register, ``u_ingress.cfg_buffer_q[10]$_DFF_P_``, whose arrivals at SS in release 1.0 were 0.51 ps
 (late) and 1.00 ps (early) later.
 
-Both modes count from the same register at each corner, with the same arrivals. Release 1.0's final database gave
-these.
+Both modes count from the same register at each corner, with the same arrivals. Release 1.1's final database gave
+these (release run of 4da1e39; release 1.0's were ``u_staging.hold_q[34]$_DFF_P_`` at SS, 466.9586 and 404.2075 ps,
+and ``u_preamble.sr_valid_q[7]$_DFF_P_`` at FF, 274.9713 and 239.8611 ps).
 
 .. list-table::
    :header-rows: 1
@@ -92,20 +93,21 @@ these.
      - Late arrival
      - Early arrival
    * - SS
-     - ``u_staging.hold_q[34]$_DFF_P_``
-     - 466.9586 ps
-     - 404.2075 ps
+     - ``u_ingress.g_wbuf[2].g_entry[2].wbuf_entry_q[52]$_DFF_P_``
+     - 475.0188 ps
+     - 412.7739 ps
    * - FF
-     - ``u_preamble.sr_valid_q[7]$_DFF_P_``
-     - 274.9713 ps
-     - 239.8611 ps
+     - ``u_ingress.g_config[6].gains_set_q[16]$_DFF_P_``
+     - 277.2592 ps
+     - 243.1978 ps
 
-At SS in functional mode, for example, the west inputs carry 906.9586 ps (``-max``) and 404.2075 ps (``-min``),
-``e_ready`` carries 956.9586 ps, and the outputs carry -76.9586 ps and -404.2075 ps.
+At SS in functional mode, for example, the west inputs carry 915.0188 ps (``-max``) and 412.7739 ps (``-min``),
+``e_ready`` carries 965.0188 ps, and the outputs carry -85.0188 ps and -412.7739 ps.
 
 The kit's clock gate gives its falling clock arc the condition ``(ENA) + (!ENA * SE)``. With ``scan_en`` held at 1,
 OpenSTA then disables the other clock arcs of every ICG cell, and the clock reaches only the two reset registers,
-the registered ready of the east port and the SRAMs (11 of 13,412 clock pins in release 1.0). Sign-off times the
+the registered ready of the east port and the SRAMs (11 of 13,412 clock pins in release 1.0; release 1.1 has the
+same 13,412 clock pins, and the count of 11 was not taken again). Sign-off times the
 clock gates without that condition. The sessions that write and check the SDC views do the same, because they read
 a copy of the kit's sequential Liberty (LVT and SLVT, SS and FF) from which ``flow/icg_liberty.awk`` removes the
 condition. Make writes the copy under ``build/flow/views_sdc/lib/``. A chip session that times the shift views must
@@ -126,7 +128,8 @@ two bad inputs, which it must reject:
 * the shift SS view written and checked with the kit's sequential Liberty as shipped, where 179 ports have no timed
   path.
 
-On release 1.0's final database it gave the figures below. The one port without a timed path in each view is
+On release 1.1's final database (release run of 4da1e39) it gave the figures below; on release 1.0's the largest
+differences were 0.0001, 0.0001, 0.0009 and 0.0001 ps in the same order. The one port without a timed path in each view is
 ``scan_en``, which the case analysis holds.
 
 .. list-table::
@@ -140,7 +143,7 @@ On release 1.0's final database it gave the figures below. The one port without 
    * - ``func``, SS
      - 183
      - 182
-     - 0.0001 ps
+     - 0.0002 ps
    * - ``func``, FF
      - 183
      - 182
@@ -174,7 +177,7 @@ carry that insertion as the ``min_clock_tree_path`` and ``max_clock_tree_path`` 
 tree must deliver ``clk`` to the pin earlier than to its own registers by the block's insertion, so that the block's
 registers are clocked with the chip's. Otherwise the hold checks at the block's inputs grow by the insertion.
 
-The run record of release 1.0 gives these clock figures for its views (commit c34f27a, fresh clone).
+The release run of release 1.1 gives these clock figures for its views (commit 4da1e39, fresh clone).
 
 .. list-table::
    :header-rows: 1
@@ -184,20 +187,24 @@ The run record of release 1.0 gives these clock figures for its views (commit c3
      - Value
      - Run
    * - Clock latency of the registers, as the sign-off command reports it
-     - 435.6 ps
-     - release 1.0
+     - 443.9 ps
+     - release 1.1
    * - Spread of register clock arrival at SS, as the sign-off command reports it
-     - 49.3 ps
-     - release 1.0
+     - 64.9 ps
+     - release 1.1
    * - Largest offset of a port register from the mean
-     - 20.7 ps at SS, 15.5 ps at FF
-     - release 1.0
+     - 31.9 ps at SS, 24.6 ps at FF
+     - release 1.1
    * - Largest clock pin slew at TT
-     - 40.8 ps
-     - release 1.0
+     - 55.2 ps
+     - release 1.1
 
 The clock tree aligns its gated branches on delay buffers after the tree builder (``runs/clock_spread.rst``); in
-sign-off 5, before that step, the spread was 95.3 ps and the port registers lay up to 43.5 ps from the mean.
+sign-off 5, before that step, the spread was 95.3 ps and the port registers lay up to 43.5 ps from the mean. Release
+1.0 had 435.6 ps, 49.3 ps, 20.7 ps at SS (15.5 at FF) and 40.8 ps. Release 1.1 clocks each gate's registers in
+larger groups under fewer buffers, hangs the SRAM clocks with their advances and splits leaf nets above 40 ps of
+estimated slew. Its clock network takes 6.71 mW against release 1.0's 9.15 mW; its spread is wider than release
+1.0's, and the port registers stay within the 48.8 ps limit.
 
 Ports
 -----
@@ -260,12 +267,15 @@ to ``build/flow/scan_chains.txt``. The file lists for each chain its index, its 
 and its instance name as in the netlist.
 
 The flip-flops are sorted by height into sixteen bands of equal count, and the chain whose pins lie lowest takes
-the lowest band. Inside a band the chain runs west to east in columns, up and down in turn, and the flip-flops of
-one leaf clock net follow each other in the order in which the path first meets that leaf. Each flip-flop shifts
-from the QN output of the one before, so the state inverts at every hop, and ``scan_out`` is inverted when the chain
-length is odd. The flip-flops of one gated branch follow each other inside a band, so that a chain crosses between
-branches about once a branch. In release 1.0 the chains held 837 or 838 of the 13,404 flip-flops, and the project's
-scan check shifted through every chain on the final database.
+the lowest band. The stitch times the tree at FF, where shift hold binds. Inside a band the flip-flops of one gated
+branch follow each other, so that a chain crosses between branches about once a branch; the branches go from the
+latest to the earliest clock arrival, and within a branch its leaf nets go from the earliest to the latest, the
+flip-flops of one leaf following each other. A chain leaves each branch by its latest flip-flop and enters the next
+by its earliest. Each flip-flop shifts from the QN output of the one before, so the state inverts at every hop, and
+``scan_out`` is inverted when the chain length is odd. In release 1.1 the chains hold 837 or 838 of the 13,404
+flip-flops, and the project's scan check shifted through every chain on the final database (release run of
+4da1e39). Release 1.0 ran each band west to east in columns, branch after branch, and entered and left a branch at
+any flip-flop.
 
 Power
 -----
@@ -305,9 +315,9 @@ estimates.
      - the typical SRAM views
    * - The Liberty views at SS and FF, which load the same typical SRAM view
      - the typical SRAM views
-   * - Power, 83.6 mW over the workload run in release 1.0 (43.2 mW of it in the macros)
+   * - Power, 81.3 mW over the workload run in release 1.1 (43.2 mW of it in the macros; 83.6 mW in release 1.0)
      - the typical SRAM views and the stated macro power
-   * - Static IR drop, 1.06% on the worst rail in release 1.0
+   * - Static IR drop, 1.06% on the worst rail in release 1.1 (as in release 1.0)
      - the stated macro power of 3 mW per staging and 2 mW per table SRAM
 
 Sign-off took the SRAMs as black boxes by their LEF pins, since the GDS holds no layout for them.

@@ -548,3 +548,10 @@ seen between the two: the gated leaf nets, which the placement estimate takes on
 (29 mm of their 39 mm in the record of 2a77980), where the resistance per um is about twice M5's; on that record the
 extracted clock pin slew at TT reached up to 1.17 times the global route estimate's on the same leaf. How much of the
 ECO's 175 buffers that explains was not measured.
+
+Release 1.1
+-----------
+
+The release run of 4da1e39 (fresh clone, empty build, ``--release``, 03:15 to 05:15 on 2026-12-22) printed the same
+``HOLD final`` lines as the record run of 96566bc above, 1,635 hold buffers in all: scan 332 at the tree stage and
+recovery, SRAM 96, ECO 175, logic and mixed with global route 1,032.

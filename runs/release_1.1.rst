@@ -2,9 +2,21 @@ Release 1.1
 ===========
 
 Release 1.1 takes hold buffers and power out of the block without changing its function, outline, constraints or
-margins. It is not released yet: the record of its flow is renewed (the record run of commit 96566bc below, SIGNOFF
-PASS), and the release run, ``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release`` from a fresh clone with an empty
-``build/``, has not been made. The figures below are the record run's until then.
+margins. Release 1.1 is commit 4da1e39 (tag ``v1.1``). From a fresh clone of that commit with an empty ``build/``,
+``make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release`` ran as one command from 03:15 to 05:15 on 2026-12-22 (1 h 59 min
+52 s wall time, peak 19.5 GB resident, exit 0). The sign-off command gave ``SIGNOFF PASS`` with the release bars:
+30 checks passed, 4 not applicable (frozen, antenna, rebuilt, levels), nothing pending, and the record check found all
+16 recorded figures within 2% of ``signoff.csv``, the record run of 96566bc. Every project check passed: scan shift
+through 16 chains of 837 or 838 flip-flops (every flip-flop compared at 839 cycles), four-state reset with
+``e_ready`` high and low (no unknown control output in 4,000 cycles), utilization 53.93% at the floorplan and 55.47%
+routed with taps, SLVT 3.17%, staging read to east port 19 cycles for all 8,048 symbols and carrier loop 8 cycles,
+pin sides and macro orientation on the placed and stitched databases, the SDC views against the constraints (182 of
+183 ports with timed paths in each view, largest difference 0.0009 ps), and the IR feed points against the grid.
+
+The commits between 96566bc and 4da1e39 change records and documents only, and the release run gave the same figures
+as the record run to the last digit of the sign-off command's report, although it rebuilt synthesis, floorplan,
+power grid and placement from an empty build where the record run's build was seeded with release 1.0's. The
+routed picture of both runs is the same file, ``routed_1.1.png``.
 
 Aims
 ----
@@ -18,7 +30,7 @@ combinational logic (``power_recovery.rst``).
 
    * - Aim
      - Release 1.0
-     - Record run of 96566bc
+     - Release 1.1
      - Met
    * - hold buffers, all
      - 4,217
@@ -53,18 +65,18 @@ combinational logic (``power_recovery.rst``).
      - +8.4, +7.0
      - at least +5: yes
 
-Release 1.0 against the record run
-----------------------------------
+Release 1.0 against release 1.1
+-------------------------------
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.0 (c34f27a)
-     - Record run (96566bc)
+     - Release 1.1 (4da1e39)
    * - verdict
-     - SIGNOFF PASS with ``--release``
-     - SIGNOFF PASS with ``--record`` (29 passed, 5 not applicable)
+     - SIGNOFF PASS with ``--release`` (30 passed, 4 not applicable)
+     - SIGNOFF PASS with ``--release`` (30 passed, 4 not applicable)
    * - setup, ``func`` at SS (ps)
      - +8.5
      - +8.4
@@ -77,9 +89,9 @@ Release 1.0 against the record run
    * - clock skew, the command's figure (ps)
      - 49.3
      - 64.9
-   * - port registers from the mean, worst (ps)
-     - 20.7
-     - 31.9
+   * - port registers from the mean, worst at SS / FF (ps)
+     - 20.7 / 15.5
+     - 31.9 / 24.6
    * - clock latency at SS, clock pin slew at TT (ps)
      - 435.6, 40.8
      - 443.9, 55.2
@@ -107,14 +119,47 @@ Release 1.0 against the record run
    * - static drop, worst rail
      - 1.06%
      - 1.06%
-   * - run time of ``make signoff``
-     - 3 h 23 min from an empty build
-     - 1 h 51 min from a build seeded to placement
+   * - run time of ``make signoff``, 8 threads, fresh clone, empty build
+     - 3 h 23 min
+     - 2 h 0 min (1 h 59 min 52 s)
 
-The record run passed every project check as well: scan shift through 16 chains of 837 or 838 flip-flops,
-four-state reset, utilization, SLVT share, carrier loop 8 cycles and staging-to-port 19 cycles, pin sides and macro
-orientation, the SDC views against the constraints (182 of 183 ports within 0.0009 ps in all four views). Its
-picture is ``routed_record_1.1.png``.
+Stage times of the two release runs, from the ``.time`` files of their builds (release 1.1 shared the machine with
+analysis sessions of 3 and 4 threads for most of its run; what ran beside release 1.0 is not on record, so the
+difference is not all the flow's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Release 1.0
+     - Release 1.1
+   * - synthesis
+     - 130 s
+     - 70 s
+   * - global placement
+     - 963 s
+     - 480 s
+   * - placement
+     - 203 s
+     - 118 s
+   * - clock tree, then its repair
+     - 28 min 23 s, 8 min 0 s
+     - 9 min 23 s, 4 min 6 s
+   * - power recovery
+     - (no such stage)
+     - 6 min 26 s
+   * - global route
+     - 19 min 33 s
+     - 8 min 28 s
+   * - detailed route
+     - 33 min 35 s
+     - 19 min 32 s
+   * - ECO, first and second round
+     - 19 min 35 s, 1 min 57 s
+     - 12 min 21 s, 1 min 27 s
+
+Synthesis and global placement read the same inputs in both runs, so their halving is the machine's, not the
+flow's. The record run of 96566bc took 1 h 51 min from a build seeded to placement.
 
 Judged runs
 -----------
@@ -144,8 +189,14 @@ M2 and M3; its tree-stage estimate was 46.2 ps at SS against the split threshold
 1,292 hold buffers (ECO 217); 37.62 mW outside the macros. Its record was not kept.
 
 Record run of 96566bc (leaf nets split above 40 ps; fresh clone, build seeded to placement, ``--record``, 23:58 to
-01:49): SIGNOFF PASS, every project check passed, ``runs/signoff.csv`` written. The figures are in the tables above.
+01:49): SIGNOFF PASS (29 passed, 5 not applicable), every project check passed, ``runs/signoff.csv`` written. Its
+figures equal the release run's.
 
 The build of each record run was seeded by copying release 1.0's synthesis, scan, floorplan, power grid and
 placement outputs with their content stamps, which matched the commit's files; the flow then started at the clock
-tree. The release run is to start from an empty build.
+tree. The release run started from an empty build.
+
+ECO class, third remedy (clock nets routed in detail before global route's repair, judged at global route on the
+record run's databases, 2026-12-22, ``rc_correlation.rst``): global route would find 69 of the extraction's 195 FF
+hold endpoints under the margin against 15, invent 31, and read SS setup 22 ps worse than the extraction; about 117
+ECO buffers by the record run's ratio, an estimate. Not taken and not routed.

@@ -8,8 +8,12 @@
 #
 # usage: scripts/clock_first_gap.sh BUILD_FLOW_DIR OUT_DIR
 #   BUILD_FLOW_DIR holds groute.odb, droute.odb and eco.spef of one run
-# environment: as for the flow's backend sessions (FLOW_HOME_DIR,
-#   PLATFORM_DIR, FUNC_SDC, FLOW_VT, DONT_USE_CELLS, NUM_THREADS, HOLD_MARGIN_PS)
+# run from the repository, with the values that flow/flow.mk and
+# flow/backend.mk give the flow's sessions:
+#   FLOW_HOME_DIR=$PWD/flow PLATFORM_DIR=$FLOW_HOME/platforms/asap7
+#   FLOW_VT="LVT SLVT" DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*"
+#   MACRO_HALO=2.16 FUNC_SDC=$PWD/constraints/ubr_func.sdc HOLD_MARGIN_PS=10
+#   OUT_DIR=(a scratch folder) NUM_THREADS=(threads a session)
 set -eu
 src=$1
 out=$2

@@ -6,25 +6,22 @@ for each burst with a preamble-aided start and decision-directed loops, and send
 and one report per burst east to the Reed-Solomon decoder. It is one flat block in the ASAP7 kit, clocked at
 1.024 GHz, with four staging and four modem table SRAMs.
 
-Release 1.0 is commit c34f27a. From a fresh clone of that commit with an empty `build/`, `make signoff
+Release 1.1 is commit 4da1e39 (tag `v1.1`). From a fresh clone of that commit with an empty `build/`, `make
+signoff NUM_THREADS=8 SIGNOFF_ARGS=--release` ran as one command (03:15 to 05:15 on 2026-12-22, 2 hours) and gave
+`SIGNOFF PASS` (30 checks passed, 4 not applicable, nothing pending), all 16 recorded figures within 2% of the
+record `runs/signoff.csv`, and every check of the project's own passed (`runs/release_1.1.rst`). The block is
+signed off at 1.024 GHz with +8.4 ps of setup slack at SS and +7.0 ps of hold slack at FF. Release 1.1 keeps the
+function, outline, constraints and margins of release 1.0 and holds 1,635 hold buffers against 4,217, with 38.11 mW
+outside the macros against 40.41 mW. The commits after 4da1e39 add run records, documents and analysis scripts, and
+change nothing that `make signoff` reads.
+
+Release 1.0 is commit c34f27a (tag `v1.0`). From a fresh clone of that commit with an empty `build/`, `make signoff
 NUM_THREADS=8 SIGNOFF_ARGS=--release` ran as one command and gave `SIGNOFF PASS` (30 checks passed, 4 not
 applicable, nothing pending), compared within 2% with the record of sign-off 7, and every check of the project's own
-passed (`runs/release_1.0.rst`). The block is signed off at 1.024 GHz with +8.5 ps of setup slack at SS and +8.3 ps
-of hold slack at FF. The commits from c34f27a to f01f518 add run records and move the model's unit tests within the
-test command, and change nothing that the flow, the bench or the sign-off configuration reads. Later commits change
-the flow for release 1.1, so release 1.0 is built from its own commit.
+passed (`runs/release_1.0.rst`): +8.5 ps of setup slack at SS and +8.3 ps of hold slack at FF. Later commits change
+the flow, so release 1.0 is built from its own commit.
 
-Release 1.1, which takes hold buffers and power out of the block without changing its function, outline,
-constraints or margins, is in progress and not released. Its record is renewed: `make signoff NUM_THREADS=8
-SIGNOFF_ARGS=--record` of commit 96566bc from a fresh clone, with its build seeded with release 1.0's synthesis to
-placement outputs (whose content stamps matched), gave `SIGNOFF PASS` (29 checks passed, 5 not applicable) and every
-project check passed (23:58 on 2026-12-21 to 01:49 on 2026-12-22). It has +8.4 ps of setup slack at SS and +7.0 ps
-of hold slack at FF, 1,635 hold buffers against release 1.0's 4,217, and 38.11 mW outside the macros against
-40.41 mW. The release run, `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release` from a fresh clone with an empty
-`build/`, has not been made; until it is, the release 1.1 figures (in "Release 1.1 aims" below) are the record
-run's, and the targets table holds release 1.0's (`runs/release_1.1.rst`). The commits after 96566bc change records and documents only.
-
-![Routed block of release 1.0 (c34f27a): staging SRAMs on the west edge, table SRAMs in the north-east corner, M7 straps over all](runs/routed.png)
+![Routed block of release 1.1 (4da1e39): staging SRAMs on the west edge, table SRAMs in the north-east corner, M7 straps over all](runs/routed_1.1.png)
 
 The specification is in `doc/specification.rst`, the port-level interface in `doc/interface.rst`, the review
 findings with their covering runs in `doc/design_review.rst` and the notes for chip integration in
@@ -32,40 +29,42 @@ findings with their covering runs in `doc/design_review.rst` and the notes for c
 
 ## Targets and results
 
-Figures come from release 1.0 (fresh clone of c34f27a, `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release`, 08:53
-to 12:17 on 2026-12-21). The block is flat, so its flat timing is the timing of this level.
+Figures come from release 1.1 (fresh clone of 4da1e39, `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release`, 03:15
+to 05:15 on 2026-12-22). Release 1.0's are in `runs/release_1.0.rst` and set against these in
+`runs/release_1.1.rst`. The block is flat, so its flat timing is the timing of this level.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 976.5625 ps in `func`, 10 ns in `shift`, slack not negative in every mode at every corner (5% derates, 30 ps setup and 10 ps hold uncertainty) | setup +8.5 ps (`func`, SS); hold +8.3 ps (FF), +26.6 ps (SS); `shift` setup +5.04 ns, hold +8.3 ps; 55,222 endpoints timed | release 1.0 |
-| Outline | die of at most 54,300 um2, about 1.1 tall to 1 wide, 54% utilization at the start | 222.156 x 244.350 um (54,284 um2), fixed at RTL freeze; 53.93% at the floorplan | release 1.0 |
-| Stall test | random `e_ready` patterns give the symbols and reports of an unstalled run | three stalled passes equal the unstalled pass on the RTL and on both netlists; a planted fault in one carrier stage's gate is caught | release 1.0 (`+test=seven +then=compare`) |
-| Throughput | at least 1,000 symbols per 1,000 cycles with eight bursts tracking | 1,000 | release 1.0, bench run `workload` |
-| Bench | every run passes on the RTL, the synthesized and the final netlist | 12 of 12 runs on the RTL; 24 gate-level items on both netlists | release 1.0 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 18 of 20 | release 1.0 |
-| Coverage | 90% of lines and branches | 99.6% of lines, 97.7% of branches | release 1.0 |
-| Equivalence with the RTL | final netlist against the RTL (`rtl`) and the synthesized netlist (`equiv`) | both pass with `scan_en` at 0 (scan outputs not compared); 315 of 40,807 compare points of `rtl` rest on 20,000 random cycles, the rest proved | release 1.0 |
-| Carrier loop latency | at most 8 cycles | 8 cycles | `make check-latency`, release 1.0 |
-| Staging read to east port | at most 20 cycles, the same for every symbol | 19 cycles for all 8,048 symbols | `make check-latency`, release 1.0 |
-| Control outputs after reset | never unknown, also with `e_ready` low | none unknown in 4,000 cycles | `make check-reset-x`, release 1.0 |
-| Clock tree | port registers within 5% of the period (48.8 ps) of the mean arrival, clock pin slew at most 60 ps at TT | port registers within 20.7 ps of the mean at SS (15.5 at FF); clock pin slew 40.8 ps at TT; mean insertion 435.6 ps at SS, skew 49.3 ps | release 1.0 |
-| Scan | 16 chains from `scan_in` to `scan_out`, shifted at 100 MHz | 16 chains of 837 or 838 flip-flops shift through on the final database | `make check-scan`, release 1.0 |
-| Routing | no overflow, no marker, M1 to M7 | overflow 0 at global route; 0 router markers after detailed route and after both ECO rounds; no DRC deck violation in the 115 windows that the deck ran on; 532 mm of wire | release 1.0 |
-| Power | from the workload's activity | 83.6 mW over the workload run (internal 46.3, switching 16.1, leakage 1.2; clock 9.2, macros 43.2) | release 1.0 |
-| Static IR | at most 3% per rail, with sources at the assumed chip M8 crossings (24 um pitch) | 1.06% (7.4 mV), worst rail | release 1.0 |
-| Utilization | 54% of the core at the floorplan | 53.93% at the floorplan, 56.36% routed with taps (limit 58%) | `make check-utilization`, release 1.0 |
-| SLVT share | at most 32% of cells | 4.47% of 92,000 cells (4,110 SLVT) | `make check-slvt`, release 1.0 |
-| Size | about 52,000 placed cells | 92,000 placed cells (85,346 synthesized, 13,404 flip-flops, 4,217 hold buffers) with `EQ_TAPS` = 4 | release 1.0, `runs/first_synthesis.rst` |
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, with `--release` and the record compared | release 1.0 |
+| Clock | 976.5625 ps in `func`, 10 ns in `shift`, slack not negative in every mode at every corner (5% derates, 30 ps setup and 10 ps hold uncertainty) | setup +8.4 ps (`func`, SS); hold +7.0 ps (FF), +25.3 ps (SS); `shift` setup +5.04 ns, hold +7.0 ps; 55,222 endpoints timed | release 1.1 |
+| Outline | die of at most 54,300 um2, about 1.1 tall to 1 wide, 54% utilization at the start | 222.156 x 244.350 um (54,284 um2), fixed at RTL freeze; 53.93% at the floorplan | release 1.1 |
+| Stall test | random `e_ready` patterns give the symbols and reports of an unstalled run | three stalled passes equal the unstalled pass on the RTL and on both netlists; a planted fault in one carrier stage's gate is caught | release 1.1 (`+test=seven +then=compare`) |
+| Throughput | at least 1,000 symbols per 1,000 cycles with eight bursts tracking | 1,000 | release 1.1, bench run `workload` |
+| Bench | every run passes on the RTL, the synthesized and the final netlist | 12 of 12 runs on the RTL; 24 gate-level items on both netlists | release 1.1 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 18 of 20 | release 1.1 |
+| Coverage | 90% of lines and branches | 99.6% of lines, 97.7% of branches | release 1.1 |
+| Equivalence with the RTL | final netlist against the RTL (`rtl`) and the synthesized netlist (`equiv`) | both pass with `scan_en` at 0 (scan outputs not compared); 316 of 40,807 compare points of `rtl` rest on 20,000 random cycles, the rest proved | release 1.1 |
+| Carrier loop latency | at most 8 cycles | 8 cycles | `make check-latency`, release 1.1 |
+| Staging read to east port | at most 20 cycles, the same for every symbol | 19 cycles for all 8,048 symbols | `make check-latency`, release 1.1 |
+| Control outputs after reset | never unknown, also with `e_ready` low | none unknown in 4,000 cycles | `make check-reset-x`, release 1.1 |
+| Clock tree | port registers within 5% of the period (48.8 ps) of the mean arrival, clock pin slew at most 60 ps at TT | port registers within 31.9 ps of the mean at SS (24.6 at FF); clock pin slew 55.2 ps at TT; mean insertion 443.9 ps at SS, skew 64.9 ps | release 1.1 |
+| Scan | 16 chains from `scan_in` to `scan_out`, shifted at 100 MHz | 16 chains of 837 or 838 flip-flops shift through on the final database | `make check-scan`, release 1.1 |
+| Routing | no overflow, no marker, M1 to M7 | overflow 0 at global route; 0 router markers after detailed route and after the first ECO round (the second had nothing to repair); no DRC deck violation in the 115 windows that the deck ran on; 552 mm of wire | release 1.1 |
+| Power | from the workload's activity | 81.3 mW over the workload run (internal 44.4, switching 15.7, leakage 1.2; clock network 6.7, flip-flops 9.1, combinational 22.3, macros 43.2) | release 1.1 |
+| Static IR | at most 3% per rail, with sources at the assumed chip M8 crossings (24 um pitch) | 1.06% (7.4 mV), worst rail | release 1.1 |
+| Utilization | 54% of the core at the floorplan | 53.93% at the floorplan, 55.47% routed with taps (limit 58%) | `make check-utilization`, release 1.1 |
+| SLVT share | at most 32% of cells | 3.17% of 88,151 cells (2,796 SLVT) | `make check-slvt`, release 1.1 |
+| Size | about 52,000 placed cells | 88,151 placed cells (85,346 synthesized, 13,404 flip-flops, 1,635 hold buffers) with `EQ_TAPS` = 4 | release 1.1, `runs/first_synthesis.rst` |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS`, with `--release` and the record compared | release 1.1 |
 
 ## Release 1.1 aims
 
-Release 1.0 is the final database of its release run; the record run is that of commit 96566bc. Hold buffers are
+Release 1.0 and release 1.1 are the final databases of their release runs. The record run of 96566bc, which the
+release run of 4da1e39 compared with, gave the same figures. Hold buffers are
 counted by the endpoints that they reach and by the stage that added them (`make hold-reports`,
 `runs/hold_classes.rst`); the power split is the sign-off command's, on the same workload
 (`runs/power_recovery.rst`).
 
-| Aim | Release 1.0 | Record run | Met |
+| Aim | Release 1.0 | Release 1.1 | Met |
 |---|---|---|---|
 | Hold buffers, all | 4,217 | 1,635 | at most 2,500: yes |
 | Scan inputs, tree stage and recovery | 686 | 332 | at most 300: no |
@@ -87,14 +86,18 @@ Three aims stand missed with their best figures and causes:
   enters the next one's earliest, leaves by arrival, branches of a band from the latest to the earliest) took the
   crossings under the margin from 446 to 208 on run 2's tree, for 31 mm more scan wire.
 - ECO rounds, 175 (best 116, run 2). The ECO mends what extraction finds under the margin and the global route
-  estimate does not. A layer-by-layer correlation of the estimates with release 1.0's extraction matched the totals
-  but found only 80 of the extraction's 222 hold endpoints and read setup 11 ps optimistic, so it was not adopted
-  (`runs/rc_correlation.rst`). On the record run the estimate missed 188 of the extraction's 195 endpoints under
-  the margin, with a mean shift of only +1.2 ps: a scatter of single endpoints. Repairing hold at global route on
-  both the kit's and the correlated values took the ECO's buffers from 175 to 123 but added 111 at global route, so
-  it was not taken. Only these two remedies were tried for this class, not three. The gated leaf clock nets are
-  routed mostly on M2 and M3 while the placement estimate takes clock wires on M5; how much of the ECO's count that
-  explains was not measured.
+  estimate does not. On the record run of 96566bc (whose databases equal release 1.1's by every figure) the
+  estimate missed 188 of the extraction's 195 endpoints under the margin. Split along the 196 paths, the estimate's
+  data paths are close (+0.6 ps on average on logic paths, +6.9 ps on SRAM inputs), but it puts the launch clock
+  about 5 ps later than the capture side: the missed endpoints are those where its clock arrivals at the two
+  registers err in opposite directions (`runs/rc_correlation.rst`). Three remedies were tried. A layer-by-layer
+  correlation of the estimates with release 1.0's extraction found only 80 of that extraction's 222 endpoints and
+  read setup 11 ps optimistic. Repairing hold at global route on both the kit's and the correlated values took the
+  ECO's buffers from 175 to 123 but added 111 at global route. Routing the clock nets in detail before global
+  route's repair, judged at global route, would find 69 of the 195 (15 with the estimate), invent 31 and read setup
+  22 ps pessimistic, since the clock routed alone lacks its neighbours' coupling; by the record's ratio about 117
+  ECO buffers would remain (an estimate, not a routed run). Even the finished layout's clock parasitics put into the
+  estimate find only 105 of the 195. None was taken.
 - Power outside the macros, 38.11 mW (best 37.62, the record run of 2a77980). The recovery step
   (`repair_timing -recover_power`) moved it by under 0.1 mW; regrouping each clock gate's registers under fewer
   buffers, then larger groups, took the clock network from 9.15 to 6.71 mW. The rest is the flip-flops' clock pins
@@ -107,8 +110,6 @@ record run of 2a77980 failed the clock pin slew limit at TT (61.3 ps at six regi
 M3); 96566bc splits leaf nets above 40 ps of estimated slew rather than 45, which passed at 55.2 ps but cost 343 hold
 buffers and 0.5 mW, and moved the gated branches' means at FF apart (37.2 ps against 25.4), for a cause not traced.
 
-The record run's routed block is drawn in `runs/routed_record_1.1.png`.
-
 ## Closed and open
 
 Closed: the specification, the interface, the review table and the integration notes; the reference model and its
@@ -116,8 +117,8 @@ generated cases; the RTL of every unit at full size; the self-checking bench wit
 coverage (in CI); the constraints of both modes; the flow from synthesis through scan, clock tree, routing, an ECO
 stage, fill, GDS and the hand-off views (`make views`: LEF, Liberty at SS and FF each from a session of its own,
 netlist, SPEF at SS and FF, SDC of both modes); the project's own checks of scan chains, reset, utilization, SLVT
-share, latencies, pin sides and macro orientation, each seen to fail on a bad input; sign-off and release 1.0 from a
-fresh clone.
+share, latencies, pin sides and macro orientation, each seen to fail on a bad input; sign-off and releases 1.0 and
+1.1 from a fresh clone.
 
 On the way there: synthesis names each flip-flop after its RTL register bit, so the `rtl` check pairs them; the
 staging SRAM pairs stand 0.48 um apart, and detailed route leaves no marker; a second ECO round on its own
@@ -137,25 +138,28 @@ sampled low, in every reset that it applies; its mid-traffic reset meets three q
 last symbol, and the `reset` run offers a beat in the first cycle after the power-up reset, whose report and symbol
 halves were each seen to fail on a faulted copy (`runs/reset_checks.rst`).
 
-Closed for release 1.1 so far: the hand-off SDC views hold every port delay as a number resolved from the final
-layout and read without any file of the sign-off command, and `make check-views-sdc` shows that each gives the port
-slacks of the constraints in a plain OpenSTA session (on release 1.0's final database, within 0.0009 ps at 182 of
-183 ports; `doc/integration.rst`), and on the record run's final database as well. The record of release 1.1's
-flow is renewed from a fresh clone (`runs/signoff.csv`, record run of 96566bc). The SRAM, logic and total hold buffer
-aims, the SLVT count and the margins are met in that record. The locked bench and cases are unchanged.
+Closed for release 1.1: the release run from a fresh clone of 4da1e39 (`SIGNOFF PASS` with `--release`, every
+project check passed). The hand-off SDC views hold every port delay as a number resolved from the final layout and
+read without any file of the sign-off command, and `make check-views-sdc` shows that each gives the port slacks of
+the constraints in a plain OpenSTA session (on release 1.1's final database, within 0.0009 ps at 182 of 183 ports;
+`doc/integration.rst`, whose figures are release 1.1's). Hold buffers are counted by class and stage, and the SRAM
+(96 against 150), logic with global route (1,032 against 1,950) and total (1,635 against 2,500) aims, the SLVT count
+(2,796 against 4,110) and the margins (+8.4 and +7.0 ps against +5) are met. The review's findings P1 to P5 stand in
+`doc/design_review.rst` with their runs. The locked bench and cases are unchanged.
 
 Open:
 
-- Release 1.1: the release run, `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release` from a fresh clone with an
-  empty `build/`, then the hand-off views' figures in the integration notes. Power outside the macros is 38.11 mW in
-  the record run against the aim of 36.4 mW, and the scan (332 against 300) and ECO (175 against 100) classes of hold
-  buffers stand above their aims (section above). The power recovery step adds hold buffers (46 in the record run)
-  and gives no power on this workload; it stays for the SLVT count. The clock pin slew at TT is 55.2 ps against the
-  limit of 60: the limit binds at the gated leaves routed on M2 and M3, and the tree's leaf split sees only a
-  placement estimate.
-- The figures in the integration notes are still release 1.0's.
-- CI time against the aim of 20 minutes: the last landing's CI (b822ca4) passed in 925 s, the one before
-  (f01f518) in 1,415 s, so the time depends on the CI machine and one landing within the aim does not close it. A
+- Release 1.1's missed aims: power outside the macros is 38.11 mW against the aim of 36.4 mW, and the scan (332
+  against 300) and ECO (175 against 100) classes of hold buffers stand above their aims, each after three attempts
+  (section above). The power recovery step adds hold buffers (46 in release 1.1) and gives no power on this
+  workload; it stays for the SLVT count. The clock pin slew at TT is 55.2 ps against the limit of 60: the limit binds
+  at the gated leaves routed on M2 and M3, and the tree's leaf split sees only a placement estimate.
+- Two clock tree buffers of release 1.1, `clkbuf_leaf_43_clk` and `delaybuf_55_clk` (BUFx12), drive nets with no
+  load in the final database (and already at global route). Their inputs load the tree and they take power for no
+  use; which step of the tree's build leaves them was not traced. They were found only after the release run, so
+  they stay in release 1.1.
+- CI time against the aim of 20 minutes: the last landing's CI (4da1e39) passed in 717 s, the two before (b822ca4,
+  f01f518) in 925 s and 1,415 s, so the time depends on the CI machine and landings within the aim do not close it. A
   local `.ci/run` of 07b82a2 from a fresh clone with an empty home folder, with nothing else running, passed in
   680 s, global placement taking 467 s of it. Its long pole is the flow through global placement, and 12 of global placement's 16 minutes go into one rebuffering pass in its first timing-driven
   iteration, which removes the synthesis buffers. Removing them before placement took global placement to 5.3
@@ -169,8 +173,9 @@ Open:
   nets in release 1.0's first round). The in-session retry stays as a fallback; it reuses the router's stale
   state, so if it acts, only the second round's fresh session clears its markers. It did not act in sign-offs 6 and
   7 or in release 1.0.
-- The block is 77% above the planned 52,000 cells (92,000 placed in release 1.0, 85,346 synthesized). The state of
-  eight contexts, the pipeline registers and the hold buffers account for it; no function was cut.
+- The block is 70% above the planned 52,000 cells (88,151 placed in release 1.1, 92,000 in release 1.0, 85,346
+  synthesized). The state of eight contexts, the pipeline registers and the hold buffers account for it; no function
+  was cut.
 - Two mutants survive that change nothing at the ports (an equalizer saturation compare bit that no value can
   reach, and the reset of a written-beat counter that is cleared again before any use). Two control mutants
   survive for the same reason (a clock gate enable that only adds loads of the same data, and a CORDIC half-step
@@ -195,12 +200,13 @@ signed off.
 The test command is `make test`, which `.ci/run` calls. It runs two parts side by side with pinned thread counts:
 the model's unit tests followed by the sign-off command's lock, design, bench, coverage, mutant and fault checks (7
 jobs), and the flow through global placement with its floorplan check and `signoff run --early` on the placed
-database (8 threads). CI ran it in 1,415 s on the landing of f01f518.
+database (8 threads). CI ran it in 717 s on the landing of 4da1e39 (925 s and 1,415 s on the two before).
 
 `make signoff` rebuilds every result from the committed files: all stages to GDS, the complete sign-off run, the
 hand-off views, the picture of the routed block, the stall and carrier loop path reports and the project's own
-checks. From a fresh clone of c34f27a it ran as one command in 3 hours 23 minutes with 8 threads, at up to 19.6 GB
-of memory (release 1.0, `runs/release_1.0.rst`); detailed route and the two ECO rounds take about an hour of it.
+checks. From a fresh clone of 4da1e39 it ran as one command in 2 hours with 8 threads, at up to 19.5 GB of memory
+(release 1.1, `runs/release_1.1.rst`), beside analysis sessions of 3 and 4 threads; detailed route and the two ECO
+rounds took 33 minutes of it. Release 1.0's run from c34f27a took 3 hours 23 minutes.
 With `SIGNOFF_ARGS=--release` the sign-off command applies the release bars and compares the record
 `runs/signoff.csv`; with `SIGNOFF_ARGS=--record` it writes the record instead.
 
@@ -219,6 +225,7 @@ With `SIGNOFF_ARGS=--release` the sign-off command applies the release bars and 
 | `make cell-count` | per-unit cell count at `EQ_TAPS` 4, 5 and 6 |
 | `make hold-reports` | hold endpoints by class before repair, and the final database's hold buffers by class and stage, `runs/hold_classes.rst` |
 | `make rc-layers`, `make rc-gap` | per-layer RC of the estimates against a routed database's extraction, and the timing gap between them, `runs/rc_correlation.rst` |
+| `scripts/clock_first_gap.sh FLOW_BUILD OUT` | routes a global-routed database's clock nets alone, and compares the FF hold endpoints that global route would see with them, with the estimate and with the extraction, then splits the estimate's hold gap along the paths, `runs/rc_correlation.rst` (its header gives the environment it needs) |
 | `make power-report POWER_DB=...` | workload power at TT of a flow database (global route by default) with the last sign-off run's activity, `runs/power_estimate.rst` |
 | `make flow-ci` | the flow through global placement with its checks and `signoff run --early` |
 
