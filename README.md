@@ -155,13 +155,16 @@ Open:
   workload; it stays for the SLVT count. The clock pin slew at TT is 55.2 ps against the limit of 60: the limit binds
   at the gated leaves routed on M2 and M3, and the tree's leaf split sees only a placement estimate.
 - Two clock tree buffers of release 1.1, `clkbuf_leaf_43_clk` and `delaybuf_55_clk` (BUFx12), drive nets with no
-  load in the final database (and already at global route). Their inputs load the tree and they take power for no
-  use; which step of the tree's build leaves them was not traced. They were found only after the release run, so
-  they stay in release 1.1.
+  load in the final database. Their inputs load the tree and they take power for no use. The cause, read from
+  `flow/cts.tcl` and the final netlist: when the tree step moves a clock gate's clock pin up to its driver's input
+  net (`earlier_gate`), it removes the driver only if it is one of the flow's own delay buffers; these two were the
+  tree builder's, and the gates `u_equalizer.g_ctx[3].u_history_gate` and `u_equalizer.g_ctx[2,4,5].u_history_gate`
+  now sit on their input nets. They were found after the release run, so they stay in release 1.1; removing any
+  buffer that a move leaves without a load is the fix, not made or run.
 - CI time against the aim of 20 minutes: the last landing's CI (4da1e39) passed in 717 s, the two before (b822ca4,
   f01f518) in 925 s and 1,415 s, so the time depends on the CI machine and landings within the aim do not close it. A
   local `.ci/run` of 07b82a2 from a fresh clone with an empty home folder, with nothing else running, passed in
-  680 s, global placement taking 467 s of it. Its long pole is the flow through global placement, and 12 of global placement's 16 minutes go into one rebuffering pass in its first timing-driven
+  680 s, global placement taking 467 s of it, and one of a26ed40 in 717 s. Its long pole is the flow through global placement, and 12 of global placement's 16 minutes go into one rebuffering pass in its first timing-driven
   iteration, which removes the synthesis buffers. Removing them before placement took global placement to 5.3
   minutes but cost 4.1 ps of setup and 440 hold buffers at global route, and moving the timing-driven iterations
   did not make the pass faster, so neither is taken (`runs/ci_time.rst`). The model's unit tests now run beside the
