@@ -14,7 +14,8 @@ pin sides and macro orientation on the placed and stitched databases, the SDC vi
 183 ports with timed paths in each view, largest difference 0.0009 ps), and the IR feed points against the grid.
 
 The commits between 96566bc and 4da1e39 change records and documents only, and the release run gave the same figures
-as the record run to the last digit of the sign-off command's report, although it rebuilt synthesis, floorplan,
+as the record run: of the 86 figures in the sign-off command's report, all but the RTL simulation's run time (2.53 s
+against 2.33 s) are equal to the last digit, although it rebuilt synthesis, floorplan,
 power grid and placement from an empty build where the record run's build was seeded with release 1.0's. The
 routed picture of both runs is the same file, ``routed_1.1.png``.
 
