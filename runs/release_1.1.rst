@@ -22,9 +22,11 @@ routed picture of both runs is the same file, ``routed_1.1.png``.
 Aims
 ----
 
-The aims count hold buffers by the endpoints that they reach and by the stage that added them (``hold_classes.rst``),
-and power over the sign-off workload at TT, split by the sign-off command into macros, clock network, flip-flops and
-combinational logic (``power_recovery.rst``).
+The figures of both releases are those of the final databases of their release runs. The aims count hold buffers by
+the endpoints that they reach and by the stage that added them (``make hold-reports``, ``hold_classes.rst``), and
+power over the sign-off workload at TT, split by the sign-off command into macros, clock network, flip-flops and
+combinational logic (``power_recovery.rst``). Placed cells, cell area, clock skew and wire have no aim, and they are
+set side by side under Release 1.0 against release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -65,6 +67,56 @@ combinational logic (``power_recovery.rst``).
      - +8.5, +8.3
      - +8.4, +7.0
      - at least +5: yes
+   * - port registers from the mean at SS, clock pin slew at TT (ps)
+     - 20.7, 40.8
+     - 31.9, 55.2
+     - port registers within 48.8, slew at most 60: yes
+   * - static drop, worst rail
+     - 1.06%
+     - 1.06%
+     - at most 3%: yes
+
+Missed aims
+-----------
+
+Three aims stand missed. Each is given here with its best figure and its cause.
+
+The scan class holds 332 buffers against the aim of 300. Its best figure, 274, came from the record run of 2a77980,
+which failed the clock pin slew limit. The crossings between gated branches pay the 5% derates on both of the
+separate subtrees below the gates, and no order of the chains removes them. Five band orders were judged. The kept
+order leaves each branch by its latest flip-flop and enters the next by its earliest, orders the leaves by arrival,
+and takes the branches of a band from the latest to the earliest. On run 2's tree it took the crossings under the
+margin from 446 to 208, for 31 mm more scan wire.
+
+The ECO class holds 175 buffers against the aim of 100, and its best figure is 116, from run 2. The ECO mends what the
+extraction finds under the margin and the global route estimate does not. On the record run of 96566bc, whose
+databases equal release 1.1's by every figure, the estimate missed 188 of the extraction's 195 endpoints under the
+margin. Split along the 196 paths, the estimate's data paths are close (+0.6 ps on average on logic paths, +6.9 ps on
+SRAM inputs), but it puts the launch clock about 5 ps later than the capture side. The missed endpoints are those
+where its clock arrivals at the two registers err in opposite directions (``rc_correlation.rst``). Three remedies
+were tried, and none was taken:
+
+- A layer-by-layer correlation of the estimates with release 1.0's extraction found only 80 of that extraction's 222
+  endpoints and read setup 11 ps optimistic.
+- Repairing hold at global route on both the kit's and the correlated values took the ECO's buffers from 175 to 123,
+  but it added 111 at global route.
+- Routing the clock nets in detail before global route's repair was judged at global route (the third remedy under
+  Judged runs). It reads setup pessimistic because the clock routed alone lacks its neighbours' coupling, and its
+  count of remaining ECO buffers is an estimate, not a routed run.
+
+Even the clock parasitics of the finished layout, put into the estimate, find only 105 of the 195.
+
+Power outside the macros is 38.11 mW against the aim of 36.4 mW. Its best figure, 37.62 mW, came from the record run
+of 2a77980. The recovery step (``repair_timing -recover_power``) moved it by under 0.1 mW. Regrouping each clock
+gate's registers under fewer buffers, and then in larger groups, took the clock network from 9.15 to 6.71 mW. The rest
+is in the flip-flops' clock pins behind enabled gates and in combinational logic that is already at the smallest sizes
+the flow allows. Only an RTL change could move it, and none was made.
+
+The SRAM class met its aim once the hung SRAM clocks took repeaters (run 3, ``hold_classes.rst``). A long unbuffered
+wire has the same delay at FF as at SS, and it had left the table SRAMs behind the register mean at FF. After the
+record run of 2a77980 failed the clock pin slew limit at TT (under Judged runs), 96566bc splits leaf nets above 40 ps
+of estimated slew rather than 45. That passed at 55.2 ps but cost 343 hold buffers and 0.5 mW, and it moved the gated
+branches' means at FF apart (37.2 ps against 25.4) for a cause that was not traced.
 
 Release 1.0 against release 1.1
 -------------------------------
@@ -124,8 +176,8 @@ Release 1.0 against release 1.1
      - 3 h 23 min
      - 2 h 0 min (1 h 59 min 52 s)
 
-Stage times of the two release runs, from the ``.time`` files of their builds (release 1.1 shared the machine with
-analysis sessions of 3 and 4 threads for most of its run; what ran beside release 1.0 is not on record, so the
+Stage times of the two release runs, from the ``.time`` files of their builds (release 1.1 ran beside analysis
+sessions of 3 and 4 threads for most of its run; what ran beside release 1.0 is not on record, so the
 difference is not all the flow's):
 
 .. list-table::
@@ -160,7 +212,8 @@ difference is not all the flow's):
      - 12 min 21 s, 1 min 27 s
 
 Synthesis and global placement read the same inputs in both runs, so their halving is the machine's, not the
-flow's. The record run of 96566bc took 1 h 51 min from a build seeded to placement.
+flow's. Detailed route and the two ECO rounds took 33 minutes of release 1.1's run. The record run of 96566bc took
+1 h 51 min from a build seeded to placement.
 
 Judged runs
 -----------

@@ -389,7 +389,7 @@ route in one pass), ``signoff_6.rst``, ``signoff_7.rst``, ``port_buffers.rst`` (
 ``release_1.0.rst``, ``release_1.1.rst`` (release 1.1's run, the runs judged for it and the record runs), ``hold_classes.rst`` (hold buffers by class, runs 1 to 3 and the record runs), ``power_recovery.rst`` (the power
 levers and the tree variants, runs 1 and 2), ``power_estimate.rst`` (the workload power of a flow database) and
 ``rc_correlation.rst`` (the estimates before routing against release 1.0's extraction, and the three remedies for the ECO's hold buffers); ``stall.rst`` and ``carrier_loop.rst`` tell how the stall and the carrier loop
-closed. Pictures: ``place.png`` (placement 2), ``groute_congestion.png``
+closed, and ``open_items.rst`` lists what is closed and what stays open, with the record of each. Pictures: ``place.png`` (placement 2), ``groute_congestion.png``
 (global route 2) and ``routed.png`` (the routed block of release 1.0, drawn from its GDS by ``make final-image``).
 ``routed_1.1.png`` is the routed block of release 1.1; the record run of 96566bc drew the same file byte for byte. ``signoff.csv`` holds the main figures
 of that record run, written by the sign-off command's ``--record``, which the record check compares each later run

@@ -1,0 +1,191 @@
+Closed and open items
+=====================
+
+The block is signed off in release 1.1 (``release_1.1.rst``). The specification, the interface, the review table and
+the integration notes are complete. So are the reference model and its generated cases, the RTL of every unit at full
+size, the self-checking bench with its twelve runs, mutants and coverage (run in CI), and the constraints of both
+modes. The flow runs from synthesis through scan, clock tree, routing, an ECO stage and fill to GDS and the hand-off
+views. ``make views`` writes LEF, Liberty at SS and FF (each from a session of its own), the netlist, SPEF at SS and
+FF, and SDC of both modes. The project's own checks of scan chains, reset, utilization, SLVT share, latencies, pin
+sides and macro orientation have each been seen to fail on a bad input. Sign-off and releases 1.0 and 1.1 were run
+from a fresh clone.
+
+Closed
+------
+
+Flow and layout
+~~~~~~~~~~~~~~~
+
+Synthesis names each flip-flop after its RTL register bit, so the ``rtl`` check pairs them. The staging SRAM pairs
+stand 0.48 um apart, and detailed route leaves no marker. A second ECO round on its own extraction mends what the
+first round leaves. The outline is fixed at its RTL freeze figures and meets the locked die area goal. The delay
+buffers' nets are named apart from the buffers, so the final netlist can be read.
+
+The ECO route runs in one pass, without the DRT-1231 stop or the stale markers (``eco_route.rst``). The markers that a
+fresh ``drt::check_drc`` gives on a routed database are artefacts of the check's own work tiles, and none of them is a
+rule violation (``check_drc.rst``).
+
+Three changes moved the figures that follow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Figure
+     - Before
+     - After
+     - Record
+   * - the clock tree aligns the gated branches
+     - clock skew
+     - 95.3 ps (sign-off 5)
+     - 49.3 ps
+     - ``clock_spread.rst``
+   * - the clock tree aligns the gated branches
+     - port registers from the mean arrival
+     - 43.5 ps (sign-off 5)
+     - within 20.7 ps
+     - ``clock_spread.rst``
+   * - the scan stitch keeps each gated branch's leaves together
+     - hold buffers
+     - 5,587 (sign-off 6)
+     - about 4,000
+     - ``signoff_7.rst``
+   * - every port buffer stands at its pin
+     - setup of the ``e_ready`` port paths
+     - +0.2 ps (sign-off 7)
+     - +23.8 ps
+     - ``port_buffers.rst``, ``stall.rst``
+
+Tests
+~~~~~
+
+The stall comparison against an unstalled run, with its planted fault, and the mid-traffic reset with an access in
+the first cycle after reset pass on the RTL and on both netlists (``doc/design_review.rst``). The stall and carrier
+loop records (``stall.rst``, ``carrier_loop.rst``) follow the paths from sign-off 5 to release 1.0.
+
+In every reset that it applies, the bench checks that nothing is offered or accepted from the second edge at which
+``rst_n`` is sampled low. Its mid-traffic reset meets three queued done reports and a waiting last symbol. The
+``reset`` run offers a beat in the first cycle after the power-up reset, and the report and symbol halves of that
+check were each seen to fail on a faulted copy (``reset_checks.rst``).
+
+Release 1.1
+~~~~~~~~~~~
+
+The release run from a fresh clone of 4da1e39 gave ``SIGNOFF PASS`` with ``--release``, and every project check
+passed. The hand-off SDC views hold every port delay as a number resolved from the final layout, and they are read
+without any file of the sign-off command. ``make check-views-sdc`` shows that each view gives the port slacks of the
+constraints in a plain OpenSTA session. On release 1.1's final database they agree within 0.0009 ps at 182 of 183
+ports (``doc/integration.rst``, whose figures are release 1.1's).
+
+Hold buffers are counted by class and stage. The SRAM aim (96 against 150), the aim for logic with global route
+(1,032 against 1,950) and the total aim (1,635 against 2,500) are met, as are the SLVT count (2,796 against 4,110) and
+the margins (+8.4 and +7.0 ps against +5). The review's findings P1 to P5 stand in ``doc/design_review.rst`` with
+their runs. The locked bench and cases are unchanged.
+
+Open
+----
+
+Power outside the macros
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Power outside the macros is 38.11 mW in release 1.1 against the aim of 36.4 mW, after three attempts (Missed aims in
+``release_1.1.rst``, and ``power_recovery.rst``). The power recovery step adds hold buffers (46 in release 1.1) and
+gives no power on this workload. It stays in the flow for the SLVT count.
+
+Scan and ECO hold buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan class (332 against 300) and the ECO class (175 against 100) of hold buffers stand above their aims, each
+after three attempts. The causes and the attempts are given under Missed aims in ``release_1.1.rst``, with the detail
+in ``hold_classes.rst`` and ``rc_correlation.rst``.
+
+Clock pin slew
+~~~~~~~~~~~~~~
+
+The clock pin slew at TT is 55.2 ps against the limit of 60 ps. The limit binds at the gated leaves routed on M2 and
+M3, and the tree's leaf split sees only a placement estimate. The record run of 2a77980 failed this limit
+(``release_1.1.rst``).
+
+Unloaded clock tree buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two clock tree buffers of release 1.1, ``clkbuf_leaf_43_clk`` and ``delaybuf_55_clk`` (BUFx12), drive nets with no
+load in the final database. Their inputs load the tree and they take power for no use. The cause, read from
+``flow/cts.tcl`` and the final netlist: when the tree step moves a clock gate's clock pin up to its driver's input
+net (``earlier_gate``), it removes the driver only if it is one of the flow's own delay buffers; these two were the
+tree builder's, and the gates ``u_equalizer.g_ctx[3].u_history_gate`` and ``u_equalizer.g_ctx[2,4,5].u_history_gate``
+now sit on their input nets. They were found after the release run, so they stay in release 1.1; removing any buffer
+that a move leaves without a load is the fix, not made or run.
+
+CI time
+~~~~~~~
+
+CI aims at 20 minutes. The CI of the landing of 4da1e39 passed in 717 s, and the two landings before it (b822ca4,
+f01f518) in 925 s and 1,415 s. The time depends on the CI machine, so landings within the aim do not close the item.
+A local ``.ci/run`` of 07b82a2 from a fresh clone with an empty home folder, with nothing else running, passed in
+680 s, and global placement took 467 s of it. One of a26ed40 passed in 717 s.
+
+The long pole is the flow through global placement. Of global placement's 16 minutes, 12 go into one rebuffering pass
+in its first timing-driven iteration, which removes the synthesis buffers. Removing them before placement took global
+placement to 5.3 minutes, but it cost 4.1 ps of setup and 440 hold buffers at global route. Moving the timing-driven
+iterations did not make the pass faster. Neither change is taken (``ci_time.rst``). The model's unit tests (about
+50 s) now run beside the flow rather than ahead of it.
+
+Reset bench
+~~~~~~~~~~~
+
+The reset bench prints the edge at which ``w_ready`` rises after reset but does not bound it, because the interface
+says only that it can rise after edge H + 1. Its check on bursts cut by a reset watches only the tags with no output
+expected after the reset (``reset_checks.rst``).
+
+ECO crossing rule
+~~~~~~~~~~~~~~~~~
+
+The crossing rule of the ECO lowers the risk of a DRT-1231 stop, but the router recreates such crossings (244 kept
+nets in release 1.0's first round). The in-session retry stays as a fallback. It reuses the router's stale state, so
+if it acts, only the second round's fresh session clears its markers. It did not act in sign-offs 6 and 7 or in
+release 1.0 (``eco_route.rst``).
+
+Cell count
+~~~~~~~~~~
+
+The block is 70% above the planned 52,000 cells, with 88,151 placed in release 1.1, 92,000 in release 1.0 and 85,346
+synthesized. The state of eight contexts, the pipeline registers and the hold buffers account for it, and no function
+was cut. The choice of ``EQ_TAPS`` = 4 is in ``first_synthesis.rst``.
+
+Surviving mutants and an uncaught fault
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Of the 30 mutants drawn over all modules, two survive that change nothing at the ports. One is an equalizer
+saturation compare bit that no value can reach, and the other is the reset of a written-beat counter that is cleared
+again before any use. Of the 20 control mutants, two survive for the same reason. One is a clock gate enable that
+only adds loads of the same data, and the other is a CORDIC half-step that gives the same phase.
+
+A planted fault in which the carrier loop's frequency integrator ignores the registered ready cannot be caught at the
+ports, because the integrator stores the same value again.
+
+Repeated stage registers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The per-stage valid and context registers with their clock gates are written out again in the interpolator,
+equalizer, carrier and timing loop units (about 50 lines each). One common stage module would serve them all.
+
+64-QAM acquisition limit
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the cases' loop gains, the case generator finds a 64-QAM frequency acquisition limit of 94 phase units per
+symbol, against 1,400 for QPSK and 920 for 16-QAM. The acquisition case documents the limits that it uses
+(``tests/cases/acquisition/README.txt``).
+
+SRAM views and extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SRAM timing and power rest on the kit's typical-only SRAM views and the stated macro power, so they are estimates.
+The GDS holds the SRAMs as empty cells, which the sign-off command takes as black boxes by their LEF pins. The SS and
+FF SPEF views come from one extraction, since the kit has one set of rules (``doc/integration.rst``).
+
+DRC deck coverage
+~~~~~~~~~~~~~~~~~
+
+The DRC deck of the sign-off command ran on 115 of the die's 575 windows, and the other windows were not checked. In
+release 1.1 it found no violation in the windows that it ran on.
