@@ -27,17 +27,18 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/backend.mk
 
-# the whole sign-off: every stage to gds, the command, then the hand-off
+# the whole sign-off: every stage to gds and the metal-only change on the
+# final database, the command, then the hand-off
 # views and their sdc check, the stall and carrier loop path reports, the hold reports and the project's own checks, which run whatever the verdict; the
 # target fails if the command or a check does. SIGNOFF_ARGS=--record
 # renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: final check-power-sources
+signoff: metal-eco check-power-sources
 	@status=0; \
 	signoff run signoff/ubr.toml -j $(NUM_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory views final-image path-reports hold-reports || status=1; \
+	$(MAKE) --no-print-directory views final-image path-reports hold-reports handoff-checksums mask-diff || status=1; \
 	$(MAKE) --no-print-directory check-views-sdc || status=1; \
-	$(MAKE) --no-print-directory checks CHECK_DB=$(FINAL_DIR)/ubr.odb SCAN_CHECK_DB=$(FINAL_DIR)/ubr.odb || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_DB=$(HANDOFF_DB) SCAN_CHECK_DB=$(HANDOFF_DB) || status=1; \
 	exit $$status
 
 # the test command of the repository: the function checks and the flow

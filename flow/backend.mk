@@ -8,6 +8,13 @@ BACKEND_LOGS ?= build/backend/logs
 BACKEND_STAMPS ?= $(BACKEND_DIR)/stamps
 FINAL_DIR = $(BACKEND_DIR)/final
 VIEWS_DIR = $(BACKEND_DIR)/views
+# the hand-off database: the metal-only change on the final database, in
+# a folder of its own. The views, the path, hold and power reports, the
+# project's checks and the sign-off configuration read it through this
+# one variable
+METAL_ECO_DIR = $(BACKEND_DIR)/metal_eco
+HANDOFF_DIR = $(METAL_ECO_DIR)
+HANDOFF_DB = $(HANDOFF_DIR)/ubr.odb
 
 # clock tree
 CTS_CLUSTER_SIZE ?= 16
@@ -71,6 +78,12 @@ ECO_HOLD_MARGIN_PS ?= 10
 ECO_SLEW_MARGIN_PCT ?= 10
 ECO_SPEF = $(BACKEND_DIR)/eco.spef
 
+# the metal-only change: the clock network's cells whose output nets have
+# no load, which the stage must find and nothing else, and the routing
+# sessions it may start, one more after each stop on DRT-1231
+METAL_ECO_CELLS ?= clkbuf_leaf_43_clk delaybuf_55_clk
+METAL_ECO_SESSIONS ?= 3
+
 KLAYOUT ?= klayout
 FINAL_GDS_FILES = $(foreach vt,$(FLOW_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
 FINAL_LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -79,7 +92,7 @@ FINAL_LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 export BACKEND_INPUT BACKEND_DIR STITCH_DB CTS_GATE_LEAF_SIZE CTS_GATE_LEAF_SPAN CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_TOLERANCE CTS_PORT_TOLERANCE CTS_PORT_BRANCH_LIMIT CTS_SINK_SLEW_PS CTS_GATE_QUANTILE CTS_GATE_TOLERANCE CTS_GATE_MOVE_SPAN CTS_GATE_MOVE_LOADS CTS_SRAM_ADVANCE_PS CTS_HANG_SEGMENT_UM
 export SETUP_MARGIN_PS HOLD_MARGIN_PS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_SPEF REPAIR_SETUP_ITERATIONS GROUTE_ADJUSTMENT GROUTE_MIN_SETUP_PS SHIFT_SDC
-export POWER_RECOVERY_PCT POWER_RECOVERY_MARGIN_PS
+export POWER_RECOVERY_PCT POWER_RECOVERY_MARGIN_PS HANDOFF_DB
 
 # save_image renders without a display
 BACKEND_ENV = OUT_DIR=$(abspath $(BACKEND_DIR)) QT_QPA_PLATFORM=offscreen
@@ -103,7 +116,7 @@ endef
 
 BACKEND_SCRIPTS = flow/backend.tcl flow/common.tcl
 
-.PHONY: backend-always cts recovery groute droute eco final views views-lef views-netlist views-liberty views-spef views-sdc backend-summary
+.PHONY: backend-always cts recovery groute droute eco final metal-eco views views-lef views-netlist views-liberty views-spef views-sdc backend-summary
 
 cts: $(BACKEND_DIR)/cts.odb
 recovery: $(BACKEND_DIR)/recovered.odb
@@ -111,6 +124,7 @@ groute: $(BACKEND_DIR)/groute.ok
 droute: $(BACKEND_DIR)/droute.odb
 eco: $(BACKEND_DIR)/eco.odb
 final: $(FINAL_DIR)/ubr.odb $(FINAL_DIR)/ubr.def $(FINAL_DIR)/ubr.gds
+metal-eco: $(HANDOFF_DB) $(HANDOFF_DIR)/ubr.def $(HANDOFF_DIR)/ubr.gds
 views: views-lef views-netlist views-liberty views-spef views-sdc
 views-lef: $(VIEWS_DIR)/ubr.lef
 views-netlist: $(VIEWS_DIR)/ubr.v
@@ -141,8 +155,14 @@ $(BACKEND_STAMPS)/droute: flow/droute.tcl $(BACKEND_SCRIPTS) $(BACKEND_DIR)/grou
 $(BACKEND_STAMPS)/eco: flow/eco.tcl flow/eco_extract.tcl $(BACKEND_SCRIPTS) $(FUNC_SDC) $(BACKEND_DIR)/droute.odb backend-always
 	$(call backend_stamp,FLOW_VT=$(FLOW_VT) DONT_USE_CELLS=$(DONT_USE_CELLS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SLEW_MARGIN_PCT=$(ECO_SLEW_MARGIN_PCT) REPAIR_SETUP_ITERATIONS=$(REPAIR_SETUP_ITERATIONS) NUM_THREADS=$(NUM_THREADS))
 
+# flow/final_timing.tcl is no longer run: flow/handoff_timing.tcl times the
+# hand-off database. It stays among the final stage's inputs so that they
+# are as at release 1.1 (4da1e39), whose base layers release 1.2 keeps
 $(BACKEND_STAMPS)/final: flow/finish.tcl flow/final_timing.tcl $(BACKEND_SCRIPTS) $(BACKEND_DIR)/eco.odb backend-always
 	$(call backend_stamp,FLOW_VT=$(FLOW_VT))
+
+$(BACKEND_STAMPS)/metal_eco: flow/metal_eco_edit.tcl flow/metal_eco_route.tcl flow/clock_loads.tcl $(BACKEND_SCRIPTS) $(FINAL_DIR)/ubr.odb backend-always
+	$(call backend_stamp,METAL_ECO_CELLS=$(METAL_ECO_CELLS) METAL_ECO_SESSIONS=$(METAL_ECO_SESSIONS) NUM_THREADS=$(NUM_THREADS))
 
 # stages
 $(BACKEND_DIR)/cts_tree.odb: $(BACKEND_STAMPS)/cts_tree
@@ -213,17 +233,52 @@ $(FINAL_DIR)/ubr.gds: $(FINAL_DIR)/ubr.def
 	  -rd tech_file=$(FINAL_DIR)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BACKEND_LOGS)/gds.log 2>&1 || { tail -20 $(BACKEND_LOGS)/gds.log; exit 1; }
 
-# extraction and timing at each corner, one corner a session
-$(VIEWS_DIR)/ubr_SS.spef $(VIEWS_DIR)/ubr_FF.spef &: $(FINAL_DIR)/ubr.odb flow/view_spef.tcl
+# the metal-only change: one session edits the final database and gives
+# the changed nets a global route, and a fresh session routes them in
+# detail; after a stop on DRT-1231 (status 3) another session starts from
+# the edited database
+METAL_ECO_ENV = METAL_ECO_DIR=$(METAL_ECO_DIR) METAL_ECO_EDIT=$(METAL_ECO_DIR)/edit.odb \
+  METAL_ECO_RETRY=$(METAL_ECO_DIR)/retry_pins.txt METAL_ECO_NETS=$(METAL_ECO_DIR)/nets.tsv
+
+$(HANDOFF_DB) $(HANDOFF_DIR)/ubr.def &: $(BACKEND_STAMPS)/metal_eco
+	@mkdir -p $(BACKEND_LOGS) $(METAL_ECO_DIR)
+	@rm -f $(HANDOFF_DB) $(HANDOFF_DIR)/ubr.def $(METAL_ECO_DIR)/retry_pins.txt $(BACKEND_LOGS)/metal_eco_route_*
+	$(METAL_ECO_ENV) METAL_ECO_START=$(FINAL_DIR)/ubr.odb METAL_ECO_CELLS="$(METAL_ECO_CELLS)" \
+	  $(call backend_run,metal_eco_edit,flow/metal_eco_edit.tcl)
+	@for session in $$(seq 1 $(METAL_ECO_SESSIONS)); do \
+	  $(METAL_ECO_ENV) METAL_ECO_SESSION=$$session $(BACKEND_ENV) \
+	    /usr/bin/time -v -o $(BACKEND_LOGS)/metal_eco_route_$$session.time \
+	    $(OPENROAD_RUN) -log $(BACKEND_LOGS)/metal_eco_route_$$session.log flow/metal_eco_route.tcl \
+	    > $(BACKEND_LOGS)/metal_eco_route_$$session.out 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ]; then grep -h '^STAGE metal_eco' $(BACKEND_LOGS)/metal_eco_route_$$session.log; exit 0; fi; \
+	  if [ $$status -ne 3 ]; then tail -5 $(BACKEND_LOGS)/metal_eco_route_$$session.out; exit 1; fi; \
+	  echo "metal_eco: routing session $$session stopped on DRT-1231; a new session starts"; \
+	done; \
+	echo "metal_eco: every one of $(METAL_ECO_SESSIONS) routing sessions stopped on DRT-1231"; exit 1
+
+$(HANDOFF_DIR)/ubr.gds: $(HANDOFF_DIR)/ubr.def
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(HANDOFF_DIR)/klayout.lyt \
+	  --lef-files $(FINAL_LEF_FILES) --reference-dir $(HANDOFF_DIR)
+	GDS_ALLOW_EMPTY='fakeram.*' /usr/bin/time -v -o $(BACKEND_LOGS)/gds_handoff.time \
+	  $(KLAYOUT) -zz -rd design_name=ubr -rd in_def=$(HANDOFF_DIR)/ubr.def \
+	  -rd in_files="$(FINAL_GDS_FILES)" -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(HANDOFF_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BACKEND_LOGS)/gds_handoff.log 2>&1 || { tail -20 $(BACKEND_LOGS)/gds_handoff.log; exit 1; }
+
+# extraction and timing of the hand-off database at each corner, one
+# corner a session: the metal-only stage's own timing
+$(VIEWS_DIR)/ubr_SS.spef $(VIEWS_DIR)/ubr_FF.spef &: $(HANDOFF_DB) flow/view_spef.tcl flow/handoff_timing.tcl
 	@mkdir -p $(BACKEND_LOGS) $(VIEWS_DIR)
 	$(call backend_run,view_spef,flow/view_spef.tcl)
 	for corner in SS FF; do \
-	  $(BACKEND_ENV) TIMING_CORNER=$$corner /usr/bin/time -v -o $(BACKEND_LOGS)/final_timing_$$corner.time \
-	  $(OPENROAD_RUN) -log $(BACKEND_LOGS)/final_timing_$$corner.log flow/final_timing.tcl > /dev/null || exit 1; \
+	  $(BACKEND_ENV) TIMING_CORNER=$$corner /usr/bin/time -v -o $(BACKEND_LOGS)/handoff_timing_$$corner.time \
+	  $(OPENROAD_RUN) -log $(BACKEND_LOGS)/handoff_timing_$$corner.log flow/handoff_timing.tcl > /dev/null || exit 1; \
 	done
-	$(call clock_reports,$(FINAL_DIR)/ubr.odb,$(VIEWS_DIR)/ubr_SS.spef,final)
+	$(call clock_reports,$(HANDOFF_DB),$(VIEWS_DIR)/ubr_SS.spef,handoff)
 
-$(VIEWS_DIR)/ubr.lef $(VIEWS_DIR)/ubr.v &: $(FINAL_DIR)/ubr.odb flow/view_abstract.tcl
+$(VIEWS_DIR)/ubr.lef $(VIEWS_DIR)/ubr.v &: $(HANDOFF_DB) flow/view_abstract.tcl
 	@mkdir -p $(BACKEND_LOGS) $(VIEWS_DIR)
 	$(call backend_run,view_abstract,flow/view_abstract.tcl)
 
@@ -234,7 +289,7 @@ $(BACKEND_DIR)/views_func.sdc: $(FUNC_SDC)
 	{ echo "# generated by flow/backend.mk from $(FUNC_SDC), without set_driving_cell"; \
 	  grep -v '^set_driving_cell' $(FUNC_SDC); } > $@
 
-$(VIEWS_DIR)/ubr_%.lib: $(FINAL_DIR)/ubr.odb $(VIEWS_DIR)/ubr_%.spef $(BACKEND_DIR)/views_func.sdc flow/view_liberty.tcl
+$(VIEWS_DIR)/ubr_%.lib: $(HANDOFF_DB) $(VIEWS_DIR)/ubr_%.spef $(BACKEND_DIR)/views_func.sdc flow/view_liberty.tcl
 	@mkdir -p $(BACKEND_LOGS) $(VIEWS_DIR)
 	$(BACKEND_ENV) VIEW_CORNER=$* VIEW_SDC=$(BACKEND_DIR)/views_func.sdc /usr/bin/time -v -o $(BACKEND_LOGS)/view_liberty_$*.time \
 	  $(OPENROAD_RUN) -log $(BACKEND_LOGS)/view_liberty_$*.log flow/view_liberty.tcl > /dev/null
@@ -252,9 +307,9 @@ $(VIEW_LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib flow/icg_liberty.awk
 	mv $@.new $@
 
 # the constraints of each mode with every port delay resolved to a number
-# against the mean clock arrival of the final layout, one mode and corner a
+# against the mean clock arrival of the hand-off layout, one mode and corner a
 # session
-VIEW_SDC_INPUTS = $(FINAL_DIR)/ubr.odb $(VIEW_LIBS) flow/view_sdc.tcl $(BACKEND_SCRIPTS)
+VIEW_SDC_INPUTS = $(HANDOFF_DB) $(VIEW_LIBS) flow/view_sdc.tcl $(BACKEND_SCRIPTS)
 
 $(VIEWS_DIR)/ubr_func_%.sdc: $(VIEWS_DIR)/ubr_%.spef $(FUNC_SDC) $(VIEW_SDC_INPUTS)
 	@mkdir -p $(BACKEND_LOGS) $(VIEWS_DIR)
@@ -272,7 +327,7 @@ $(VIEWS_DIR)/ubr_shift_%.sdc: $(VIEWS_DIR)/ubr_%.spef $(SHIFT_SDC) $(VIEW_SDC_IN
 # holds may have no timed path
 VIEW_CHECK_DIR = $(BACKEND_DIR)/views_check
 VIEW_CHECK_SLACKS = $(foreach mode,func shift,$(VIEW_CHECK_DIR)/ubr_$(mode)_SS.slacks $(VIEW_CHECK_DIR)/ubr_$(mode)_FF.slacks)
-VIEW_CHECK_INPUTS = $(FINAL_DIR)/ubr.odb $(VIEW_LIBS) flow/view_sdc_check.tcl $(BACKEND_SCRIPTS)
+VIEW_CHECK_INPUTS = $(HANDOFF_DB) $(VIEW_LIBS) flow/view_sdc_check.tcl $(BACKEND_SCRIPTS)
 .PHONY: check-views-sdc check-views-sdc-fails check-views-sdc-late-fails check-views-sdc-untimed-fails
 
 $(VIEW_CHECK_DIR)/ubr_func_%.slacks: $(VIEWS_DIR)/ubr_%.spef $(FUNC_SDC) $(VIEW_CHECK_INPUTS)
@@ -335,7 +390,7 @@ backend-summary:
 	    "$$(grep -o 'Elapsed (wall clock) time (h:mm:ss or m:ss): .*' $$log | cut -d' ' -f8)" \
 	    "$$(grep -o 'Maximum resident set size (kbytes): .*' $$log | cut -d' ' -f6)"; \
 	done
-	@for log in cts_repair power_recovery groute droute eco final_timing_SS final_timing_FF; do \
+	@for log in cts_repair power_recovery groute droute eco metal_eco_route_1 metal_eco_route_2 metal_eco_route_3 handoff_timing_SS handoff_timing_FF; do \
 	  test -f $(BACKEND_LOGS)/$$log.log && grep -h '^STAGE' $(BACKEND_LOGS)/$$log.log; \
 	done; true
 	@for log in $(BACKEND_LOGS)/clock_*.log; do \
@@ -362,18 +417,18 @@ check-power-sources: $(PDN_DB) scripts/power_sources.py
 
 # picture of the routed block, from its gds
 .PHONY: final-image
-final-image: $(FINAL_DIR)/ubr.png
-$(FINAL_DIR)/ubr.png: $(FINAL_DIR)/ubr.gds flow/final_image.py
-	IMAGE_GDS=$(FINAL_DIR)/ubr.gds IMAGE_PNG=$@ $(PYTHON_EXE) flow/final_image.py > $(BACKEND_LOGS)/final_image.log 2>&1 || \
+final-image: $(HANDOFF_DIR)/ubr.png
+$(HANDOFF_DIR)/ubr.png: $(HANDOFF_DIR)/ubr.gds flow/final_image.py
+	IMAGE_GDS=$(HANDOFF_DIR)/ubr.gds IMAGE_PNG=$@ $(PYTHON_EXE) flow/final_image.py > $(BACKEND_LOGS)/final_image.log 2>&1 || \
 	  { tail -5 $(BACKEND_LOGS)/final_image.log; exit 1; }
 
-# worst stall and carrier loop paths of the final database on its
+# worst stall and carrier loop paths of the hand-off database on its
 # extraction, one corner a session
 .PHONY: path-reports
-path-reports: $(FINAL_DIR)/ubr.odb $(VIEWS_DIR)/ubr_SS.spef $(VIEWS_DIR)/ubr_FF.spef flow/path_report.tcl
+path-reports: $(HANDOFF_DB) $(VIEWS_DIR)/ubr_SS.spef $(VIEWS_DIR)/ubr_FF.spef flow/path_report.tcl
 	@mkdir -p $(BACKEND_LOGS) $(BACKEND_DIR)/reports
 	for corner in SS FF; do \
-	  REPORT_DB=$(FINAL_DIR)/ubr.odb REPORT_SPEF=$(VIEWS_DIR)/ubr_$$corner.spef REPORT_CORNER=$$corner \
+	  REPORT_DB=$(HANDOFF_DB) REPORT_SPEF=$(VIEWS_DIR)/ubr_$$corner.spef REPORT_CORNER=$$corner \
 	  REPORT_DIR=$(BACKEND_DIR)/reports $(call backend_run,path_report_$$corner,flow/path_report.tcl); \
 	done
 	@grep -h '^STALL .* gates unit\|^LOOP' $(BACKEND_LOGS)/path_report_SS.log $(BACKEND_LOGS)/path_report_FF.log
@@ -421,15 +476,90 @@ rc-gap: scripts/rc_timing.tcl scripts/rc_gap.py flow/rc_layers.tcl
 	$(PYTHON) scripts/rc_gap.py --dir $(RC_DIR) --hold-margin $(HOLD_MARGIN_PS)
 
 # hold endpoints by class on the stitched database before repair, and the
-# final database's hold buffers by the endpoints they reach and by the
+# hand-off database's hold buffers by the endpoints they reach and by the
 # stage that added them
 .PHONY: hold-reports
-hold-reports: $(STITCH_DB) $(SCAN_CHAINS) $(FINAL_DIR)/ubr.odb flow/hold_report.tcl scripts/hold_classes.py
+hold-reports: $(STITCH_DB) $(SCAN_CHAINS) $(HANDOFF_DB) flow/hold_report.tcl scripts/hold_classes.py
 	@mkdir -p $(BACKEND_LOGS)
 	HOLD_DB=$(STITCH_DB) HOLD_CHAINS=$(SCAN_CHAINS) HOLD_TAG=stitched \
 	  $(call backend_run,hold_report,flow/hold_report.tcl)
-	PYTHONPATH=scripts $(ODB_PYTHON) scripts/hold_classes.py --db $(FINAL_DIR)/ubr.odb --chains $(SCAN_CHAINS) \
+	PYTHONPATH=scripts $(ODB_PYTHON) scripts/hold_classes.py --db $(HANDOFF_DB) --chains $(SCAN_CHAINS) \
 	  --earlier tree=$(BACKEND_DIR)/cts.odb recovery=$(BACKEND_DIR)/recovered.odb groute=$(BACKEND_DIR)/groute.odb \
 	  eco_1=$(BACKEND_DIR)/eco_1.odb --tag final > $(BACKEND_LOGS)/hold_classes.log 2>&1 || \
 	  { tail -5 $(BACKEND_LOGS)/hold_classes.log; exit 1; }
 	@grep -h '^HOLD' $(BACKEND_LOGS)/hold_report.log $(BACKEND_LOGS)/hold_classes.log
+
+# every cell of the clock network drives at least one load; the other
+# cells whose outputs drive nothing are listed. It runs on the hand-off
+# database, and must fail on release 1.1's final database, whose two
+# unloaded clock buffers the metal-only change takes off the clock
+CLOCK_LOADS_DB ?= $(HANDOFF_DB)
+.PHONY: check-clock-loads check-clock-loads-fails
+checks: check-clock-loads
+check-fails: check-clock-loads-fails
+check-clock-loads: $(CLOCK_LOADS_DB) scripts/check_clock_loads.tcl flow/clock_loads.tcl
+	@mkdir -p $(CHECK_DIR)
+	$(BACKEND_ENV) CLOCK_LOADS_DB=$(CLOCK_LOADS_DB) $(OPENROAD_RUN) -log $(CHECK_DIR)/clock_loads.log \
+	  scripts/check_clock_loads.tcl > $(CHECK_DIR)/clock_loads.out 2>&1 || \
+	  { grep -h '^CLOCK_LOADS\|^check-clock-loads' $(CHECK_DIR)/clock_loads.out || tail -5 $(CHECK_DIR)/clock_loads.out; exit 1; }
+	@grep -h '^CLOCK_LOADS\|^check-clock-loads' $(CHECK_DIR)/clock_loads.out
+
+check-clock-loads-fails: $(FINAL_DIR)/ubr.odb scripts/check_clock_loads.tcl flow/clock_loads.tcl
+	$(call expect_failure,$(CHECK_DIR)/clock_loads_release_1.1.out,FAIL. 2 clock network cells drive no load: clkbuf_leaf_43_clk. delaybuf_55_clk, \
+	  $(BACKEND_ENV) CLOCK_LOADS_DB=$(FINAL_DIR)/ubr.odb $(OPENROAD_RUN) scripts/check_clock_loads.tcl)
+
+# Gate of the metal-only change, run in a working build before any record
+# or release run: the final database (the start) and the hand-off database
+# each extracted, timed in both modes at SS and FF and their clocks
+# reported at SS, TT and FF, one session each; then compared endpoint by
+# endpoint, with the clock arrival at every sink of the clock nets that
+# lost a load, against the margins that a metal-only release must keep
+GATE_DIR = $(BACKEND_DIR)/gate
+GATE_THREADS ?= 4
+GATE_SINK_NETS ?= delaynet_62_clk clknet_leaf_44_clk
+.PHONY: metal-eco-gate
+GATE_INPUTS = $(VIEW_LIBS) flow/gate_extract.tcl flow/metal_eco_gate.tcl flow/clock_report.tcl $(BACKEND_SCRIPTS)
+# $(call gate_side,side,database)
+gate_run = $(BACKEND_ENV) /usr/bin/time -v -o $(GATE_DIR)/$(1)/$(2).time \
+  openroad -exit -no_init -no_splash -threads $(GATE_THREADS) -log $(GATE_DIR)/$(1)/$(2).log
+define gate_side
+	@rm -rf $(GATE_DIR)/$(1) && mkdir -p $(GATE_DIR)/$(1)
+	GATE_DB=$(2) GATE_SPEF=$(GATE_DIR)/$(1)/ubr.spef NUM_THREADS=$(GATE_THREADS) \
+	  $(call gate_run,$(1),extract) flow/gate_extract.tcl > $(GATE_DIR)/$(1)/extract.out 2>&1
+	for mode in func shift; do for corner in SS FF; do \
+	  GATE_DB=$(2) GATE_SPEF=$(GATE_DIR)/$(1)/ubr.spef GATE_MODE=$$mode GATE_CORNER=$$corner \
+	    GATE_OUT=$(GATE_DIR)/$(1)/$${mode}_$$corner.end GATE_SINK_NETS="$(GATE_SINK_NETS)" \
+	    VIEW_LIB_DIR=$(VIEW_LIB_DIR) NUM_THREADS=$(GATE_THREADS) \
+	    $(call gate_run,$(1),$${mode}_$$corner) flow/metal_eco_gate.tcl > $(GATE_DIR)/$(1)/$${mode}_$$corner.out 2>&1 || \
+	    { tail -5 $(GATE_DIR)/$(1)/$${mode}_$$corner.out; exit 1; }; \
+	done; done
+	for corner in SS TT FF; do \
+	  CLOCK_DB=$(2) CLOCK_CORNER=$$corner CLOCK_SPEF=$(GATE_DIR)/$(1)/ubr.spef NUM_THREADS=$(GATE_THREADS) \
+	    $(call gate_run,$(1),clock_$$corner) flow/clock_report.tcl > $(GATE_DIR)/$(1)/clock_$$corner.out 2>&1 || \
+	    { tail -5 $(GATE_DIR)/$(1)/clock_$$corner.out; exit 1; }; \
+	done
+	touch $(GATE_DIR)/$(1)/done
+endef
+
+$(GATE_DIR)/start/done: $(FINAL_DIR)/ubr.odb $(GATE_INPUTS)
+	$(call gate_side,start,$(FINAL_DIR)/ubr.odb)
+
+$(GATE_DIR)/handoff/done: $(HANDOFF_DB) $(GATE_INPUTS)
+	$(call gate_side,handoff,$(HANDOFF_DB))
+
+metal-eco-gate: $(GATE_DIR)/start/done $(GATE_DIR)/handoff/done scripts/metal_eco_gate.py
+	$(PYTHON) scripts/metal_eco_gate.py --before $(GATE_DIR)/start --after $(GATE_DIR)/handoff \
+	  --nets $(METAL_ECO_DIR)/nets.tsv --out $(GATE_DIR)/gate.rst
+
+# checksums of the hand-off files, for the release record
+HANDOFF_FILES = $(HANDOFF_DIR)/ubr.gds $(HANDOFF_DIR)/ubr.def $(VIEWS_DIR)/ubr.lef $(VIEWS_DIR)/ubr.v \
+  $(VIEWS_DIR)/ubr_SS.spef $(VIEWS_DIR)/ubr_FF.spef $(VIEWS_DIR)/ubr_SS.lib $(VIEWS_DIR)/ubr_FF.lib $(VIEW_SDC_FILES)
+.PHONY: handoff-checksums
+handoff-checksums: $(HANDOFF_FILES)
+	sha256sum $(HANDOFF_FILES) | tee $(HANDOFF_DIR)/sha256.txt
+
+# mask layers of the hand-off gds that differ from the final stage's
+.PHONY: mask-diff
+mask-diff: $(FINAL_DIR)/ubr.gds $(HANDOFF_DIR)/ubr.gds scripts/mask_diff.py
+	$(PYTHON_EXE) scripts/mask_diff.py --before $(FINAL_DIR)/ubr.gds --after $(HANDOFF_DIR)/ubr.gds \
+	  --layer-names $(PLATFORM_DIR)/KLayout/asap7.lyp --threads $(NUM_THREADS) | tee $(HANDOFF_DIR)/mask_diff.txt

@@ -1,6 +1,6 @@
 source $::env(FLOW_HOME_DIR)/backend.tcl
 
-read_db $::env(BACKEND_DIR)/final/ubr.odb
+read_db $::env(HANDOFF_DB)
 set views $::env(BACKEND_DIR)/views
 write_abstract_lef -bloat_occupied_layers $views/ubr.lef
 

@@ -4,7 +4,7 @@ set_thread_count $::env(NUM_THREADS)
 # one corner a session: with several loaded, the fast view takes the slow
 # clock to output
 set corner $::env(VIEW_CORNER)
-read_db $::env(BACKEND_DIR)/final/ubr.odb
+read_db $::env(HANDOFF_DB)
 read_one_corner $corner
 set ::clock_tree_built 1
 read_sdc_strict $::env(VIEW_SDC)

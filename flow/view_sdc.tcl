@@ -7,7 +7,7 @@ set_thread_count $::env(NUM_THREADS)
 set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set constraints $::env(VIEW_CONSTRAINTS)
-set database $::env(BACKEND_DIR)/final/ubr.odb
+set database $::env(HANDOFF_DB)
 set parasitics $::env(BACKEND_DIR)/views/ubr_$corner.spef
 set view $::env(VIEW_SDC_FILE)
 read_db $database

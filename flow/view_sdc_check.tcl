@@ -48,10 +48,10 @@ proc port_slacks {} {
   return [lsort -dictionary -index 0 $rows]
 }
 
-# constraints side: openroad, the signed-off constraints on the final database
+# constraints side: openroad, the signed-off constraints on the hand-off database
 if {$side eq "constraints"} {
   set_thread_count $::env(NUM_THREADS)
-  read_db $::env(BACKEND_DIR)/final/ubr.odb
+  read_db $::env(HANDOFF_DB)
   suppress_message STA 1212
   foreach lib [view_libs $corner] {
     read_liberty $lib

@@ -1,7 +1,7 @@
 source $::env(FLOW_HOME_DIR)/backend.tcl
 set_thread_count $::env(NUM_THREADS)
 
-read_db $::env(BACKEND_DIR)/final/ubr.odb
+read_db $::env(HANDOFF_DB)
 
 # asap7 has one set of extraction rules, so the slow and the fast
 # parasitics are the same extraction
