@@ -549,7 +549,7 @@ $(GATE_DIR)/handoff/done: $(HANDOFF_DB) $(GATE_INPUTS)
 
 metal-eco-gate: $(GATE_DIR)/start/done $(GATE_DIR)/handoff/done scripts/metal_eco_gate.py
 	$(PYTHON) scripts/metal_eco_gate.py --before $(GATE_DIR)/start --after $(GATE_DIR)/handoff \
-	  --nets $(METAL_ECO_DIR)/nets.tsv --out $(GATE_DIR)/gate.rst
+	  --nets $(METAL_ECO_DIR)/nets.tsv --out $(GATE_DIR)/gate.rst --moved $(GATE_DIR)/moved.tsv
 
 # checksums of the hand-off files, for the release record
 HANDOFF_FILES = $(HANDOFF_DIR)/ubr.gds $(HANDOFF_DIR)/ubr.def $(VIEWS_DIR)/ubr.lef $(VIEWS_DIR)/ubr.v \
@@ -563,3 +563,15 @@ handoff-checksums: $(HANDOFF_FILES)
 mask-diff: $(FINAL_DIR)/ubr.gds $(HANDOFF_DIR)/ubr.gds scripts/mask_diff.py
 	$(PYTHON_EXE) scripts/mask_diff.py --before $(FINAL_DIR)/ubr.gds --after $(HANDOFF_DIR)/ubr.gds \
 	  --layer-names $(PLATFORM_DIR)/KLayout/asap7.lyp --threads $(NUM_THREADS) | tee $(HANDOFF_DIR)/mask_diff.txt
+
+# the gate on a bad input: the hand-off side with one func hold endpoint
+# at FF put 2 ps under the margin must fail on that margin
+check-fails: metal-eco-gate-fails
+.PHONY: metal-eco-gate-fails
+metal-eco-gate-fails: $(GATE_DIR)/start/done $(GATE_DIR)/handoff/done scripts/metal_eco_gate.py
+	@rm -rf $(CHECK_DIR)/gate_bad && mkdir -p $(CHECK_DIR)/gate_bad
+	cp $(GATE_DIR)/handoff/*.end $(GATE_DIR)/handoff/*.log $(CHECK_DIR)/gate_bad/
+	awk '$$1 == "hold" && !done {$$3 = "3.000"; done = 1} {print}' $(GATE_DIR)/handoff/func_FF.end > $(CHECK_DIR)/gate_bad/func_FF.end
+	$(call expect_failure,$(CHECK_DIR)/gate_bad.out,GATE_FAIL func_hold_FF_ps 3.00, \
+	  $(PYTHON) scripts/metal_eco_gate.py --before $(GATE_DIR)/start --after $(CHECK_DIR)/gate_bad \
+	  --nets $(METAL_ECO_DIR)/nets.tsv --out $(CHECK_DIR)/gate_bad.rst --moved $(CHECK_DIR)/gate_bad.tsv)

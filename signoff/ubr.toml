@@ -2,8 +2,8 @@ include = ["signoff/ubr.limits.toml", "signoff/ubr.power.toml"]
 design = "design.json"
 patience = 4
 
-# the hand-off folder: release 1.2's metal-only change on the final
-# database of release 1.1
+# the hand-off folder, with release 1.2's metal-only change on the final
+# database, and the layout that the frozen check starts from
 [vars]
 handoff = "build/flow/metal_eco"
 start = "build/flow/final/ubr.odb"
