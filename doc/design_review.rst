@@ -1,9 +1,10 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, a second time later, and a third time for the
-power and area recovery of release 1.1 (rows P1 to P5). Each row below is a
-fault that a concrete case showed, the fix now in the specification, and the bench run or layout run that covers it.
+The plan was reviewed against the requirements before design work, a second time later, a third time for the
+power and area recovery of release 1.1 (rows P1 to P5), and a fourth time for the metal-only change of release 1.2
+(rows E1 to E5). Each row below is a fault that a concrete case showed, the fix now in the specification or the
+flow, and the bench run or layout run that covers it.
 Bench runs are named by their ``+test`` plusarg. The comparison ``compare`` runs in the same bench run as ``seven``,
 after it (``+test=seven +then=compare``). It offers the west stream of the stall case once with ``e_ready`` high,
 checked against the model, and then three times after a reset with random ``e_ready`` patterns, and each of these
@@ -165,3 +166,45 @@ stalled passes must give the symbols and reports of the unstalled one.
        count must not rise above 4,110.
      - The power split in release 1.1 against release 1.0, on the sign-off workload: 38.11 mW outside the macros
        against 40.41 mW, the clock network 6.71 against 9.15 mW (release run of 4da1e39).
+   * - E1
+     - The frozen check's start comes from the same build as release 1.2, so a rebuild that differs from the
+       released layout would still pass, and the metal change would land on a base that was never handed off.
+       Release 1.1's record holds no checksum of its GDS or DEF.
+     - high
+     - The start is compared with release 1.1 as released: the checksums of release 1.1's own final DEF and GDS,
+       kept from its release run, against the start's, and a frozen run of release 1.2 against that DEF. Each
+       release record from release 1.2 on lists the checksums of its hand-off files.
+     - The start comparison in ``runs/release_1.2.rst``.
+   * - E2
+     - Moving ``clkbuf_leaf_43_clk/A`` to a tie net with every other wire kept leaves the clock net's wire ending on
+       the pin, a short between the clock and the tie net. Routing the clock net again moves the arrival at the
+       history gates that the tree step hung there, and no cell is free to realign them.
+     - high
+     - The two clock nets that lose a load are changed nets and are routed again with the tie net. The clock
+       arrival at every sink of both nets is reported at SS and FF before and after.
+     - The arrival table in ``runs/release_1.2.rst``, and the routing and lvs items of the release run.
+   * - E3
+     - Routing only the changed nets can stop with DRT-1231 at an unchanged pin when a new marker lies near kept
+       wires that cross a gcell line on their own pin shape, and a retry in the same session left stale markers.
+     - medium
+     - The ECO stage's crossing rule applies and the nets it names are routed again too. Routing runs in a fresh
+       session, and after a DRT-1231 stop another session starts from the edited database.
+     - ``nets_rerouted`` of the frozen check, the mask layers that differ and 0 router markers, in
+       ``runs/release_1.2.rst``.
+   * - E4
+     - A metal-only release cannot add a hold buffer, and the margins are small (setup +8.4 ps at SS, hold +7.0 ps at
+       FF, clock pin slew 55.2 ps at TT). Without a gate a miss would show only in the release run.
+     - high
+     - After the change in a working build, ``make metal-eco-gate`` extracts both databases, times both modes at SS
+       and FF and the clocks at SS, TT and FF, compares every endpoint, and fails unless every margin holds. The
+       record and release runs start only after it passes.
+     - The gate's timing table in ``runs/release_1.2.rst``.
+   * - E5
+     - Six scripts and the project's checks read the final stage's database. Written there, release 1.2 would be its
+       own frozen start; left elsewhere, integration would get release 1.1's netlist and SPEF beside release 1.2's
+       GDS. Pointing the final timing script at a new file changes an input of the final stage.
+     - medium
+     - Release 1.2 goes to a folder of its own. The view, path, hold and check rules and the sign-off configuration
+       read it through one variable, the new stage times its own result with a script of its own, and ``make
+       signoff`` depends on it. The final stage's inputs stay as at release 1.1.
+     - The views, checks and sign-off of the release run, which read release 1.2's database.

@@ -8,9 +8,11 @@ Figures that come from a run name it, and the run is described in the project's 
 Views
 -----
 
-Every view is built from the final layout in ``build/flow/final/``. ``make views`` builds the LEF, the netlist, both
-Liberty views, both SPEF files and the four SDC files, and ``make final`` builds the GDS. ``make signoff`` builds all
-of them and checks the SDC files.
+Every view is built from the hand-off layout in ``build/flow/metal_eco/``, which is the final stage's layout with
+release 1.2's metal-only change (below). ``make views`` builds the LEF, the netlist, both Liberty views, both SPEF
+files and the four SDC files, and ``make metal-eco`` builds the hand-off database, DEF and GDS. ``make signoff``
+builds all of them, checks the SDC files and writes the checksums of the hand-off files to
+``build/flow/metal_eco/sha256.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -21,10 +23,10 @@ of them and checks the SDC files.
      - Built by
      - File
    * - GDS
-     - ``final``
-     - KLayout with ``def2stream.py`` of the OpenROAD flow scripts, from the final DEF that ``flow/finish.tcl``
-       writes
-     - ``build/flow/final/ubr.gds``
+     - ``metal-eco``
+     - KLayout with ``def2stream.py`` of the OpenROAD flow scripts, from the hand-off DEF that
+       ``flow/metal_eco_route.tcl`` writes
+     - ``build/flow/metal_eco/ubr.gds``
    * - LEF
      - ``views-lef``
      - ``flow/view_abstract.tcl`` (OpenROAD ``write_abstract_lef``)
@@ -43,8 +45,8 @@ of them and checks the SDC files.
      - ``build/flow/views/ubr_SS.spef``, ``build/flow/views/ubr_FF.spef``
    * - SDC, ``func`` and ``shift`` at SS and FF
      - ``views-sdc``
-     - ``flow/view_sdc.tcl`` (OpenROAD), one session for each mode and corner, on the final database and the SPEF of
-       the corner
+     - ``flow/view_sdc.tcl`` (OpenROAD), one session for each mode and corner, on the hand-off database and the SPEF
+       of the corner
      - ``build/flow/views/ubr_func_SS.sdc``, ``ubr_func_FF.sdc``, ``ubr_shift_SS.sdc``, ``ubr_shift_FF.sdc``
 
 The GDS holds the standard cells as instances of the kit's cell layouts. The kit ships no layout of the SRAM macros,
@@ -54,17 +56,17 @@ pins. The chip must supply the SRAM layouts.
 The LEF gives the outline, the signal pins on M4 (west and east edges) and M5 (south edge), the supply pins as the
 M7 straps, and obstructions over M1 to M7.
 
-The netlist is the final Verilog netlist without fill and tap cells. It holds the sixteen scan chains from
+The netlist is the hand-off Verilog netlist without fill and tap cells. It holds the sixteen scan chains from
 ``scan_in`` to ``scan_out``. Each chain visits the flip-flops behind one clock gate in a row, leaf by leaf, and
 enters and leaves each gate's flip-flops by clock arrival, so the chip must not reorder them without the block's
 clock tree.
 
 The Liberty views are timing models of the ``func`` mode only, at SS and FF. Each is written in a session with one
 corner loaded, because with several loaded the fast view takes the slow clock-to-output. They are timed on the
-final SPEF of their corner, with the functional constraints less the input driving cell, which would otherwise count
+hand-off SPEF of their corner, with the functional constraints less the input driving cell, which would otherwise count
 into every arc. There is no Liberty view of the ``shift`` mode, whose port budgets are given in its SDC.
 
-The SPEF files hold the parasitics of the final layout. The kit has one set of extraction rules, so the script
+The SPEF files hold the parasitics of the hand-off layout. The kit has one set of extraction rules, so the script
 extracts once, writes the SS file and copies it to the FF file. Both files therefore hold the same extraction.
 
 The SDC files hold the constraints of one mode at one corner and read without any other file. They carry the clock,
@@ -73,11 +75,11 @@ constraints set them, with the clock propagated, and every port delay as a numbe
 constraints set each port budget against the register nearest the mean clock arrival, which the sign-off command's
 procedure picks when the constraints are read. OpenSTA counts such a delay from the propagated clock arrival at that
 register's clock pin, the late arrival for ``-max`` and the early one for ``-min``, at outputs as at inputs, and
-gives it no reconvergence credit. ``flow/view_sdc.tcl`` reads the final database, the SPEF of the corner and then
+gives it no reconvergence credit. ``flow/view_sdc.tcl`` reads the hand-off database, the SPEF of the corner and then
 the constraints, in the order in which sign-off reads them, and writes each input delay as the budget plus that
 arrival and each output delay as the budget less it. The first lines of each file name its sources, the register
-and both arrivals. The project's final timing (``flow/final_timing.tcl``) reads the constraints before the SPEF and
-so picks another register, ``u_ingress.cfg_buffer_q[10]$_DFF_P_``, whose arrivals at SS in release 1.0 were 0.51 ps
+and both arrivals. The project's timing of the hand-off database (``flow/handoff_timing.tcl``) reads the constraints
+before the SPEF and so picks another register, ``u_ingress.cfg_buffer_q[10]$_DFF_P_``, whose arrivals at SS in release 1.0 were 0.51 ps
 (late) and 1.00 ps (early) later.
 
 Both modes count from the same register at each corner, with the same arrivals. Release 1.1's final database gave
@@ -117,7 +119,7 @@ only from ``rst_n``, ``e_ready`` and ``w_valid``, and the reference register of 
 with either Liberty.
 
 ``make check-views-sdc`` (``flow/view_sdc_check.tcl``), which ``make signoff`` runs after the views, compares each
-SDC file with the constraints. For each mode and corner it times the constraints in OpenROAD on the final database
+SDC file with the constraints. For each mode and corner it times the constraints in OpenROAD on the hand-off database
 and the SPEF of the corner, and the SDC file in a plain OpenSTA session that reads the same Liberty files, the
 netlist view, the same SPEF and the SDC file. It takes the worst setup and the worst hold slack of the paths from
 every input and to every output. It fails if a port is missing on either side, if a slack differs by more than
@@ -161,7 +163,7 @@ Timing
 ------
 
 The block holds no hardened block of its own. It is one flat netlist with eight SRAM macros. Its flat timing, which
-the sign-off command reads on the final layout in each mode and at each corner, is therefore the timing of this
+the sign-off command reads on the hand-off layout in each mode and at each corner, is therefore the timing of this
 level, and the Liberty views serve only the chip's timing.
 
 Clock

@@ -6,10 +6,10 @@ ubr,core_area_um2,53280.8
 ubr,die_area_um2,54283.8
 ubr,excepted_endpoints,0
 ubr,exceptions,2
-ubr,hold_slack_ns,0.006954
+ubr,hold_slack_ns,0.006953
 ubr,period_ns,0.976562
-ubr,power_mw,81.324
+ubr,power_mw,81.3089
 ubr,setup_slack_ns,0.008385
 ubr,synth_cells,85346
 ubr,timed_endpoints,55222
-ubr,wire_length_um,551926
+ubr,wire_length_um,551953
