@@ -174,7 +174,10 @@ stalled passes must give the symbols and reports of the unstalled one.
      - The start is compared with release 1.1 as released: the checksums of release 1.1's own final DEF and GDS,
        kept from its release run, against the start's, and a frozen run of release 1.2 against that DEF. Each
        release record from release 1.2 on lists the checksums of its hand-off files.
-     - The start comparison in ``runs/release_1.2.rst``.
+     - The start comparison in ``runs/release_1.2.rst``. Release 1.1's release build was lost with its machine
+       before release 1.2's release run, so that record compares the start's sign-off figures with release 1.1's
+       record figure by figure (release run of ea0e586, and a sign-off run of its final database), and lists the
+       checksums of release 1.2's hand-off files.
    * - E2
      - Moving ``clkbuf_leaf_43_clk/A`` to a tie net with every other wire kept leaves the clock net's wire ending on
        the pin, a short between the clock and the tie net. Routing the clock net again moves the arrival at the
@@ -182,15 +185,17 @@ stalled passes must give the symbols and reports of the unstalled one.
      - high
      - The two clock nets that lose a load are changed nets and are routed again with the tie net. The clock
        arrival at every sink of both nets is reported at SS and FF before and after.
-     - The arrival table in ``runs/release_1.2.rst``, and the routing and lvs items of the release run.
+     - The routing and lvs items of the release run of ea0e586 (passed). The gate in a working build reported the
+       arrivals at every sink of both nets, but that table was not kept; ``runs/release_1.2.rst`` lists it as open.
    * - E3
      - Routing only the changed nets can stop with DRT-1231 at an unchanged pin when a new marker lies near kept
        wires that cross a gcell line on their own pin shape, and a retry in the same session left stale markers.
      - medium
      - The ECO stage's crossing rule applies and the nets it names are routed again too. Routing runs in a fresh
        session, and after a DRT-1231 stop another session starts from the edited database.
-     - ``nets_rerouted`` of the frozen check, the mask layers that differ and 0 router markers, in
-       ``runs/release_1.2.rst``.
+     - ``nets_rerouted`` of the frozen check (38), the mask layers that differ (11 of 39, M1 to M6) and 0 router
+       markers, in ``runs/release_1.2.rst`` (release run of ea0e586). No session stopped on DRT-1231, so the new-session
+       path was not exercised.
    * - E4
      - A metal-only release cannot add a hold buffer, and the margins are small (setup +8.4 ps at SS, hold +7.0 ps at
        FF, clock pin slew 55.2 ps at TT). Without a gate a miss would show only in the release run.
@@ -198,7 +203,7 @@ stalled passes must give the symbols and reports of the unstalled one.
      - After the change in a working build, ``make metal-eco-gate`` extracts both databases, times both modes at SS
        and FF and the clocks at SS, TT and FF, compares every endpoint, and fails unless every margin holds. The
        record and release runs start only after it passes.
-     - The gate's timing table in ``runs/release_1.2.rst``.
+     - The gate's timing table in ``runs/release_1.2.rst`` (working build at 958534e, gate scripts of 84de1dc; passed).
    * - E5
      - Six scripts and the project's checks read the final stage's database. Written there, release 1.2 would be its
        own frozen start; left elsewhere, integration would get release 1.1's netlist and SPEF beside release 1.2's
@@ -207,4 +212,4 @@ stalled passes must give the symbols and reports of the unstalled one.
      - Release 1.2 goes to a folder of its own. The view, path, hold and check rules and the sign-off configuration
        read it through one variable, the new stage times its own result with a script of its own, and ``make
        signoff`` depends on it. The final stage's inputs stay as at release 1.1.
-     - The views, checks and sign-off of the release run, which read release 1.2's database.
+     - The views, checks and sign-off of the release run of ea0e586, which read release 1.2's database.

@@ -131,7 +131,7 @@ two bad inputs, which it must reject:
   path.
 
 On release 1.1's final database (release run of 4da1e39) it gave the figures below; on release 1.0's the largest
-differences were 0.0001, 0.0001, 0.0009 and 0.0001 ps in the same order. The one port without a timed path in each view is
+differences were 0.0001, 0.0001, 0.0009 and 0.0001 ps in the same order. On release 1.2's hand-off database (release run of ea0e586) they were 0.0002, 0.0001, 0.0009 and 0.0009 ps. The one port without a timed path in each view is
 ``scan_en``, which the case analysis holds.
 
 .. list-table::
@@ -159,6 +159,20 @@ differences were 0.0001, 0.0001, 0.0009 and 0.0001 ps in the same order. The one
      - 182
      - 0.0001 ps
 
+Metal-only change of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 keeps release 1.1's base layers, placement, ports, pins and outline, and only metal and via shapes
+change: 11 of the GDS's 39 layers differ, metal and via from M1 to M6 (release run of ea0e586,
+``runs/release_1.2.rst``). The clock tree buffers ``clkbuf_leaf_43_clk`` and ``delaybuf_55_clk`` (BUFx12) stay
+placed with their inputs tied to ``net6730``, a TIELO output, and their outputs open; they no longer load the clock.
+``make check-clock-loads`` lists every cell whose output drives nothing. On release 1.2's database these are the two
+buffers above, and six dummy loads that the tree builder placed on clock nets to balance their branches, each with no
+output net: ``clkload0`` (INVx4, on ``clknet_3_0__leaf_clk``), ``clkload1`` (INVx4, ``clknet_3_2__leaf_clk``),
+``clkload2`` (INVx4, ``clknet_3_5__leaf_clk``), ``clkload3`` (BUFx12, ``clknet_3_7__leaf_clk``), ``clkload4``
+(CKINVDCx6p67, ``clknet_leaf_70_clk``) and ``clkload5`` (INVx1, ``clknet_1_1__leaf_clk_regs``). They are part of the
+tree's timing and must stay.
+
 Timing
 ------
 
@@ -179,7 +193,7 @@ carry that insertion as the ``min_clock_tree_path`` and ``max_clock_tree_path`` 
 tree must deliver ``clk`` to the pin earlier than to its own registers by the block's insertion, so that the block's
 registers are clocked with the chip's. Otherwise the hold checks at the block's inputs grow by the insertion.
 
-The release run of release 1.1 gives these clock figures for its views (commit 4da1e39, fresh clone).
+The release run of release 1.2 gives these clock figures for its views (commit ea0e586, fresh clone).
 
 .. list-table::
    :header-rows: 1
@@ -189,17 +203,17 @@ The release run of release 1.1 gives these clock figures for its views (commit 4
      - Value
      - Run
    * - Clock latency of the registers, as the sign-off command reports it
-     - 443.9 ps
-     - release 1.1
+     - 443.8 ps
+     - release 1.2
    * - Spread of register clock arrival at SS, as the sign-off command reports it
-     - 64.9 ps
-     - release 1.1
+     - 65.0 ps
+     - release 1.2
    * - Largest offset of a port register from the mean
-     - 31.9 ps at SS, 24.6 ps at FF
-     - release 1.1
+     - 31.9 ps at SS (24.6 ps at FF in release 1.1)
+     - release 1.2, release 1.1
    * - Largest clock pin slew at TT
      - 55.2 ps
-     - release 1.1
+     - release 1.2
 
 The clock tree aligns its gated branches on delay buffers after the tree builder (``runs/clock_spread.rst``); in
 sign-off 5, before that step, the spread was 95.3 ps and the port registers lay up to 43.5 ps from the mean. Release

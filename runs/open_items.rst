@@ -1,7 +1,7 @@
 Closed and open items
 =====================
 
-The block is signed off in release 1.1 (``release_1.1.rst``). The specification, the interface, the review table and
+The block is signed off in release 1.2 (``release_1.2.rst``), a metal-only change on release 1.1 (``release_1.1.rst``). The specification, the interface, the review table and
 the integration notes are complete. So are the reference model and its generated cases, the RTL of every unit at full
 size, the self-checking bench with its twelve runs, mutants and coverage (run in CI), and the constraints of both
 modes. The flow runs from synthesis through scan, clock tree, routing, an ECO stage and fill to GDS and the hand-off
@@ -109,13 +109,15 @@ M3, and the tree's leaf split sees only a placement estimate. The record run of 
 Unloaded clock tree buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two clock tree buffers of release 1.1, ``clkbuf_leaf_43_clk`` and ``delaybuf_55_clk`` (BUFx12), drive nets with no
-load in the final database. Their inputs load the tree and they take power for no use. The cause, read from
-``flow/cts.tcl`` and the final netlist: when the tree step moves a clock gate's clock pin up to its driver's input
-net (``earlier_gate``), it removes the driver only if it is one of the flow's own delay buffers; these two were the
-tree builder's, and the gates ``u_equalizer.g_ctx[3].u_history_gate`` and ``u_equalizer.g_ctx[2,4,5].u_history_gate``
-now sit on their input nets. They were found after the release run, so they stay in release 1.1; removing any buffer
-that a move leaves without a load is the fix, not made or run.
+Two clock tree buffers of release 1.1, ``clkbuf_leaf_43_clk`` and ``delaybuf_55_clk`` (BUFx12), drove nets with no
+load. The cause, read from ``flow/cts.tcl`` and the final netlist: when the tree step moves a clock gate's clock pin
+up to its driver's input net (``earlier_gate``), it removes the driver only if it is one of the flow's own delay
+buffers; these two were the tree builder's. Release 1.2 takes them off the clock by a metal-only change: their
+inputs are tied to a TIELO net and their dead outputs removed, with the frozen check passing (``release_1.2.rst``).
+Closed for the clock; open are the tree step's own fix (remove any driver that a gate move leaves without a load),
+which changes the base layers and waits for the next base-layer release, and the two buffers, which stay placed and
+tied off. Release 1.2's record also lists as open the comparison with release 1.1's released files by full checksum
+or frozen run, and the gate's clock arrival table at the changed nets' sinks, which was not kept.
 
 CI time
 ~~~~~~~
