@@ -18,25 +18,27 @@ cases:
 
 # function checks of the sign-off command: bench alone, or with coverage and mutants
 bench:
-	signoff run signoff/ubr.toml --only lock,design,bench --out build/signoff/bench
+	signoff run signoff/ubr.toml $(SIGNOFF_HANDOFF) --only lock,design,bench --out build/signoff/bench
 
 function:
-	signoff run signoff/ubr.toml -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants,faults --out build/signoff/function
+	signoff run signoff/ubr.toml $(SIGNOFF_HANDOFF) -j $(NUM_THREADS) --only lock,design,bench,coverage,mutants,faults --out build/signoff/function
 
 include flow/flow.mk
 include flow/checks.mk
 include flow/backend.mk
 
-# the whole sign-off: every stage to gds and the metal-only change on the
-# final database, the command, then the hand-off
-# views and their sdc check, the stall and carrier loop path reports, the hold reports and the project's own checks, which run whatever the verdict; the
-# target fails if the command or a check does. SIGNOFF_ARGS=--record
-# renews runs/signoff.csv.
+# the whole sign-off: every stage to gds and the metal-only change, if the
+# change list has one, the command on the hand-off folder, then the views
+# and their sdc check, the stall and carrier loop path reports, the hold
+# reports and the project's own checks with the margins, which run whatever
+# the verdict; the target fails if the command or a check does.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff: metal-eco check-power-sources
 	@status=0; \
-	signoff run signoff/ubr.toml -j $(NUM_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory views final-image path-reports hold-reports handoff-checksums mask-diff || status=1; \
+	signoff run signoff/ubr.toml $(SIGNOFF_HANDOFF) -j $(NUM_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory views final-image path-reports hold-reports handoff-checksums \
+	  $(if $(filter 0,$(METAL_ECO_ROWS)),,mask-diff) || status=1; \
 	$(MAKE) --no-print-directory check-views-sdc || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_DB=$(HANDOFF_DB) SCAN_CHECK_DB=$(HANDOFF_DB) || status=1; \
 	exit $$status

@@ -246,7 +246,9 @@ Reset
 drive it from a register on ``clk``. It passes two registers inside the block, the first at the west edge, and no
 flip-flop of the block has an asynchronous reset. Reset clears the control state (queues, parser, contexts, table
 request queue and valid bits) and keeps the modem table, the profiles and the loop gains. The port behaviour is
-given in the interface document (Reset). Edge H is the first edge at which ``rst_n`` is sampled high.
+given in the interface document (Reset). Edge H is the first edge after the start of reset at which ``rst_n`` is
+sampled high. The chip must hold ``rst_n`` low for at least two clock edges, because after a reset of one edge a
+beat accepted at edge H is discarded.
 
 .. list-table::
    :header-rows: 1
@@ -257,7 +259,8 @@ given in the interface document (Reset). Edge H is the first edge at which ``rst
      - After reset
    * - ``w_ready``
      - 0 from the second edge at which ``rst_n`` is sampled low
-     - Can rise after edge H + 1. The first beat can be accepted at edge H + 2, and a beat offered earlier waits.
+     - Rises at exactly edge H + 1 after every reset, with ``e_ready`` high or low. A beat offered from the first
+       cycle after reset waits and is accepted at edge H + 2.
    * - ``e_sym_valid``, ``e_rpt_valid``
      - 0 from the second edge at which ``rst_n`` is sampled low
      - 0 until new traffic gives a symbol or a report. Words offered and not taken when reset came are lost,
@@ -270,7 +273,8 @@ given in the interface document (Reset). Edge H is the first edge at which ``rst
      - No beat is accepted while ``w_ready`` is 0.
      - The parser discards beats until a packet start. A configuration packet that reset cut is lost.
 
-The project's simulations hold ``rst_n`` low for 6 to 16 cycles. Shorter resets have not been simulated.
+The project's simulations hold ``rst_n`` low for 6 to 16 cycles. One reset of one edge was simulated on a copy of
+the testbench, and ``w_ready`` was 1 in the cycle before edge H, as the interface document describes.
 
 Scan
 ----

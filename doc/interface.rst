@@ -447,13 +447,45 @@ Reset
 
 Reset clears the control state: the input and output queues, the packet parser, the contexts, the table request
 queue and every valid bit. It keeps the modem table, the profiles and the loop gains, and does not clear datapath
-registers. ``rst_n`` passes through two registers, the first at the west edge. ``w_ready``, ``e_sym_valid`` and
-``e_rpt_valid`` are 0 from the second edge at which ``rst_n`` is sampled low. If ``rst_n`` is first sampled high
-at edge H, the internal reset is still active after edge H + 1, ``w_ready`` can rise after edge H + 1, and the
-first beat can be accepted at edge H + 2. A beat offered in the first cycle after reset simply waits for
-``w_ready``. A reset while ``e_ready`` is low clears the frozen registers too, because the
-internal reset opens every clock gate.
+registers. A reset while ``e_ready`` is low clears the frozen registers too, because the internal reset opens every
+clock gate.
 
-After reset the parser is idle. It discards beats until a packet start. A continuation descriptor names no open tag
-and gives an error report of code 3. A configuration packet that reset cut is lost. A configuration write that was
+``rst_n`` passes through two registers, the first at the west edge. Edge L is the first edge at which ``rst_n`` is
+sampled low, and edge H the first edge after it at which ``rst_n`` is sampled high. A signal that rises at edge k is
+1 in the cycle after edge k, so a transfer that needs it can take place at edge k + 1 at the earliest. The internal
+reset rises at edge L + 1 and falls at edge H + 1. ``w_ready``, ``e_sym_valid`` and ``e_rpt_valid`` are 0 from edge
+L + 1, which is the second edge at which ``rst_n`` is sampled low. A beat transferred at edge L + 1 is discarded,
+because reset clears the input queue at that edge. The reset source must hold ``rst_n`` low for at least two clock
+edges, so that H is at least L + 2.
+
+``w_ready`` rises at exactly edge H + 1 after every reset. Its register is loaded with 1 at that edge whatever the
+input queue, the parser and ``e_ready`` hold, because the internal reset is still 1 and the west register of
+``rst_n`` is already 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Reset
+     - ``w_ready``
+     - First beat accepted
+   * - Power-up, ``rst_n`` low from the first edge
+     - Unknown until edge L + 1, 0 from edge L + 1, rises at edge H + 1.
+     - Edge H + 2
+   * - In mid-traffic with ``e_ready`` high
+     - 0 from edge L + 1, rises at edge H + 1.
+     - Edge H + 2
+   * - While ``e_ready`` is low and the block is frozen
+     - 0 from edge L + 1, rises at edge H + 1.
+     - Edge H + 2
+
+A beat offered in the first cycle after reset simply waits for ``w_ready`` and is accepted at edge H + 2.
+
+A reset of one edge (H = L + 1) does not meet the requirement on the reset source. ``w_ready`` then keeps its value
+from normal operation until edge H, so a beat can be transferred at edge H, after ``rst_n`` is already sampled high,
+and that beat is discarded. The block does not detect such a reset.
+
+After reset the parser is idle. It discards beats until a packet start. No symbol word or report of a burst that
+reset cut is offered after it, and its tag can open a new burst. A continuation descriptor names no open tag and
+gives an error report of code 3. A configuration packet that reset cut is lost. A configuration write that was
 queued for the table but not yet written when reset came is lost too.

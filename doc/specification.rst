@@ -506,9 +506,14 @@ rules, and its case generator writes the bench's cases, each a west stream with 
 give. The self-checking testbench drives ``ubr`` as the upstream source and as the decoder. In every run it checks
 each symbol word and done report against the model, per tag and in order, and the error reports in stream order. It
 also checks the port rules of the interface document. In every reset that it applies, ``w_ready``, ``e_sym_valid``
-and ``e_rpt_valid`` must be 0 from the second edge at which ``rst_n`` is sampled low through edge H + 1, so that no
-transfer takes place before edge H + 2. No control output may be unknown after reset, an offered word holds until it
-is taken, nothing is offered before the first beat, no new output appears once ``e_ready`` has been low for eight
+and ``e_rpt_valid`` must be 0 from the second edge at which ``rst_n`` is sampled low until edge H + 1, and
+``w_ready`` must rise at exactly edge H + 1. No transfer takes place before edge H + 2, and a beat offered from the
+first cycle after reset is accepted at that edge. Each run counts the resets that it applies against the rises that
+it has checked and fails if the two differ. After every reset each word must come from traffic accepted after it,
+counted per tag since the reset. A new burst of symbol words needs a first descriptor that no earlier burst has
+used, a done report needs a burst that ended and has not been reported, and an error report needs a descriptor that
+no earlier error report has used. No control output may be unknown after reset, an offered word holds until it is
+taken, nothing is offered before the first beat, no new output appears once ``e_ready`` has been low for eight
 cycles, and at most two beats are accepted after the block has stopped. Its own ``e_ready`` must never stay low for
 1,024 cycles while both valids are low, and a watchdog fails a run that makes no transfer for 3,000 cycles.
 
@@ -531,8 +536,11 @@ cycles, and at most two beats are accepted after the block has stopped. Its own 
      - A beat in the first cycle after the power-up reset, which must give exactly one error report, and a reset
        without traffic followed by a beat in the first cycle after it. Then a reset in mid-traffic with ``e_ready``
        low, five bursts in the pipeline, three done reports queued, a last symbol waiting and a modem entry write
-       cut after its first data beat. No word of a burst that this reset cut may be offered after it. The first beat
-       after that reset is offered in the first cycle and gives an error report.
+       cut after its first data beat. Every tag with a descriptor accepted or a word offered between the previous
+       reset and this one counts as cut by it, eight tags in this case. After the reset each word of a cut tag must
+       be the case's next expected word of that tag, in order, so a cut tag that the case does not use again gives
+       no word. The case uses tag 33 again for a new burst of 260 symbols and expects error reports of code 3 for
+       tags 33 and 34. The first beat after that reset is offered in the first cycle and gives an error report.
    * - ``config``
      - Configuration writes interleaved with bursts on one entry, a loop gain change between two bursts and a cut
        profile packet.

@@ -8,13 +8,19 @@ BACKEND_LOGS ?= build/backend/logs
 BACKEND_STAMPS ?= $(BACKEND_DIR)/stamps
 FINAL_DIR = $(BACKEND_DIR)/final
 VIEWS_DIR = $(BACKEND_DIR)/views
-# the hand-off database: the metal-only change on the final database, in
-# a folder of its own. The views, the path, hold and power reports, the
-# project's checks and the sign-off configuration read it through this
-# one variable
+# the hand-off folder: the final stage's, or the metal-only change's when
+# the change list has a row. The views, the path, hold and power reports,
+# the project's checks and every sign-off run read it through HANDOFF_DIR
 METAL_ECO_DIR = $(BACKEND_DIR)/metal_eco
+METAL_ECO_CHANGES ?= flow/metal_eco_changes.tsv
+METAL_ECO_ROWS := $(shell grep -c -v -E '^[[:space:]]*(\#|$$)' $(METAL_ECO_CHANGES))
+ifeq ($(METAL_ECO_ROWS),0)
+HANDOFF_DIR = $(FINAL_DIR)
+else
 HANDOFF_DIR = $(METAL_ECO_DIR)
+endif
 HANDOFF_DB = $(HANDOFF_DIR)/ubr.odb
+SIGNOFF_HANDOFF = -D handoff=$(HANDOFF_DIR)
 
 # clock tree
 CTS_CLUSTER_SIZE ?= 16
@@ -77,11 +83,16 @@ ECO_SETUP_MARGIN_PS ?= 5
 ECO_HOLD_MARGIN_PS ?= 10
 ECO_SLEW_MARGIN_PCT ?= 10
 ECO_SPEF = $(BACKEND_DIR)/eco.spef
+# routing sessions of an ECO round, one more after each stop on DRT-1231.
+# ECO_FORCE_STOP=1 or 2 makes the first routing session of that round stop
+# as on DRT-1231 at ECO_FORCE_STOP_PIN without routing, to run the path
+# through a new session
+ECO_ROUTE_SESSIONS ?= 3
+ECO_FORCE_STOP ?=
+ECO_FORCE_STOP_PIN ?= u_staging.g_skid\[3\].skid_entry_q\[44\]$$_DFF_P_/D
 
-# the metal-only change: the clock network's cells whose output nets have
-# no load, which the stage must find and nothing else, and the routing
-# sessions it may start, one more after each stop on DRT-1231
-METAL_ECO_CELLS ?= clkbuf_leaf_43_clk delaybuf_55_clk
+# routing sessions of the metal-only change, one more after each stop on
+# DRT-1231
 METAL_ECO_SESSIONS ?= 3
 
 KLAYOUT ?= klayout
@@ -124,7 +135,6 @@ groute: $(BACKEND_DIR)/groute.ok
 droute: $(BACKEND_DIR)/droute.odb
 eco: $(BACKEND_DIR)/eco.odb
 final: $(FINAL_DIR)/ubr.odb $(FINAL_DIR)/ubr.def $(FINAL_DIR)/ubr.gds
-metal-eco: $(HANDOFF_DB) $(HANDOFF_DIR)/ubr.def $(HANDOFF_DIR)/ubr.gds
 views: views-lef views-netlist views-liberty views-spef views-sdc
 views-lef: $(VIEWS_DIR)/ubr.lef
 views-netlist: $(VIEWS_DIR)/ubr.v
@@ -134,7 +144,7 @@ VIEW_SDC_FILES = $(foreach mode,func shift,$(VIEWS_DIR)/ubr_$(mode)_SS.sdc $(VIE
 views-sdc: $(VIEW_SDC_FILES)
 
 # stamps: content hashes of each stage's inputs and settings
-$(BACKEND_STAMPS)/cts_tree: flow/cts.tcl $(BACKEND_SCRIPTS) $(FUNC_SDC) $(BACKEND_INPUT) backend-always
+$(BACKEND_STAMPS)/cts_tree: flow/cts.tcl flow/clock_loads.tcl $(BACKEND_SCRIPTS) $(FUNC_SDC) $(BACKEND_INPUT) backend-always
 	$(call backend_stamp,FLOW_VT=$(FLOW_VT) DONT_USE_CELLS=$(DONT_USE_CELLS) CTS_GATE_LEAF_SIZE=$(CTS_GATE_LEAF_SIZE) CTS_GATE_LEAF_SPAN=$(CTS_GATE_LEAF_SPAN) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) CTS_MACRO_TOLERANCE=$(CTS_MACRO_TOLERANCE) CTS_PORT_TOLERANCE=$(CTS_PORT_TOLERANCE) CTS_PORT_BRANCH_LIMIT=$(CTS_PORT_BRANCH_LIMIT) CTS_SINK_SLEW_PS=$(CTS_SINK_SLEW_PS) CTS_GATE_QUANTILE=$(CTS_GATE_QUANTILE) CTS_GATE_TOLERANCE=$(CTS_GATE_TOLERANCE) CTS_GATE_MOVE_SPAN=$(CTS_GATE_MOVE_SPAN) CTS_GATE_MOVE_LOADS=$(CTS_GATE_MOVE_LOADS) CTS_SRAM_ADVANCE_PS=$(CTS_SRAM_ADVANCE_PS) CTS_HANG_SEGMENT_UM=$(CTS_HANG_SEGMENT_UM))
 
 $(BACKEND_STAMPS)/stitch: flow/scan_stitch.tcl $(BACKEND_SCRIPTS) $(FUNC_SDC) $(BACKEND_DIR)/cts_tree.odb backend-always
@@ -152,8 +162,8 @@ $(BACKEND_STAMPS)/groute: flow/groute.tcl $(BACKEND_SCRIPTS) $(FUNC_SDC) $(BACKE
 $(BACKEND_STAMPS)/droute: flow/droute.tcl $(BACKEND_SCRIPTS) $(BACKEND_DIR)/groute.ok backend-always
 	$(call backend_stamp,NUM_THREADS=$(NUM_THREADS))
 
-$(BACKEND_STAMPS)/eco: flow/eco.tcl flow/eco_extract.tcl $(BACKEND_SCRIPTS) $(FUNC_SDC) $(BACKEND_DIR)/droute.odb backend-always
-	$(call backend_stamp,FLOW_VT=$(FLOW_VT) DONT_USE_CELLS=$(DONT_USE_CELLS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SLEW_MARGIN_PCT=$(ECO_SLEW_MARGIN_PCT) REPAIR_SETUP_ITERATIONS=$(REPAIR_SETUP_ITERATIONS) NUM_THREADS=$(NUM_THREADS))
+$(BACKEND_STAMPS)/eco: flow/eco.tcl flow/eco_route.tcl flow/eco_extract.tcl $(BACKEND_SCRIPTS) $(FUNC_SDC) $(BACKEND_DIR)/droute.odb backend-always
+	$(call backend_stamp,FLOW_VT=$(FLOW_VT) DONT_USE_CELLS=$(DONT_USE_CELLS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SLEW_MARGIN_PCT=$(ECO_SLEW_MARGIN_PCT) REPAIR_SETUP_ITERATIONS=$(REPAIR_SETUP_ITERATIONS) NUM_THREADS=$(NUM_THREADS) ECO_ROUTE_SESSIONS=$(ECO_ROUTE_SESSIONS)$(if $(ECO_FORCE_STOP), ECO_FORCE_STOP=$(ECO_FORCE_STOP) ECO_FORCE_STOP_PIN=$(ECO_FORCE_STOP_PIN)))
 
 # flow/final_timing.tcl is no longer run: flow/handoff_timing.tcl times the
 # hand-off database. It stays among the final stage's inputs so that they
@@ -161,8 +171,8 @@ $(BACKEND_STAMPS)/eco: flow/eco.tcl flow/eco_extract.tcl $(BACKEND_SCRIPTS) $(FU
 $(BACKEND_STAMPS)/final: flow/finish.tcl flow/final_timing.tcl $(BACKEND_SCRIPTS) $(BACKEND_DIR)/eco.odb backend-always
 	$(call backend_stamp,FLOW_VT=$(FLOW_VT))
 
-$(BACKEND_STAMPS)/metal_eco: flow/metal_eco_edit.tcl flow/metal_eco_route.tcl flow/clock_loads.tcl $(BACKEND_SCRIPTS) $(FINAL_DIR)/ubr.odb backend-always
-	$(call backend_stamp,METAL_ECO_CELLS=$(METAL_ECO_CELLS) METAL_ECO_SESSIONS=$(METAL_ECO_SESSIONS) NUM_THREADS=$(NUM_THREADS))
+$(BACKEND_STAMPS)/metal_eco: flow/metal_eco_edit.tcl flow/metal_eco_route.tcl flow/clock_loads.tcl $(METAL_ECO_CHANGES) $(BACKEND_SCRIPTS) $(FINAL_DIR)/ubr.odb backend-always
+	$(call backend_stamp,METAL_ECO_SESSIONS=$(METAL_ECO_SESSIONS) NUM_THREADS=$(NUM_THREADS))
 
 # stages
 $(BACKEND_DIR)/cts_tree.odb: $(BACKEND_STAMPS)/cts_tree
@@ -204,17 +214,46 @@ $(BACKEND_DIR)/droute.odb: $(BACKEND_STAMPS)/droute
 	@mkdir -p $(BACKEND_LOGS)
 	$(call backend_run,droute,flow/droute.tcl)
 
-# timing repair on the routed database: a scripted ECO stage
+# One ECO round: a session repairs on the extraction, gives the changed
+# nets a global route and writes the edited database, and fresh sessions
+# route it in detail; after a stop on DRT-1231 (status 3) another session
+# starts from the edited database. With nothing to repair the repair
+# session writes the round's output itself.
+# $(call eco_round,round,tag,input,spef,output)
+eco_env = ECO_ROUND=$(1) ECO_TAG=$(2) ECO_OUTPUT=$(3) ECO_EDIT=$(BACKEND_DIR)/eco_$(1)_edit.odb \
+  ECO_RETRY=$(BACKEND_DIR)/eco_$(1)_retry_pins.txt
+define eco_round
+	@rm -f $(5) $(BACKEND_DIR)/eco_$(1)_edit.odb $(BACKEND_DIR)/eco_$(1)_retry_pins.txt $(BACKEND_LOGS)/$(2)_route_*
+	$(call eco_env,$(1),$(2),$(5)) ECO_INPUT=$(3) ECO_SPEF=$(4) \
+	  $(call backend_run,$(2),flow/eco.tcl)
+	@if [ ! -f $(BACKEND_DIR)/eco_$(1)_edit.odb ]; then \
+	  test -f $(5) || { echo "$(2): the repair session wrote neither $(5) nor an edited database"; exit 1; }; exit 0; \
+	fi; \
+	for session in $$(seq 1 $(ECO_ROUTE_SESSIONS)); do \
+	  $(call eco_env,$(1),$(2),$(5)) ECO_ROUTE_SESSION=$$session \
+	    ECO_FORCE_STOP=$(ECO_FORCE_STOP) ECO_FORCE_STOP_PIN='$(ECO_FORCE_STOP_PIN)' $(BACKEND_ENV) \
+	    /usr/bin/time -v -o $(BACKEND_LOGS)/$(2)_route_$$session.time \
+	    $(OPENROAD_RUN) -log $(BACKEND_LOGS)/$(2)_route_$$session.log flow/eco_route.tcl \
+	    > $(BACKEND_LOGS)/$(2)_route_$$session.out 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ]; then grep -h '^STAGE $(2) drc_markers' $(BACKEND_LOGS)/$(2)_route_$$session.log; exit 0; fi; \
+	  if [ $$status -ne 3 ]; then tail -5 $(BACKEND_LOGS)/$(2)_route_$$session.out; exit 1; fi; \
+	  echo "$(2): routing session $$session stopped on DRT-1231"; \
+	done; \
+	echo "$(2): every one of $(ECO_ROUTE_SESSIONS) routing sessions stopped on DRT-1231"; exit 1
+endef
+
+# timing repair on the routed database: a scripted ECO stage in two
+# rounds, the second on the first round's result with its own extraction
 $(BACKEND_DIR)/eco.odb: $(BACKEND_STAMPS)/eco
 	@mkdir -p $(BACKEND_LOGS)
+	@rm -f $@
 	ECO_INPUT=$(BACKEND_DIR)/droute.odb ECO_SPEF=$(ECO_SPEF) \
 	  $(call backend_run,eco_extract,flow/eco_extract.tcl)
-	ECO_INPUT=$(BACKEND_DIR)/droute.odb ECO_SPEF=$(ECO_SPEF) ECO_OUTPUT=$(BACKEND_DIR)/eco_1.odb ECO_TAG=eco \
-	  $(call backend_run,eco,flow/eco.tcl)
+	$(call eco_round,1,eco,$(BACKEND_DIR)/droute.odb,$(ECO_SPEF),$(BACKEND_DIR)/eco_1.odb)
 	ECO_INPUT=$(BACKEND_DIR)/eco_1.odb ECO_SPEF=$(BACKEND_DIR)/eco_2.spef \
 	  $(call backend_run,eco_extract_2,flow/eco_extract.tcl)
-	ECO_INPUT=$(BACKEND_DIR)/eco_1.odb ECO_SPEF=$(BACKEND_DIR)/eco_2.spef ECO_OUTPUT=$@ ECO_TAG=eco_2 \
-	  $(call backend_run,eco_2,flow/eco.tcl)
+	$(call eco_round,2,eco_2,$(BACKEND_DIR)/eco_1.odb,$(BACKEND_DIR)/eco_2.spef,$@)
 
 $(FINAL_DIR)/ubr.odb $(FINAL_DIR)/ubr.def &: $(BACKEND_STAMPS)/final
 	@mkdir -p $(BACKEND_LOGS) $(FINAL_DIR)
@@ -222,16 +261,28 @@ $(FINAL_DIR)/ubr.odb $(FINAL_DIR)/ubr.def &: $(BACKEND_STAMPS)/final
 
 # the stream: cells as instances from the kit's gds, its layer map, and
 # lef paths counted from the def's folder; the kit ships no fakeram gds,
-# so the macros stay empty cells for sign-off to take as black boxes
-$(FINAL_DIR)/ubr.gds: $(FINAL_DIR)/ubr.def
+# so the macros stay empty cells for sign-off to take as black boxes.
+# flow/stream.py writes no time stamps, so the same def gives the same gds
+# $(call stream,folder)
+stream = $(KLAYOUT) -zz -rd top=ubr -rd def_file=$(1)/ubr.def -rd cells="$(FINAL_GDS_FILES)" \
+  -rd tech=$(1)/klayout.lyt -rd allow_empty='fakeram.*' -rd out=$(1)/ubr.gds -r flow/stream.py
+$(FINAL_DIR)/ubr.gds: $(FINAL_DIR)/ubr.def flow/stream.py
+	@mkdir -p $(BACKEND_LOGS)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(FINAL_DIR)/klayout.lyt \
 	  --lef-files $(FINAL_LEF_FILES) --reference-dir $(FINAL_DIR)
-	GDS_ALLOW_EMPTY='fakeram.*' /usr/bin/time -v -o $(BACKEND_LOGS)/gds.time \
-	  $(KLAYOUT) -zz -rd design_name=ubr -rd in_def=$(FINAL_DIR)/ubr.def \
-	  -rd in_files="$(FINAL_GDS_FILES)" -rd seal_file= -rd out_file=$@ \
-	  -rd tech_file=$(FINAL_DIR)/klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(BACKEND_LOGS)/gds.log 2>&1 || { tail -20 $(BACKEND_LOGS)/gds.log; exit 1; }
+	/usr/bin/time -v -o $(BACKEND_LOGS)/gds.time $(call stream,$(FINAL_DIR)) \
+	  > $(BACKEND_LOGS)/gds.log 2>&1 || { tail -20 $(BACKEND_LOGS)/gds.log; exit 1; }
+
+# With an empty change list there is no metal-only stage: the hand-off is
+# the final stage's, and a metal_eco folder left by an earlier build goes,
+# so that nothing reads its database
+ifeq ($(METAL_ECO_ROWS),0)
+metal-eco: $(FINAL_DIR)/ubr.odb $(FINAL_DIR)/ubr.def $(FINAL_DIR)/ubr.gds
+	rm -rf $(METAL_ECO_DIR)
+	@echo "metal-eco: $(METAL_ECO_CHANGES) lists no change, the hand-off is $(FINAL_DIR)"
+else
+metal-eco: $(HANDOFF_DB) $(HANDOFF_DIR)/ubr.def $(HANDOFF_DIR)/ubr.gds
 
 # the metal-only change: one session edits the final database and gives
 # the changed nets a global route, and a fresh session routes them in
@@ -243,7 +294,7 @@ METAL_ECO_ENV = METAL_ECO_DIR=$(METAL_ECO_DIR) METAL_ECO_EDIT=$(METAL_ECO_DIR)/e
 $(HANDOFF_DB) $(HANDOFF_DIR)/ubr.def &: $(BACKEND_STAMPS)/metal_eco
 	@mkdir -p $(BACKEND_LOGS) $(METAL_ECO_DIR)
 	@rm -f $(HANDOFF_DB) $(HANDOFF_DIR)/ubr.def $(METAL_ECO_DIR)/retry_pins.txt $(BACKEND_LOGS)/metal_eco_route_*
-	$(METAL_ECO_ENV) METAL_ECO_START=$(FINAL_DIR)/ubr.odb METAL_ECO_CELLS="$(METAL_ECO_CELLS)" \
+	$(METAL_ECO_ENV) METAL_ECO_START=$(FINAL_DIR)/ubr.odb METAL_ECO_CHANGES=$(METAL_ECO_CHANGES) \
 	  $(call backend_run,metal_eco_edit,flow/metal_eco_edit.tcl)
 	@for session in $$(seq 1 $(METAL_ECO_SESSIONS)); do \
 	  $(METAL_ECO_ENV) METAL_ECO_SESSION=$$session $(BACKEND_ENV) \
@@ -257,15 +308,14 @@ $(HANDOFF_DB) $(HANDOFF_DIR)/ubr.def &: $(BACKEND_STAMPS)/metal_eco
 	done; \
 	echo "metal_eco: every one of $(METAL_ECO_SESSIONS) routing sessions stopped on DRT-1231"; exit 1
 
-$(HANDOFF_DIR)/ubr.gds: $(HANDOFF_DIR)/ubr.def
+$(HANDOFF_DIR)/ubr.gds: $(HANDOFF_DIR)/ubr.def flow/stream.py
+	@mkdir -p $(BACKEND_LOGS)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(HANDOFF_DIR)/klayout.lyt \
 	  --lef-files $(FINAL_LEF_FILES) --reference-dir $(HANDOFF_DIR)
-	GDS_ALLOW_EMPTY='fakeram.*' /usr/bin/time -v -o $(BACKEND_LOGS)/gds_handoff.time \
-	  $(KLAYOUT) -zz -rd design_name=ubr -rd in_def=$(HANDOFF_DIR)/ubr.def \
-	  -rd in_files="$(FINAL_GDS_FILES)" -rd seal_file= -rd out_file=$@ \
-	  -rd tech_file=$(HANDOFF_DIR)/klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(BACKEND_LOGS)/gds_handoff.log 2>&1 || { tail -20 $(BACKEND_LOGS)/gds_handoff.log; exit 1; }
+	/usr/bin/time -v -o $(BACKEND_LOGS)/gds_handoff.time $(call stream,$(HANDOFF_DIR)) \
+	  > $(BACKEND_LOGS)/gds_handoff.log 2>&1 || { tail -20 $(BACKEND_LOGS)/gds_handoff.log; exit 1; }
+endif
 
 # extraction and timing of the hand-off database at each corner, one
 # corner a session: the metal-only stage's own timing
@@ -390,7 +440,9 @@ backend-summary:
 	    "$$(grep -o 'Elapsed (wall clock) time (h:mm:ss or m:ss): .*' $$log | cut -d' ' -f8)" \
 	    "$$(grep -o 'Maximum resident set size (kbytes): .*' $$log | cut -d' ' -f6)"; \
 	done
-	@for log in cts_repair power_recovery groute droute eco metal_eco_route_1 metal_eco_route_2 metal_eco_route_3 handoff_timing_SS handoff_timing_FF; do \
+	@for log in cts_repair power_recovery groute droute eco $$(seq -f eco_route_%g $(ECO_ROUTE_SESSIONS)) \
+	  eco_2 $$(seq -f eco_2_route_%g $(ECO_ROUTE_SESSIONS)) metal_eco_route_1 metal_eco_route_2 metal_eco_route_3 \
+	  handoff_timing_SS handoff_timing_FF; do \
 	  test -f $(BACKEND_LOGS)/$$log.log && grep -h '^STAGE' $(BACKEND_LOGS)/$$log.log; \
 	done; true
 	@for log in $(BACKEND_LOGS)/clock_*.log; do \
@@ -490,9 +542,7 @@ hold-reports: $(STITCH_DB) $(SCAN_CHAINS) $(HANDOFF_DB) flow/hold_report.tcl scr
 	@grep -h '^HOLD' $(BACKEND_LOGS)/hold_report.log $(BACKEND_LOGS)/hold_classes.log
 
 # every cell of the clock network drives at least one load; the other
-# cells whose outputs drive nothing are listed. It runs on the hand-off
-# database, and must fail on release 1.1's final database, whose two
-# unloaded clock buffers the metal-only change takes off the clock
+# cells whose outputs drive nothing are listed
 CLOCK_LOADS_DB ?= $(HANDOFF_DB)
 .PHONY: check-clock-loads check-clock-loads-fails
 checks: check-clock-loads
@@ -504,10 +554,64 @@ check-clock-loads: $(CLOCK_LOADS_DB) scripts/check_clock_loads.tcl flow/clock_lo
 	  { grep -h '^CLOCK_LOADS\|^check-clock-loads' $(CHECK_DIR)/clock_loads.out || tail -5 $(CHECK_DIR)/clock_loads.out; exit 1; }
 	@grep -h '^CLOCK_LOADS\|^check-clock-loads' $(CHECK_DIR)/clock_loads.out
 
-check-clock-loads-fails: $(FINAL_DIR)/ubr.odb scripts/check_clock_loads.tcl flow/clock_loads.tcl
-	$(call expect_failure,$(CHECK_DIR)/clock_loads_release_1.1.out,FAIL. 2 clock network cells drive no load: clkbuf_leaf_43_clk. delaybuf_55_clk, \
-	  $(BACKEND_ENV) CLOCK_LOADS_DB=$(FINAL_DIR)/ubr.odb $(OPENROAD_RUN) scripts/check_clock_loads.tcl)
+# the bad input: the final database with one leaf buffer's loads taken
+# off by a committed script
+check-clock-loads-fails: $(FINAL_DIR)/ubr.odb scripts/check_clock_loads.tcl flow/clock_loads.tcl tests/checks/clock_load_cut.tcl
+	@mkdir -p $(CHECK_DIR)
+	GOOD_DB=$(FINAL_DIR)/ubr.odb BAD_DB=$(CHECK_DIR)/clock_load_cut.odb openroad -exit -no_init -no_splash -threads 1 \
+	  -log $(CHECK_DIR)/clock_load_cut.log tests/checks/clock_load_cut.tcl > /dev/null
+	$(call expect_failure,$(CHECK_DIR)/clock_load_cut.out,FAIL. 1 clock network cells drive no load: clkbuf_leaf_, \
+	  $(BACKEND_ENV) CLOCK_LOADS_DB=$(CHECK_DIR)/clock_load_cut.odb $(OPENROAD_RUN) scripts/check_clock_loads.tcl)
 
+# the metal-only stage on a change list that names a cell not in the final
+# database must stop before any edit
+check-fails: metal-eco-fails
+.PHONY: metal-eco-fails
+metal-eco-fails: $(FINAL_DIR)/ubr.odb flow/metal_eco_edit.tcl tests/checks/metal_eco_missing_cell.tsv
+	$(call expect_failure,$(CHECK_DIR)/metal_eco_missing_cell.out,clkbuf_leaf_none_clk is not in the database, \
+	  $(BACKEND_ENV) METAL_ECO_START=$(FINAL_DIR)/ubr.odb METAL_ECO_CHANGES=tests/checks/metal_eco_missing_cell.tsv \
+	  METAL_ECO_EDIT=$(CHECK_DIR)/metal_eco_missing_cell.odb METAL_ECO_NETS=$(CHECK_DIR)/metal_eco_missing_cell.tsv \
+	  $(OPENROAD_RUN) flow/metal_eco_edit.tcl)
+
+# margins of the hand-off database, which a release keeps: endpoint slacks
+# in both modes at SS and FF on the views' extraction, one session each,
+# the clock reports of that extraction, hold buffers, SLVT cells, and the
+# power of the last sign-off run, which must have judged this database
+MARGIN_DIR = $(BACKEND_DIR)/margins
+MARGIN_REPORT ?= build/signoff/ubr/report.json
+MARGIN_INPUTS = $(HANDOFF_DB) $(SCAN_CHAINS) $(VIEWS_DIR)/ubr_SS.spef $(VIEWS_DIR)/ubr_FF.spef $(VIEW_LIBS) \
+  flow/metal_eco_gate.tcl scripts/hold_classes.py scripts/check_slvt.py scripts/check_margins.py $(BACKEND_SCRIPTS)
+margin_args = --clock-logs $(BACKEND_LOGS)/clock_handoff_ --hold-log $(MARGIN_DIR)/hold_classes.log \
+  --slvt-log $(MARGIN_DIR)/slvt.log --report $(MARGIN_REPORT) --database $(HANDOFF_DB)
+.PHONY: check-margins check-margins-fails
+checks: check-margins
+check-fails: check-margins-fails
+
+$(MARGIN_DIR)/done: $(MARGIN_INPUTS)
+	@rm -rf $(MARGIN_DIR) && mkdir -p $(MARGIN_DIR)
+	for mode in func shift; do for corner in SS FF; do \
+	  GATE_DB=$(HANDOFF_DB) GATE_SPEF=$(VIEWS_DIR)/ubr_$$corner.spef GATE_MODE=$$mode GATE_CORNER=$$corner \
+	    GATE_OUT=$(MARGIN_DIR)/$${mode}_$$corner.end GATE_SINK_NETS= VIEW_LIB_DIR=$(VIEW_LIB_DIR) \
+	    $(BACKEND_ENV) $(OPENROAD_RUN) -log $(MARGIN_DIR)/$${mode}_$$corner.log flow/metal_eco_gate.tcl \
+	    > $(MARGIN_DIR)/$${mode}_$$corner.out 2>&1 || { tail -5 $(MARGIN_DIR)/$${mode}_$$corner.out; exit 1; }; \
+	done; done
+	PYTHONPATH=scripts $(ODB_PYTHON) scripts/hold_classes.py --db $(HANDOFF_DB) --chains $(SCAN_CHAINS) --tag handoff \
+	  > $(MARGIN_DIR)/hold_classes.log 2>&1 || { tail -5 $(MARGIN_DIR)/hold_classes.log; exit 1; }
+	$(ODB_PYTHON) scripts/check_slvt.py --db $(HANDOFF_DB) > $(MARGIN_DIR)/slvt.log 2>&1 || { tail -5 $(MARGIN_DIR)/slvt.log; exit 1; }
+	touch $@
+
+check-margins: $(MARGIN_DIR)/done
+	$(PYTHON) scripts/check_margins.py --timing $(MARGIN_DIR) $(margin_args)
+
+# the bad input: one func hold endpoint at FF put 2 ps under the margin
+check-margins-fails: $(MARGIN_DIR)/done
+	@rm -rf $(CHECK_DIR)/margins_bad && mkdir -p $(CHECK_DIR)/margins_bad
+	cp $(MARGIN_DIR)/*.end $(CHECK_DIR)/margins_bad/
+	awk '$$1 == "hold" && !done {$$3 = "3.000"; done = 1} {print}' $(MARGIN_DIR)/func_FF.end > $(CHECK_DIR)/margins_bad/func_FF.end
+	$(call expect_failure,$(CHECK_DIR)/margins_bad.out,FAIL.*func_hold_FF_ps 3.000, \
+	  $(PYTHON) scripts/check_margins.py --timing $(CHECK_DIR)/margins_bad $(margin_args))
+
+ifneq ($(METAL_ECO_ROWS),0)
 # Gate of the metal-only change, run in a working build before any record
 # or release run: the final database (the start) and the hand-off database
 # each extracted, timed in both modes at SS and FF and their clocks
@@ -551,13 +655,6 @@ metal-eco-gate: $(GATE_DIR)/start/done $(GATE_DIR)/handoff/done scripts/metal_ec
 	$(PYTHON) scripts/metal_eco_gate.py --before $(GATE_DIR)/start --after $(GATE_DIR)/handoff \
 	  --nets $(METAL_ECO_DIR)/nets.tsv --out $(GATE_DIR)/gate.rst --moved $(GATE_DIR)/moved.tsv
 
-# checksums of the hand-off files, for the release record
-HANDOFF_FILES = $(HANDOFF_DIR)/ubr.gds $(HANDOFF_DIR)/ubr.def $(VIEWS_DIR)/ubr.lef $(VIEWS_DIR)/ubr.v \
-  $(VIEWS_DIR)/ubr_SS.spef $(VIEWS_DIR)/ubr_FF.spef $(VIEWS_DIR)/ubr_SS.lib $(VIEWS_DIR)/ubr_FF.lib $(VIEW_SDC_FILES)
-.PHONY: handoff-checksums
-handoff-checksums: $(HANDOFF_FILES)
-	sha256sum $(HANDOFF_FILES) | tee $(HANDOFF_DIR)/sha256.txt
-
 # mask layers of the hand-off gds that differ from the final stage's
 .PHONY: mask-diff
 mask-diff: $(FINAL_DIR)/ubr.gds $(HANDOFF_DIR)/ubr.gds scripts/mask_diff.py
@@ -575,3 +672,34 @@ metal-eco-gate-fails: $(GATE_DIR)/start/done $(GATE_DIR)/handoff/done scripts/me
 	$(call expect_failure,$(CHECK_DIR)/gate_bad.out,GATE_FAIL func_hold_FF_ps 3.00, \
 	  $(PYTHON) scripts/metal_eco_gate.py --before $(GATE_DIR)/start --after $(CHECK_DIR)/gate_bad \
 	  --nets $(METAL_ECO_DIR)/nets.tsv --out $(CHECK_DIR)/gate_bad.rst --moved $(CHECK_DIR)/gate_bad.tsv)
+endif
+
+# checksums of the hand-off files for the release record. The list gives
+# the SHA-256 of each file and, for the SPEF files, whose header must carry
+# the date of writing, also the SHA-256 without the *DATE line. Two builds'
+# lists compare with make handoff-compare HANDOFF_REFERENCE=list
+HANDOFF_FILES = $(HANDOFF_DIR)/ubr.gds $(HANDOFF_DIR)/ubr.def $(VIEWS_DIR)/ubr.lef $(VIEWS_DIR)/ubr.v \
+  $(VIEWS_DIR)/ubr_SS.spef $(VIEWS_DIR)/ubr_FF.spef $(VIEWS_DIR)/ubr_SS.lib $(VIEWS_DIR)/ubr_FF.lib $(VIEW_SDC_FILES)
+HANDOFF_REFERENCE ?=
+.PHONY: handoff-checksums handoff-compare
+handoff-checksums: $(HANDOFF_FILES) scripts/handoff_checksums.py
+	$(PYTHON) scripts/handoff_checksums.py --out $(HANDOFF_DIR)/sha256.txt $(HANDOFF_FILES)
+
+handoff-compare: scripts/handoff_checksums.py
+	@test -n "$(HANDOFF_REFERENCE)" || { echo "handoff-compare: give HANDOFF_REFERENCE, another build's list"; exit 1; }
+	$(PYTHON) scripts/handoff_checksums.py --compare $(HANDOFF_REFERENCE) $(HANDOFF_DIR)/sha256.txt
+
+# the list must fail on a SPEF without its *DATE line, and the comparison
+# on a list whose netlist checksum is changed
+check-fails: handoff-checksums-fails
+.PHONY: handoff-checksums-fails
+handoff-checksums-fails: $(HANDOFF_FILES) scripts/handoff_checksums.py
+	@rm -rf $(CHECK_DIR)/handoff && mkdir -p $(CHECK_DIR)/handoff
+	grep -v '^\*DATE ' $(VIEWS_DIR)/ubr_SS.spef > $(CHECK_DIR)/handoff/ubr_SS.spef
+	$(call expect_failure,$(CHECK_DIR)/handoff_undated.out,ubr_SS.spef has no \*DATE line in its header, \
+	  $(PYTHON) scripts/handoff_checksums.py --out $(CHECK_DIR)/handoff/undated.txt $(CHECK_DIR)/handoff/ubr_SS.spef)
+	$(PYTHON) scripts/handoff_checksums.py --out $(CHECK_DIR)/handoff/good.txt $(HANDOFF_FILES) > /dev/null
+	awk '$$1 == "ubr.v" {$$2 = (substr($$2, 1, 1) == "0" ? "1" : "0") substr($$2, 2)} {print}' $(CHECK_DIR)/handoff/good.txt > $(CHECK_DIR)/handoff/changed.txt
+	$(call expect_failure,$(CHECK_DIR)/handoff_changed.out,^ubr.v: differs, \
+	  $(PYTHON) scripts/handoff_checksums.py --compare $(CHECK_DIR)/handoff/good.txt $(CHECK_DIR)/handoff/changed.txt)
+

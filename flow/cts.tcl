@@ -468,20 +468,63 @@ proc earlier_gate {clock_pin} {
   if {$loads >= $::env(CTS_GATE_MOVE_LOADS)} {
     return 0
   }
-  set own [string match clk_gate_delay_* [$driver getName]]
   $clock_pin disconnect
   $clock_pin connect $source
-  if {$own && [llength [[[$driver findITerm Y] getNet] getITerms]] == 1} {
-    set net [[$driver findITerm Y] getNet]
+  # the old driver goes with its net once nothing reads it, whether the
+  # builder or this step made it
+  set net [[$driver findITerm Y] getNet]
+  if {[net_loads $net] == 0} {
+    puts "CTS_UNLOADED removed [$driver getName] ([[$driver getMaster] getName]) and [$net getName]: gate moved up"
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
+    incr ::unloaded_removed
   }
   return 1
+}
+
+# Any repeater of the clock network whose output nets have no load, left so
+# by an edit of this step, goes with those nets; its input net may then
+# have no load either, so the walk repeats until none is left. A cell with
+# no output net at all is a dummy load that the builder placed, and stays.
+# An unloaded clock gate stops the step.
+proc remove_unloaded_clock_cells {edit} {
+  set block [ord::get_db_block]
+  set removed 0
+  while {1} {
+    set found 0
+    foreach {name entry} [clock_network] {
+      lassign $entry kind role input outputs
+      if {$role ne "unloaded"} {
+        continue
+      }
+      if {$kind ne "repeater"} {
+        fail "clock $kind $name drives no load after $edit"
+      }
+      set inst [$block findInst $name]
+      puts "CTS_UNLOADED removed $name ([[$inst getMaster] getName]) and [join $outputs ,]: $edit"
+      odb::dbInst_destroy $inst
+      foreach net_name $outputs {
+        set net [$block findNet $net_name]
+        if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+          odb::dbNet_destroy $net
+        }
+      }
+      incr found
+    }
+    if {!$found} {
+      break
+    }
+    incr removed $found
+  }
+  incr ::unloaded_removed $removed
+  return $removed
 }
 
 # The gates are aligned on a register mean near the late end of the
 # branches, so that most branches take delay buffers beside their gate,
 # whose effect is local, and only the few later ones move up the tree.
+source $::env(FLOW_HOME_DIR)/clock_loads.tcl
+set unloaded_removed 0
 set gate_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_$vt_tag]
 set gate_tolerance $::env(CTS_GATE_TOLERANCE)
 set gate_step 15.0
@@ -523,6 +566,7 @@ for {set pass 0} {$pass < 8} {incr pass} {
     break
   }
 }
+remove_unloaded_clock_cells "gated branches aligned"
 legalize
 
 # sinks hung at the mean
@@ -873,6 +917,8 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 
 # legal places for the tree buffers
+remove_unloaded_clock_cells "sinks hung"
+puts "CTS_UNLOADED total $unloaded_removed clock repeaters removed with their nets"
 legalize
 if {[catch {check_placement -verbose} result]} {
   fail "check_placement: $result"

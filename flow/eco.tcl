@@ -4,7 +4,10 @@ set_thread_count $::env(NUM_THREADS)
 # Only the nets whose pins change, or whose cells move or change, lose their
 # wires and are routed again. The stage runs twice, the second time on the
 # first round's result with its own extraction, since the first round's new
-# wires change the timing that it repaired on estimates.
+# wires change the timing that it repaired on estimates. This session
+# repairs, gives the changed nets a global route and writes the edited
+# database; detailed routing follows in sessions of their own
+# (eco_route.tcl).
 read_db $::env(ECO_INPUT)
 read_both_corners
 set_flow_dont_use
@@ -80,39 +83,6 @@ proc buffer_input {bterm index} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts "ECO: [$bterm getName] buffered by [$buffer getName]"
-}
-
-# detailed route; should the router still stop on a pin without an access
-# point (DRT-1231), the named pins' instances lose their wires and the route
-# runs again, at most three times in all, and the log names the pins
-proc route_eco {drc_report} {
-  set block [ord::get_db_block]
-  for {set round 1} {1} {incr round} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    set pins [lsort -unique [lmap {line pin} \
-      [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {set pin}]]
-    if {![llength $pins] || $round >= 3} {
-      fail "detailed_route in round $round: $message"
-    }
-    foreach pin $pins {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst eq "NULL"} {
-        fail "DRT-1231 names $pin, whose instance is not in the database"
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          puts "ECO: wires of [$net getName] removed after DRT-1231 on $pin"
-        }
-      }
-    }
-  }
 }
 
 # nets whose wire crosses a gcell line on one of their own pin shapes above m1
@@ -287,18 +257,16 @@ if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses || [llength $open
   }
   puts "ECO: [dict size $touched] nets touched, $unwired wires removed"
   global_route -end_incremental -allow_congestion
-
-  set drc_report $::env(BACKEND_DIR)/$::env(ECO_TAG)_drc.rpt
-  route_eco $drc_report
-  # markers are judged by the sign-off command's routing check, as after
-  # detailed routing
-  puts "STAGE $::env(ECO_TAG) drc_markers [drc_markers $drc_report]"
   puts "ECO after: [sta::max_slew_violation_count] pins over their slew limit (new wires estimated), [llength [unbuffered_inputs]] input ports without a buffer"
+  set written $::env(ECO_EDIT)
 } else {
   puts "ECO: nothing to repair"
+  file delete $::env(ECO_EDIT)
+  set written $::env(ECO_OUTPUT)
 }
 
 # timing of the repaired database on placement-estimated parasitics for
-# the new nets is only indicative: sign-off extracts afresh
+# the new nets is only indicative: sign-off extracts afresh. Detailed
+# routing leaves these figures as they are, so they are reported here.
 report_stage_timing $::env(ECO_TAG)
-write_db $::env(ECO_OUTPUT)
+write_db $written

@@ -160,7 +160,7 @@ floorplan-check: $(CHECKED_DB)
 	  --halo $(MACRO_HALO) --gap $(STAGING_GAP) --channel $(TABLE_CHANNEL) --stage $(CHECKED_STAGE)
 
 early: $(CHECKED_DB)
-	signoff run signoff/ubr.toml --early $(CHECKED_DB)
+	signoff run signoff/ubr.toml $(SIGNOFF_HANDOFF) --early $(CHECKED_DB)
 
 # ci: from an empty build folder through global placement and its checks
 flow-ci:

@@ -2,10 +2,9 @@ source $::env(FLOW_HOME_DIR)/backend.tcl
 source $::env(FLOW_HOME_DIR)/clock_loads.tcl
 set_thread_count $::env(NUM_THREADS)
 
-# Metal-only change on the final database, first session: the clock
-# network's cells whose output nets have no load lose their clock input,
-# which is tied to the output net of the nearest tie-low cell, and their
-# dead output nets go. No cell is added, removed, moved or resized. The
+# Metal-only change on the final database, first session: each row of the
+# change list moves one input pin to another existing net. An output net
+# left without a load goes. No cell is added, removed, moved or resized. The
 # changed nets, and the kept nets that the ECO stage's crossing rule names,
 # lose their wires and get a global route; detailed routing follows in a
 # session of its own (metal_eco_route.tcl).
@@ -25,79 +24,92 @@ foreach inst [$block getInsts] {
   dict set before_insts [$inst getName] [inst_state $inst]
 }
 
-# the cells to change are found by query and must be exactly those named
-set unloaded {}
-foreach {name entry} [clock_network] {
-  lassign $entry kind role input outputs
-  if {$role eq "unloaded"} {
-    lappend unloaded $name
-    puts "METAL_ECO found $name ([[[$block findInst $name] getMaster] getName]) on $input, output [join $outputs ,] without a load"
+# change list: cell or cell/pin, new input net, reason, tab-separated
+set changes {}
+set file [open $::env(METAL_ECO_CHANGES)]
+set line_number 0
+while {[gets $file line] >= 0} {
+  incr line_number
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
   }
+  set fields [split $line \t]
+  if {[llength $fields] != 3 || [lindex $fields 0] eq "" || [lindex $fields 1] eq "" || [string trim [lindex $fields 2]] eq ""} {
+    fail "$::env(METAL_ECO_CHANGES) line $line_number: not cell, net and reason separated by tabs"
+  }
+  lappend changes $fields
 }
-if {[lsort $unloaded] ne [lsort $::env(METAL_ECO_CELLS)]} {
-  fail "the clock network's cells without a load are {[lsort $unloaded]}, not the expected {[lsort $::env(METAL_ECO_CELLS)]}"
+close $file
+if {![llength $changes]} {
+  fail "$::env(METAL_ECO_CHANGES) lists no change"
 }
 
-# nearest tie-low cell to a pin, by the distance between the pin's and the
-# tie cell's centres
-proc box_centre {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-proc nearest_tie {iterm} {
-  lassign [box_centre [$iterm getBBox]] x y
-  set best NULL
-  set best_distance 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match TIELO* [[$inst getMaster] getName]]} {
-      continue
+# the named input pin, or the cell's only signal input
+proc change_pin {name} {
+  set block [ord::get_db_block]
+  set pin_name {}
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" && [regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} {
+    set inst [$block findInst $inst_name]
+  }
+  if {$inst eq "NULL"} {
+    fail "$name is not in the database"
+  }
+  if {$pin_name ne ""} {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getIoType] ne "INPUT"} {
+      fail "$name is not an input pin"
     }
-    set output [$inst findITerm L]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-      continue
-    }
-    lassign [box_centre [$inst getBBox]] tx ty
-    set distance [expr {abs($tx - $x) + abs($ty - $y)}]
-    if {$best eq "NULL" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
+    return $iterm
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && ![$iterm isSpecial] && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      lappend inputs $iterm
     }
   }
-  if {$best eq "NULL"} {
-    fail "no tie-low cell with an output net"
+  if {[llength $inputs] != 1} {
+    fail "$name has [llength $inputs] signal inputs: name the pin as cell/pin"
   }
-  return [list $best $best_distance]
+  return [lindex $inputs 0]
 }
 
 global_route -start_incremental
 set changed [dict create]
-foreach name [lsort $unloaded] {
-  set inst [$block findInst $name]
-  set input [$inst findITerm A]
-  if {$input eq "NULL"} {
-    fail "$name has no input A"
+foreach change $changes {
+  lassign $change name net_name reason
+  set input [change_pin $name]
+  set inst [$input getInst]
+  set new_net [$block findNet $net_name]
+  if {$new_net eq "NULL"} {
+    fail "net $net_name is not in the database"
   }
-  set clock_net [$input getNet]
-  lassign [nearest_tie $input] tie distance
-  set tie_net [[$tie findITerm L] getNet]
+  set old_net [$input getNet]
+  set pin "[$inst getName]/[[$input getMTerm] getName]"
+  if {$old_net ne "NULL" && [$old_net getName] eq $net_name} {
+    fail "$pin is on $net_name already"
+  }
   $input disconnect
-  $input connect $tie_net
+  $input connect $new_net
+  if {$old_net ne "NULL"} {
+    dict set changed [$old_net getName] "net that loses $pin"
+  }
+  dict set changed $net_name "net that gains $pin"
+  puts [format "METAL_ECO %s moved from %s to %s: %s" $pin \
+    [expr {$old_net eq "NULL" ? "no net" : [$old_net getName]}] $net_name $reason]
   foreach output [signal_outputs $inst] {
     set net [$output getNet]
-    if {$net eq "NULL"} {
+    if {$net eq "NULL" || [net_loads $net]} {
       continue
     }
-    if {[net_loads $net]} {
-      fail "[$net getName] has a load"
-    }
-    set net_name [$net getName]
+    set dead [$net getName]
     $output disconnect
-    odb::dbNet_destroy $net
-    puts "METAL_ECO removed $net_name, the dead output net of $name"
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+      dict unset changed $dead
+      puts "METAL_ECO removed $dead, the dead output net of [$inst getName]"
+    }
   }
-  dict set changed [$clock_net getName] "clock net that loses $name/A"
-  dict set changed [$tie_net getName] "tie net that gains $name/A"
-  puts [format "METAL_ECO %s/A moved from %s to %s, the output of %s, %.2f um away" \
-    $name [$clock_net getName] [$tie_net getName] [$tie getName] [expr {double($distance) / $dbu}]]
 }
 
 # the ECO stage's crossing rule, as in flow/eco.tcl: kept wires that cross

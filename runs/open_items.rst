@@ -64,9 +64,14 @@ the first cycle after reset pass on the RTL and on both netlists (``doc/design_r
 loop records (``stall.rst``, ``carrier_loop.rst``) follow the paths from sign-off 5 to release 1.0.
 
 In every reset that it applies, the bench checks that nothing is offered or accepted from the second edge at which
-``rst_n`` is sampled low. Its mid-traffic reset meets three queued done reports and a waiting last symbol. The
-``reset`` run offers a beat in the first cycle after the power-up reset, and the report and symbol halves of that
-check were each seen to fail on a faulted copy (``reset_checks.rst``).
+``rst_n`` is sampled low, that ``w_ready`` rises at exactly edge H + 1, and that the rises checked match the resets
+applied. After every reset each word must come from traffic accepted after it. Its mid-traffic reset meets three
+queued done reports and a waiting last symbol, and after it each word of a cut tag must be the case's next expected
+word of that tag, in order, including tag 33, which the case uses again. The ``reset`` run offers a beat in the
+first cycle after the power-up reset, and the report and symbol halves of that check were each seen to fail on a
+faulted copy. The rise, the count, the origin rule and the cut-burst check were each seen to fail on faulted copies,
+and a copy whose ``w_ready`` rises at edge H + 2, which the earlier bench passed, fails all twelve runs (run record
+Reset checks). These checks have run on the RTL only, not yet on the netlists.
 
 Release 1.1
 ~~~~~~~~~~~
@@ -133,12 +138,15 @@ placement to 5.3 minutes, but it cost 4.1 ps of setup and 440 hold buffers at gl
 iterations did not make the pass faster. Neither change is taken (``ci_time.rst``). The model's unit tests (about
 50 s) now run beside the flow rather than ahead of it.
 
-Reset bench
-~~~~~~~~~~~
+One-edge reset
+~~~~~~~~~~~~~~
 
-The reset bench prints the edge at which ``w_ready`` rises after reset but does not bound it, because the interface
-says only that it can rise after edge H + 1. Its check on bursts cut by a reset watches only the tags with no output
-expected after the reset (``reset_checks.rst``).
+With ``rst_n`` sampled low at one edge only, ``w_ready`` keeps its value from normal operation until edge H, so a
+beat can be accepted at edge H and is then dropped, because reset clears the input queue at that edge. A probe on a
+copy of the bench failed the in-reset check (``cycle 57: in reset: w_ready 1``). The RTL is unchanged. The interface
+document (Reset) requires the reset source to hold ``rst_n`` low for at least two clock edges, and the block neither
+guards against nor detects a shorter reset. The bench applies no reset of one edge (run record Reset checks,
+One-edge reset).
 
 ECO crossing rule
 ~~~~~~~~~~~~~~~~~

@@ -2,22 +2,14 @@ include = ["signoff/ubr.limits.toml", "signoff/ubr.power.toml"]
 design = "design.json"
 patience = 4
 
-# the hand-off folder, with release 1.2's metal-only change on the final
-# database, and the layout that the frozen check starts from
+# the hand-off folder: make passes its own with -D handoff
 [vars]
-handoff = "build/flow/metal_eco"
-start = "build/flow/final/ubr.odb"
+handoff = "build/flow/final"
 
 [files]
 synth = "build/flow/synth/ubr.v"
 odb = "$handoff/ubr.odb"
 gds = "$handoff/ubr.gds"
-
-# the final stage's database, whose inputs are as at release 1.1 (4da1e39):
-# only metal and via shapes may differ from it
-[frozen]
-start = "$start"
-keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"

@@ -92,8 +92,21 @@ module ubr_tb;
   logic tag_seen_before [256];
   int ended_before [256];
   int reported_before [256];
-  logic stale_tag [256];
-  logic stale_checking;
+  logic cut_tag [256];
+  logic cut_checking;
+
+  // per tag since the last reset: descriptors in, bursts and reports out
+  int firsts_in [256];
+  int descriptors_in [256];
+  int bursts_out [256];
+  logic burst_open [256];
+  int ends_out [256];
+  int dones_out [256];
+  int errors_out [256];
+
+  // w_ready rise after each reset
+  int resets_applied;
+  int rises_checked;
 
   // run settings
   string test;
@@ -499,7 +512,22 @@ module ubr_tb;
     rpt_pending_data = 64'h0;
     sym_valid_before = 1'b0;
     rpt_valid_before = 1'b0;
+    resets_applied = 0;
+    rises_checked = 0;
+    clear_since_reset();
     clear_run();
+  endtask
+
+  task automatic clear_since_reset();
+    for (int t = 0; t < 256; t++) begin
+      firsts_in[t] = 0;
+      descriptors_in[t] = 0;
+      bursts_out[t] = 0;
+      burst_open[t] = 1'b0;
+      ends_out[t] = 0;
+      dones_out[t] = 0;
+      errors_out[t] = 0;
+    end
   endtask
 
   // state of one test, cleared again when a second test follows in the same run
@@ -523,12 +551,12 @@ module ubr_tb;
     compare_errors = 0;
     target_total = 0;
     target_next = 0;
-    stale_checking = 1'b0;
+    cut_checking = 1'b0;
     for (int t = 0; t < 256; t++) begin
       tag_seen_before[t] = 1'b0;
       ended_before[t] = 0;
       reported_before[t] = 0;
-      stale_tag[t] = 1'b0;
+      cut_tag[t] = 1'b0;
     end
     for (int t = 0; t < 256; t++) begin
       ref_head[t] = NO_ENTRY;
@@ -879,6 +907,71 @@ module ubr_tb;
     end
   endtask
 
+  // words after a reset: a burst's symbols need a first descriptor of their tag accepted after it, a done report
+  // a burst of its tag ended after it, and an error report a descriptor of its tag accepted after it
+  task automatic check_symbol_origin(logic [15:0] word);
+    int tag;
+    tag = int'(word[15:8]);
+    if (!burst_open[tag] && bursts_out[tag] >= firsts_in[tag]) begin
+      fail($sformatf("tag %02h: symbol %04h offered, %0d first descriptors and %0d bursts of the tag since the reset",
+                     tag, word, firsts_in[tag], bursts_out[tag]));
+    end
+  endtask
+
+  task automatic check_report_origin(logic [63:0] word);
+    int tag;
+    tag = int'(word[59:52]);
+    if (word[63:60] == 4'd0 && dones_out[tag] >= ends_out[tag]) begin
+      fail($sformatf("tag %02h: report %s offered, %0d bursts of the tag ended and %0d reported since the reset", tag,
+                     report_fields(word), ends_out[tag], dones_out[tag]));
+    end
+    if (word[63:60] != 4'd0 && errors_out[tag] >= descriptors_in[tag]) begin
+      fail($sformatf("tag %02h: report %s offered, %0d descriptors and %0d error reports of the tag since the reset",
+                     tag, report_fields(word), descriptors_in[tag], errors_out[tag]));
+    end
+  endtask
+
+  task automatic count_since_reset(logic west_transfer, logic sym_transfer, logic rpt_transfer);
+    if (west_transfer && w_data[63:60] == 4'h8) begin
+      descriptors_in[w_data[59:52]]++;
+      if (w_data[29]) firsts_in[w_data[59:52]]++;
+    end
+    if (sym_transfer) begin
+      if (!burst_open[e_sym_data[15:8]]) bursts_out[e_sym_data[15:8]]++;
+      burst_open[e_sym_data[15:8]] = !e_sym_data[6];
+      if (e_sym_data[6]) ends_out[e_sym_data[15:8]]++;
+    end
+    if (rpt_transfer && e_rpt_data[63:60] == 4'd0) dones_out[e_rpt_data[59:52]]++;
+    if (rpt_transfer && e_rpt_data[63:60] != 4'd0) errors_out[e_rpt_data[59:52]]++;
+  endtask
+
+  // words of a tag cut by the mid-traffic reset, checked against the case's next word of that tag when offered
+  task automatic check_cut_symbol(logic [15:0] word);
+    int index;
+    index = sym_head[word[15:8]];
+    if (index == NO_ENTRY) begin
+      fail($sformatf("symbol %04h offered after reset, its burst was cut by the reset", word));
+    end else if (sym_expected[index][15:0] != word) begin
+      fail($sformatf("tag %02h, cut by the reset: symbol %04h offered, the case expects %04h next (sym.hex line %0d)",
+                     word[15:8], word, sym_expected[index][15:0], index + 1));
+    end
+  endtask
+
+  task automatic check_cut_report(logic [63:0] word);
+    int index;
+    if (word[63:60] == 4'd0) begin
+      index = done_head[word[59:52]];
+    end else begin
+      index = error_index < error_total ? error_list[error_index] : NO_ENTRY;
+    end
+    if (index == NO_ENTRY) begin
+      fail($sformatf("report %s offered after reset, its burst was cut by the reset", report_fields(word)));
+    end else if (rpt_expected[index][63:0] != word) begin
+      fail($sformatf("tag %02h, cut by the reset: report %s offered, the case expects %s next (rpt.hex line %0d)",
+                     word[59:52], report_fields(word), report_fields(rpt_expected[index][63:0]), index + 1));
+    end
+  endtask
+
   // record of the unstalled pass
   task automatic record_event(logic is_report, logic [63:0] word);
     int tag;
@@ -1029,6 +1122,13 @@ module ubr_tb;
         end
       end
 
+      // w_ready rises at edge H + 1, where H is the first edge that samples rst_n high, and is seen here in the
+      // third cycle with rst_n high
+      if (rst_n && since_release == 3) begin
+        rises_checked++;
+        if (!w_ready) fail("w_ready still low after edge H + 1 of the reset");
+      end
+
       // offered words hold until taken
       if (rst_n && sym_pending && (!e_sym_valid || e_sym_data != sym_pending_data)) begin
         fail($sformatf("symbol %04h withdrawn or changed before transfer (now valid %b data %04h)", sym_pending_data,
@@ -1045,13 +1145,13 @@ module ubr_tb;
                        e_sym_data, e_rpt_valid, e_rpt_data));
       end
 
-      // nothing of a burst cut by the mid-traffic reset
-      if (rst_n && stale_checking && e_sym_valid && stale_tag[e_sym_data[15:8]]) begin
-        fail($sformatf("symbol %04h offered after reset, its burst was cut by the reset", e_sym_data));
-      end
-      if (rst_n && stale_checking && e_rpt_valid && stale_tag[e_rpt_data[59:52]]) begin
-        fail($sformatf("report %s offered after reset, its burst was cut by the reset", report_fields(e_rpt_data)));
-      end
+      // every word after a reset comes from a descriptor accepted after it
+      if (rst_n && e_sym_valid) check_symbol_origin(e_sym_data);
+      if (rst_n && e_rpt_valid) check_report_origin(e_rpt_data);
+
+      // a tag cut by the mid-traffic reset gives only the words that the case expects after it, in order
+      if (rst_n && cut_checking && e_sym_valid && cut_tag[e_sym_data[15:8]]) check_cut_symbol(e_sym_data);
+      if (rst_n && cut_checking && e_rpt_valid && cut_tag[e_rpt_data[59:52]]) check_cut_report(e_rpt_data);
 
       // frozen block: no new output, at most the west skid fills
       if (rst_n && ready_low_run >= FREEZE_CYCLES) begin
@@ -1080,6 +1180,7 @@ module ubr_tb;
     if (!rst_n) begin
       frozen_west = 0;
       beats_since_reset = 0;
+      clear_since_reset();
     end
 
     if (west_transfer && beats_since_reset == 0) first_beat_wait = since_release;
@@ -1091,6 +1192,7 @@ module ubr_tb;
       if (rate_credit >= 3072) rate_credit -= 3072;
     end
     west_pending = w_valid && !w_ready && rst_n;
+    if (rst_n) count_since_reset(west_transfer, sym_transfer, rpt_transfer);
 
     // bursts before the mid-traffic reset, whose output is not compared
     if (judging && rst_n && !checking && !comparing) begin
@@ -1184,6 +1286,7 @@ module ubr_tb;
   endtask
 
   task automatic reset_block(int cycles);
+    resets_applied++;
     rst_drive = 1'b0;
     rst_low_run = 0;
     repeat (cycles) step();
@@ -1392,6 +1495,11 @@ module ubr_tb;
     end else begin
       case_test();
     end
+    if (rises_checked != resets_applied) begin
+      fail($sformatf("w_ready rise checked after %0d of %0d resets", rises_checked, resets_applied));
+    end
+    if (error_count != 0) finish_fail();
+    $display("w_ready rose at edge H + 1 after each of %0d resets", resets_applied);
     summary();
   endtask
 
@@ -1443,23 +1551,27 @@ module ubr_tb;
   task automatic mark_cut_bursts();
     int queued;
     int cut;
+    int reused;
     queued = e_sym_valid && e_sym_data[6] ? 1 : 0;
     cut = 0;
+    reused = 0;
     for (int t = 0; t < 256; t++) begin
       queued += ended_before[t] - reported_before[t];
-      stale_tag[t] = tag_seen_before[t] && !tag_expected[t];
-      if (stale_tag[t]) cut++;
+      cut_tag[t] = tag_seen_before[t] || descriptors_in[t] > 0;
+      if (cut_tag[t]) cut++;
+      if (cut_tag[t] && tag_expected[t]) reused++;
     end
     if (!e_rpt_valid || e_rpt_data[63:60] != 4'd0 || !e_sym_valid || !e_sym_data[6] || queued < QUEUED_AT_RESET) begin
       fail($sformatf("reset point: %0d done reports and a last symbol must wait, %0d seen, report %b %016h sym %b %04h",
                      QUEUED_AT_RESET, queued, e_rpt_valid, e_rpt_data, e_sym_valid, e_sym_data));
     end
-    if (!stale_tag[e_rpt_data[59:52]] || !stale_tag[e_sym_data[15:8]]) begin
+    if (!cut_tag[e_rpt_data[59:52]] || tag_expected[e_rpt_data[59:52]] || !cut_tag[e_sym_data[15:8]]
+        || tag_expected[e_sym_data[15:8]]) begin
       fail("reset point: the case uses the tag of a waiting word again after the reset");
     end
     $display("reset point: reset with at least %0d done reports queued, the report %s and the last symbol %04h waiting",
              queued, report_fields(e_rpt_data), e_sym_data);
-    $display("reset point: no word of the %0d tags cut by the reset may be offered after it", cut);
+    $display("reset point: %0d tags cut by the reset, %0d of them used again by the case after it", cut, reused);
   endtask
 
   task automatic case_test();
@@ -1485,7 +1597,7 @@ module ubr_tb;
       repeat (12) step();
       mark_cut_bursts();
       reset_block(RESET_CYCLES);
-      stale_checking = 1'b1;
+      cut_checking = 1'b1;
       west_enable = 1'b1;
       west_stop = beat_total;
       clear_progress();
