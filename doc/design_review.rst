@@ -2,8 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work, a second time later, a third time for the
-power and area recovery of release 1.1 (rows P1 to P5), and a fourth time for the metal-only change of release 1.2
-(rows E1 to E5). Each row below is a fault that a concrete case showed, the fix now in the specification or the
+power and area recovery of release 1.1 (rows P1 to P5), a fourth time for the metal-only change of release 1.2
+(rows E1 to E5), and a fifth time for the base-layer release 1.3 (rows F1 to F5). Each row below is a fault that a concrete case showed, the fix now in the specification or the
 flow, and the bench run or layout run that covers it.
 Bench runs are named by their ``+test`` plusarg. The comparison ``compare`` runs in the same bench run as ``seven``,
 after it (``+test=seven +then=compare``). It offers the west stream of the stall case once with ``e_ready`` high,
@@ -213,3 +213,53 @@ stalled passes must give the symbols and reports of the unstalled one.
        read it through one variable, the new stage times its own result with a script of its own, and ``make
        signoff`` depends on it. The final stage's inputs stay as at release 1.1.
      - The views, checks and sign-off of the release run of ea0e586, which read release 1.2's database.
+   * - F1
+     - A new ECO routing session started from the stage's input database reruns the same repair and the same route,
+       since ``eco.tcl`` wrote only its output. The DRT-1231 stop at ``skid_entry_q[44]/D`` repeated at 8 and 4
+       threads, so every new session would stop the same way, and pins carried onto the input database name hold
+       buffers that the repair has not yet added.
+     - high
+     - Each ECO round repairs in one session (``flow/eco.tcl``), which writes its edited database after the
+       incremental global route, and routes in sessions of their own (``flow/eco_route.tcl``) that start from that
+       database. The stopping pins go to a file whose nets lose their wires first in the next session. A session
+       that stops on DRT-1231 exits with status 3 and make starts another, up to ``ECO_ROUTE_SESSIONS`` (3). A
+       router marker that remains fails the round.
+     - The ECO sessions of each round in the release 1.3 record (``runs/release_1.3.rst``), and ``make eco
+       ECO_FORCE_STOP=1`` in a working build, whose first routing session of round 1 stops by script and whose
+       second finishes with 0 markers (``runs/eco_route.rst``).
+   * - F2
+     - The locked ``reset`` case reuses tag 33 after the reset for a new 260-symbol burst and expects code-3 reports
+       for tags 33 and 34 from cut continuations, so a per-tag "no word after the reset" check fails on correct RTL.
+       The bench excluded tags with expected output for this reason.
+     - medium
+     - The cut-burst check works per burst. After the reset every word with a cut burst's tag must be the case's
+       next expected word of that tag, in order, and a cut tag that the case does not use again gives no word.
+     - ``reset`` on the RTL, and on both netlists in the record and release runs of release 1.3. Faulted copies that
+       let a cut burst's symbol out after the reset fail it, for tag 33 (used again) and tag 35 (not used again)
+       (``runs/reset_checks.rst``).
+   * - F3
+     - The +5 ps margins were judged only in a working build. A release run at +0.5 ps of FF hold would pass sign-off
+       (slack not negative) and the record (2% of the period, 19.5 ps).
+     - medium
+     - ``make check-margins`` is one of ``make checks``, which ``make signoff`` runs on the hand-off database, so the
+       release run itself fails under a margin. It also holds the recovered figures of row F4.
+     - The margin check in the working build, the record run and the release run of release 1.3
+       (``runs/release_1.3.rst``), and ``make check-margins-fails``.
+   * - F4
+     - The gate's aims (1,700 hold buffers, 38.5 mW, 4,110 SLVT cells) let a rebuild give back 55 buffers, 0.35 mW
+       and 1,204 SLVT cells of what release 1.1 recovered.
+     - low
+     - Each aim is release 1.2's figure plus the record's 2%: at most 1,668 hold buffers, 38.86 mW outside the macros
+       and 2,852 SLVT cells. ``make check-margins`` holds all three.
+     - Release 1.2 against release 1.3 in ``runs/release_1.3.rst``.
+   * - F5
+     - Make's folder variable and ``handoff`` in ``signoff/ubr.toml`` both name the hand-off, and ``make signoff`` did
+       not override the second. With the change list empty a working or seeded build still holds release 1.2's
+       ``metal_eco/ubr.odb``, so sign-off could judge release 1.2's layout while the views read release 1.3's.
+     - medium
+     - ``HANDOFF_DIR`` is the one name. Every ``signoff run`` that make starts passes ``-D handoff=$(HANDOFF_DIR)``,
+       the configuration's default is the same folder (``build/flow/final``), and ``make metal-eco`` removes a
+       ``metal_eco`` folder when the change list is empty.
+     - The record and release runs' reports, which name ``build/flow/final/ubr.odb`` (the margin check fails
+       unless the report names the hand-off database), and the hand-off checksums, which list the final stage's
+       files.

@@ -85,3 +85,50 @@ still possible. None happened in either round. The retry of the previous script 
 pins in the log (301f93c). In-session retries reuse the router's stale state and gave the 60 phantom markers above,
 so if the fallback ever acts, the second round's fresh session is what clears them. Sign-off 6 records whether it
 acted.
+
+Routing in new sessions
+-----------------------
+
+The in-session retry kept in 301f93c reused the router's stale state, and a new session from the stage's input
+would only have repeated the same repair and the same stop. From release 1.3 each ECO round is split as the
+metal-only stage is. ``flow/eco.tcl`` repairs, gives the changed nets an incremental global route and writes
+``eco_N_edit.odb``. ``flow/eco_route.tcl`` then routes that database in detail in a session of its own. A stop on
+DRT-1231 appends the named pins to ``eco_N_retry_pins.txt`` and exits with status 3, and make starts a new session
+from the edited database, in which every net on those pins' instances loses its wires before the router starts, up
+to ``ECO_ROUTE_SESSIONS`` (3) sessions. A router marker that remains fails the round. A round with nothing to repair
+writes its output from the repair session and starts no routing session.
+
+No round has stopped on DRT-1231 on its own since 26146eb, so the path was run on a scripted stop.
+``ECO_FORCE_STOP=1`` makes the first routing session of round 1 write ``ECO_FORCE_STOP_PIN`` to the pin file and
+exit with status 3 without routing; the default pin is ``u_staging.g_skid[3].skid_entry_q[44]$_DFF_P_/D``, the pin
+of the stops above. The variable is empty by default and enters the stage's stamp only when set.
+
+``make eco ECO_FORCE_STOP=1 NUM_THREADS=8`` in the working build of c537967, 21:57 to 22:18 on 2026-12-22, beside
+the record run of the same commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Wall time, peak memory
+     - Result
+   * - ``eco`` (round 1, repair)
+     - 3:01, 3.8 GB
+     - setup +6.5 ps at SS, hold -3.6 ps at FF before; 768 nets touched, 261 of them by the crossing rule
+   * - ``eco_route_1``
+     - 0:09, 0.8 GB
+     - ``DRT-1231 on u_staging.g_skid\[3\].skid_entry_q\[44\]$_DFF_P_/D (forced by ECO_FORCE_STOP=1, no route)``,
+       status 3
+   * - ``eco_route_2``
+     - 11:48, 15.6 GB
+     - wires of 5 nets on the flip-flop removed first (``clk_gated_555``, ``u_staging.rd[236]``, ``net7115``,
+       ``_018805_``, ``_018810_``); 0 markers
+   * - ``eco_2`` (round 2, repair)
+     - 1:29, 2.6 GB
+     - nothing to repair: setup +5.3 ps at SS, hold +5.1 ps at FF on its own extraction
+
+The unforced stage of the same commit, run earlier in the same working build, routed round 1 in one session (10:27,
+0 markers), and round 2 found nothing to repair at the same figures. A stop on a flip-flop's pin takes its gated clock
+net's wires with it, so that net is routed again too. A real DRT-1231 stop, a marker left after a round and three
+sessions that all stop were not met on this database; the make loop's handling of those two exits was run only
+against a stand-in for ``openroad`` that returns the status asked of it.

@@ -120,7 +120,9 @@ Mask layers
 ``make mask-diff`` (``scripts/mask_diff.py``) XORs the hand-off GDS with the final stage's GDS layer by layer, in
 KLayout, and names each layer from the kit's layer properties.
 
-Of the 39 layers of the GDS, 11 differ, all of them metal or via drawing layers from M1 to M6 (release run):
+Of the 39 layers of the GDS, 11 differ, all of them metal or via drawing layers from M1 to M6 (release run). The
+release run's ``mask_diff.txt`` was not kept. ``scripts/mask_diff.py`` counts 39 layers in release 1.3's final GDS,
+which the same flow draws on the same layers:
 
 .. list-table::
    :header-rows: 1
@@ -243,7 +245,7 @@ Release 1.1's figures are from its release run (4da1e39), release 1.2's from the
      - passed; 0 cells added, removed, resized or moved; 38 nets rerouted
    * - mask layers that differ
      - (none compared)
-     - 11 of 40, metal and via from M1 to M6
+     - 11 of 39, metal and via from M1 to M6
    * - setup, ``func`` at SS (ps)
      - +8.385
      - +8.385
