@@ -8,11 +8,10 @@ Figures that come from a run name it, and the run is described in the project's 
 Views
 -----
 
-Every view is built from the hand-off layout in ``build/flow/metal_eco/``, which is the final stage's layout with
-release 1.2's metal-only change (below). ``make views`` builds the LEF, the netlist, both Liberty views, both SPEF
-files and the four SDC files, and ``make metal-eco`` builds the hand-off database, DEF and GDS. ``make signoff``
-builds all of them, checks the SDC files and writes the checksums of the hand-off files to
-``build/flow/metal_eco/sha256.txt``.
+Every view is built from the hand-off layout in ``build/flow/final/``, which is the final stage's layout (release
+1.3, below). ``make views`` builds the LEF, the netlist, both Liberty views, both SPEF files and the four SDC files
+in ``build/flow/views/``, and ``make final`` builds the hand-off database, DEF and GDS. ``make signoff`` builds all
+of them, checks the SDC files and writes the checksums of the hand-off files to ``build/flow/final/sha256.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -23,10 +22,9 @@ builds all of them, checks the SDC files and writes the checksums of the hand-of
      - Built by
      - File
    * - GDS
-     - ``metal-eco``
-     - KLayout with ``def2stream.py`` of the OpenROAD flow scripts, from the hand-off DEF that
-       ``flow/metal_eco_route.tcl`` writes
-     - ``build/flow/metal_eco/ubr.gds``
+     - ``final``
+     - KLayout with ``flow/stream.py``, from the hand-off DEF that ``flow/finish.tcl`` writes, without time stamps
+     - ``build/flow/final/ubr.gds``
    * - LEF
      - ``views-lef``
      - ``flow/view_abstract.tcl`` (OpenROAD ``write_abstract_lef``)
@@ -79,12 +77,12 @@ gives it no reconvergence credit. ``flow/view_sdc.tcl`` reads the hand-off datab
 the constraints, in the order in which sign-off reads them, and writes each input delay as the budget plus that
 arrival and each output delay as the budget less it. The first lines of each file name its sources, the register
 and both arrivals. The project's timing of the hand-off database (``flow/handoff_timing.tcl``) reads the constraints
-before the SPEF and so picks another register, ``u_ingress.cfg_buffer_q[10]$_DFF_P_``, whose arrivals at SS in release 1.0 were 0.51 ps
-(late) and 1.00 ps (early) later.
+before the SPEF and so can pick another register. In release 1.0 it picked ``u_ingress.cfg_buffer_q[10]$_DFF_P_``,
+whose arrivals at SS were 0.51 ps (late) and 1.00 ps (early) later.
 
-Both modes count from the same register at each corner, with the same arrivals. Release 1.1's final database gave
-these (release run of 4da1e39; release 1.0's were ``u_staging.hold_q[34]$_DFF_P_`` at SS, 466.9586 and 404.2075 ps,
-and ``u_preamble.sr_valid_q[7]$_DFF_P_`` at FF, 274.9713 and 239.8611 ps).
+Both modes count from the same register at each corner, with the same arrivals. Release 1.3's hand-off database
+gave these (the release run of e7518bf; release 1.0's were ``u_staging.hold_q[34]$_DFF_P_`` at SS, 466.9586 and
+404.2075 ps, and ``u_preamble.sr_valid_q[7]$_DFF_P_`` at FF, 274.9713 and 239.8611 ps).
 
 .. list-table::
    :header-rows: 1
@@ -95,28 +93,28 @@ and ``u_preamble.sr_valid_q[7]$_DFF_P_`` at FF, 274.9713 and 239.8611 ps).
      - Late arrival
      - Early arrival
    * - SS
-     - ``u_ingress.g_wbuf[2].g_entry[2].wbuf_entry_q[52]$_DFF_P_``
-     - 475.0188 ps
-     - 412.7739 ps
+     - ``u_fetch.g_ctx[6].win_tail_q[7]$_DFF_P_``
+     - 476.0087 ps
+     - 413.1021 ps
    * - FF
-     - ``u_ingress.g_config[6].gains_set_q[16]$_DFF_P_``
-     - 277.2592 ps
-     - 243.1978 ps
+     - ``u_ingress.tag_q[3][1]$_DFF_P_``
+     - 277.9354 ps
+     - 243.1711 ps
 
-At SS in functional mode, for example, the west inputs carry 915.0188 ps (``-max``) and 412.7739 ps (``-min``),
-``e_ready`` carries 965.0188 ps, and the outputs carry -85.0188 ps and -412.7739 ps.
+At SS in functional mode, for example, the west inputs carry 916.0087 ps (``-max``) and 413.1021 ps (``-min``),
+``e_ready`` carries 966.0087 ps, and the outputs carry -86.0087 ps and -413.1021 ps.
 
 The kit's clock gate gives its falling clock arc the condition ``(ENA) + (!ENA * SE)``. With ``scan_en`` held at 1,
 OpenSTA then disables the other clock arcs of every ICG cell, and the clock reaches only the two reset registers,
-the registered ready of the east port and the SRAMs (11 of 13,412 clock pins in release 1.0; release 1.1 has the
-same 13,412 clock pins, and the count of 11 was not taken again). Sign-off times the
-clock gates without that condition. The sessions that write and check the SDC views do the same, because they read
-a copy of the kit's sequential Liberty (LVT and SLVT, SS and FF) from which ``flow/icg_liberty.awk`` removes the
-condition. Make writes the copy under ``build/flow/views_sdc/lib/``. A chip session that times the shift views must
-also read the ICG cells with that arc unconditional. With the kit's Liberty as shipped, shift mode has timed paths
-only from ``rst_n``, ``e_ready`` and ``w_valid``, and the reference register of the constraints moves to
-``u_reset.reset_q$_DFF_P_``, 16.07 ps (late) and 25.04 ps (early) later at SS. The functional views are the same
-with either Liberty.
+the registered ready of the east port and the SRAMs (11 of 13,412 clock pins in release 1.0; the later releases have
+the same 13,412 clock pins, and the count of 11 was not taken again). Sign-off times the clock gates without that
+condition. The sessions that write and check the SDC views do the same, because they read a copy of the kit's
+sequential Liberty (LVT and SLVT, SS and FF) from which ``flow/icg_liberty.awk`` removes the condition. Make writes
+the copy under ``build/flow/views_sdc/lib/``. A chip session that times the shift views must also read the ICG cells
+with that arc unconditional. With the kit's Liberty as shipped, shift mode has timed paths only from ``rst_n``,
+``e_ready`` and ``w_valid``, and the reference register of the constraints moves to ``u_reset.reset_q$_DFF_P_``,
+which was 16.07 ps (late) and 25.04 ps (early) later at SS in release 1.0. The functional views are the same with
+either Liberty.
 
 ``make check-views-sdc`` (``flow/view_sdc_check.tcl``), which ``make signoff`` runs after the views, compares each
 SDC file with the constraints. For each mode and corner it times the constraints in OpenROAD on the hand-off database
@@ -130,9 +128,9 @@ two bad inputs, which it must reject:
 * the shift SS view written and checked with the kit's sequential Liberty as shipped, where 179 ports have no timed
   path.
 
-On release 1.1's final database (release run of 4da1e39) it gave the figures below; on release 1.0's the largest
-differences were 0.0001, 0.0001, 0.0009 and 0.0001 ps in the same order. On release 1.2's hand-off database (release run of ea0e586) they were 0.0002, 0.0001, 0.0009 and 0.0009 ps. The one port without a timed path in each view is
-``scan_en``, which the case analysis holds.
+On release 1.3's hand-off database (the release run of e7518bf) it gave the figures below. On release 1.0's final
+database the largest differences were 0.0001, 0.0001, 0.0009 and 0.0001 ps in the same order. The one port without a
+timed path in each view is ``scan_en``, which the case analysis holds.
 
 .. list-table::
    :header-rows: 1
@@ -145,7 +143,7 @@ differences were 0.0001, 0.0001, 0.0009 and 0.0001 ps in the same order. On rele
    * - ``func``, SS
      - 183
      - 182
-     - 0.0002 ps
+     - 0.0001 ps
    * - ``func``, FF
      - 183
      - 182
@@ -153,25 +151,41 @@ differences were 0.0001, 0.0001, 0.0009 and 0.0001 ps in the same order. On rele
    * - ``shift``, SS
      - 183
      - 182
-     - 0.0009 ps
+     - 0.0001 ps
    * - ``shift``, FF
      - 183
      - 182
-     - 0.0001 ps
+     - 0.0009 ps
 
-Metal-only change of release 1.2
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.3
+~~~~~~~~~~~
 
-Release 1.2 keeps release 1.1's base layers, placement, ports, pins and outline, and only metal and via shapes
-change: 11 of the GDS's 39 layers differ, metal and via from M1 to M6 (release run of ea0e586,
-``runs/release_1.2.rst``). The clock tree buffers ``clkbuf_leaf_43_clk`` and ``delaybuf_55_clk`` (BUFx12) stay
-placed with their inputs tied to ``net6730``, a TIELO output, and their outputs open; they no longer load the clock.
-``make check-clock-loads`` lists every cell whose output drives nothing. On release 1.2's database these are the two
-buffers above, and six dummy loads that the tree builder placed on clock nets to balance their branches, each with no
-output net: ``clkload0`` (INVx4, on ``clknet_3_0__leaf_clk``), ``clkload1`` (INVx4, ``clknet_3_2__leaf_clk``),
+Release 1.3 changes every mask layer, as it rebuilds placement and routing from the tree step on, so the chip must
+take every layer of its GDS anew. Release 1.2 was a metal-only change on release 1.1, and its files are built from
+tag ``v1.2``.
+
+The clock tree buffers ``clkbuf_leaf_43_clk`` and ``delaybuf_55_clk``, which release 1.2 left placed with their
+inputs tied off, are no longer in the layout. The tree step now removes every clock repeater that its own edits
+leave without a load. ``make check-clock-loads`` reads the clock network of the hand-off database and fails on a
+repeater or clock gate that drives nothing. On release 1.3's hand-off database (the release run of e7518bf) each of
+the 1,728 repeaters and 282 clock gates has a load, and they drive 13,404 register and 8 macro clock pins. The only
+cells on the clock nets without an output net are six dummy loads that the tree builder placed to balance their
+branches: ``clkload0`` (INVx4, on ``clknet_3_0__leaf_clk``), ``clkload1`` (INVx4, ``clknet_3_2__leaf_clk``),
 ``clkload2`` (INVx4, ``clknet_3_5__leaf_clk``), ``clkload3`` (BUFx12, ``clknet_3_7__leaf_clk``), ``clkload4``
 (CKINVDCx6p67, ``clknet_leaf_70_clk``) and ``clkload5`` (INVx1, ``clknet_1_1__leaf_clk_regs``). They are part of the
 tree's timing and must stay.
+
+The metal-only change list (``flow/metal_eco_changes.tsv``) is empty in release 1.3, so there is no metal-only stage.
+The hand-off folder, which make names ``HANDOFF_DIR``, is the final stage's ``build/flow/final/``. It holds the
+database, DEF and GDS (``ubr.odb``, ``ubr.def`` and ``ubr.gds``) and the checksum list ``sha256.txt``, and the views
+are in ``build/flow/views/``.
+
+``flow/stream.py`` writes the GDS without time stamps, so the same DEF gives the same GDS. Of the hand-off files only
+the two SPEF files hold the time at which they were written, in their ``*DATE`` line. ``make handoff-checksums``
+writes ``build/flow/final/sha256.txt`` with four columns: the file, its SHA-256, the SHA-256 of its content without
+the header field, and the field left out. Only the two SPEF files have a content checksum, taken without their
+``*DATE`` line. ``make handoff-compare HANDOFF_REFERENCE=FILE`` compares another build's list with this one file by
+file and takes two SPEF files that differ only in their ``*DATE`` line as the same.
 
 Timing
 ------
@@ -193,34 +207,31 @@ carry that insertion as the ``min_clock_tree_path`` and ``max_clock_tree_path`` 
 tree must deliver ``clk`` to the pin earlier than to its own registers by the block's insertion, so that the block's
 registers are clocked with the chip's. Otherwise the hold checks at the block's inputs grow by the insertion.
 
-The release run of release 1.2 gives these clock figures for its views (commit ea0e586, fresh clone).
+Release 1.3's views give these clock figures (the release run of e7518bf).
 
 .. list-table::
    :header-rows: 1
-   :widths: 56 22 22
+   :widths: 70 30
 
    * - Figure
      - Value
-     - Run
    * - Clock latency of the registers, as the sign-off command reports it
-     - 443.8 ps
-     - release 1.2
+     - 444.6 ps
    * - Spread of register clock arrival at SS, as the sign-off command reports it
-     - 65.0 ps
-     - release 1.2
+     - 61.0 ps
    * - Largest offset of a port register from the mean
-     - 31.9 ps at SS (24.6 ps at FF in release 1.1)
-     - release 1.2, release 1.1
+     - 24.9 ps at SS, 21.2 ps at FF
    * - Largest clock pin slew at TT
-     - 55.2 ps
-     - release 1.2
+     - 55.3 ps
 
 The clock tree aligns its gated branches on delay buffers after the tree builder (``runs/clock_spread.rst``); in
 sign-off 5, before that step, the spread was 95.3 ps and the port registers lay up to 43.5 ps from the mean. Release
 1.0 had 435.6 ps, 49.3 ps, 20.7 ps at SS (15.5 at FF) and 40.8 ps. Release 1.1 clocks each gate's registers in
 larger groups under fewer buffers, hangs the SRAM clocks with their advances and splits leaf nets above 40 ps of
-estimated slew. Its clock network takes 6.71 mW against release 1.0's 9.15 mW; its spread is wider than release
-1.0's, and the port registers stay within the 48.8 ps limit.
+estimated slew. Release 1.3 builds its tree with the same step, which now also removes the repeaters that its own
+edits leave without a load. Release 1.1's clock network took 6.71 mW against release 1.0's 9.15 mW, and release
+1.3's takes 6.70 mW (the release run of e7518bf). The spread is wider than release 1.0's, and the port
+registers stay within the 48.8 ps limit.
 
 Ports
 -----
@@ -292,9 +303,9 @@ branch follow each other, so that a chain crosses between branches about once a 
 latest to the earliest clock arrival, and within a branch its leaf nets go from the earliest to the latest, the
 flip-flops of one leaf following each other. A chain leaves each branch by its latest flip-flop and enters the next
 by its earliest. Each flip-flop shifts from the QN output of the one before, so the state inverts at every hop, and
-``scan_out`` is inverted when the chain length is odd. In release 1.1 the chains hold 837 or 838 of the 13,404
-flip-flops, and the project's scan check shifted through every chain on the final database (release run of
-4da1e39). Release 1.0 ran each band west to east in columns, branch after branch, and entered and left a branch at
+``scan_out`` is inverted when the chain length is odd. In release 1.3 the chains hold 837 or 838 of the 13,404
+flip-flops, and the project's scan check shifted through every chain on the hand-off database (the release run of
+e7518bf). Release 1.0 ran each band west to east in columns, branch after branch, and entered and left a branch at
 any flip-flop.
 
 Power
@@ -308,9 +319,9 @@ table SRAM, to a limit of 3% per rail. The limit is the block's share, since the
 
 The feed points are written into the sign-off power configuration (``signoff/ubr.power.toml``) by
 ``scripts/power_sources.py`` (``make power-sources``) from the power grid database, and ``make signoff`` first
-checks that the committed points still match the grid. Sign-off 5 used 190 VDD and 190 VSS feed points and read a
-worst drop of 1.06% (7.4 mV), an estimate for the reason given below. A chip grid at other positions needs the
-analysis run again with its own crossings.
+checks that the committed points still match the grid. Release 1.3's sign-off (the release run of e7518bf) used 190
+VDD and 190 VSS feed points and read a worst drop of 1.06% (7.4 mV) on VDD, an estimate for the reason given below.
+A chip grid at other positions needs the analysis run again with its own crossings.
 
 Routing
 -------
@@ -335,9 +346,10 @@ estimates.
      - the typical SRAM views
    * - The Liberty views at SS and FF, which load the same typical SRAM view
      - the typical SRAM views
-   * - Power, 81.3 mW over the workload run in release 1.1 (43.2 mW of it in the macros; 83.6 mW in release 1.0)
+   * - Power, 81.3 mW over the workload run in release 1.3 (the release run of e7518bf), 43.2 mW of it in the macros
+       (83.6 mW in release 1.0)
      - the typical SRAM views and the stated macro power
-   * - Static IR drop, 1.06% on the worst rail in release 1.1 (as in release 1.0)
+   * - Static IR drop, 1.06% on the worst rail in release 1.3 (the release run of e7518bf), as in release 1.0
      - the stated macro power of 3 mW per staging and 2 mW per table SRAM
 
 Sign-off took the SRAMs as black boxes by their LEF pins, since the GDS holds no layout for them.

@@ -1,14 +1,15 @@
 Closed and open items
 =====================
 
-The block is signed off in release 1.2 (``release_1.2.rst``), a metal-only change on release 1.1 (``release_1.1.rst``). The specification, the interface, the review table and
+The block is signed off in release 1.3 (``release_1.3.rst``), a base-layer release after the metal-only release 1.2
+(``release_1.2.rst``) and release 1.1 (``release_1.1.rst``). The specification, the interface, the review table and
 the integration notes are complete. So are the reference model and its generated cases, the RTL of every unit at full
 size, the self-checking bench with its twelve runs, mutants and coverage (run in CI), and the constraints of both
 modes. The flow runs from synthesis through scan, clock tree, routing, an ECO stage and fill to GDS and the hand-off
 views. ``make views`` writes LEF, Liberty at SS and FF (each from a session of its own), the netlist, SPEF at SS and
 FF, and SDC of both modes. The project's own checks of scan chains, reset, utilization, SLVT share, latencies, pin
-sides and macro orientation have each been seen to fail on a bad input. Sign-off and releases 1.0 and 1.1 were run
-from a fresh clone.
+sides and macro orientation, clock loads and the release margins have each been seen to fail on a bad input.
+Sign-off and every release were run from a fresh clone.
 
 Closed
 ------
@@ -71,7 +72,19 @@ word of that tag, in order, including tag 33, which the case uses again. The ``r
 first cycle after the power-up reset, and the report and symbol halves of that check were each seen to fail on a
 faulted copy. The rise, the count, the origin rule and the cut-burst check were each seen to fail on faulted copies,
 and a copy whose ``w_ready`` rises at edge H + 2, which the earlier bench passed, fails all twelve runs (run record
-Reset checks). These checks have run on the RTL only, not yet on the netlists.
+Reset checks). In the record run of c537967 they passed on the RTL (bench, 15 of 15) and on both netlists
+(gatesim, 24 of 24).
+
+Release 1.3
+~~~~~~~~~~~
+
+The tree step removes every clock repeater that its edits leave without a load, whoever built it, so the final
+stage's own database passes ``make check-clock-loads``; it removed ``clkbuf_leaf_43_clk`` and ``delaybuf_55_clk``,
+the two buffers that release 1.2 tied off. Each ECO round routes in sessions of its own from its edited database,
+with a new session after a DRT-1231 stop (``eco_route.rst``). The hand-off files repeat byte for byte between two
+builds of one commit, the SPEF apart from its ``*DATE`` line, and each release record lists their checksums.
+``make signoff`` runs the margin check on the hand-off database, so a release run fails under a margin. The
+metal-only stage runs from a committed change list, empty in release 1.3 (``release_1.3.rst``).
 
 Release 1.1
 ~~~~~~~~~~~
@@ -93,36 +106,24 @@ Open
 Power outside the macros
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Power outside the macros is 38.11 mW in release 1.1 against the aim of 36.4 mW, after three attempts (Missed aims in
+Power outside the macros is 38.09 mW in release 1.3 (38.11 mW in release 1.1) against the aim of 36.4 mW, after
+three attempts (Missed aims in
 ``release_1.1.rst``, and ``power_recovery.rst``). The power recovery step adds hold buffers (46 in release 1.1) and
 gives no power on this workload. It stays in the flow for the SLVT count.
 
 Scan and ECO hold buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The scan class (332 against 300) and the ECO class (175 against 100) of hold buffers stand above their aims, each
-after three attempts. The causes and the attempts are given under Missed aims in ``release_1.1.rst``, with the detail
+The scan class (329 in release 1.3, 332 in release 1.1, against 300) and the ECO class (196, 175, against 100) of
+hold buffers stand above their aims, the release 1.1 figures after three attempts each. The causes and the attempts are given under Missed aims in ``release_1.1.rst``, with the detail
 in ``hold_classes.rst`` and ``rc_correlation.rst``.
 
 Clock pin slew
 ~~~~~~~~~~~~~~
 
-The clock pin slew at TT is 55.2 ps against the limit of 60 ps. The limit binds at the gated leaves routed on M2 and
+The clock pin slew at TT is 55.3 ps in release 1.3 (55.2 ps in release 1.2) against the limit of 60 ps. The limit binds at the gated leaves routed on M2 and
 M3, and the tree's leaf split sees only a placement estimate. The record run of 2a77980 failed this limit
 (``release_1.1.rst``).
-
-Unloaded clock tree buffers
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Two clock tree buffers of release 1.1, ``clkbuf_leaf_43_clk`` and ``delaybuf_55_clk`` (BUFx12), drove nets with no
-load. The cause, read from ``flow/cts.tcl`` and the final netlist: when the tree step moves a clock gate's clock pin
-up to its driver's input net (``earlier_gate``), it removes the driver only if it is one of the flow's own delay
-buffers; these two were the tree builder's. Release 1.2 takes them off the clock by a metal-only change: their
-inputs are tied to a TIELO net and their dead outputs removed, with the frozen check passing (``release_1.2.rst``).
-Closed for the clock; open are the tree step's own fix (remove any driver that a gate move leaves without a load),
-which changes the base layers and waits for the next base-layer release, and the two buffers, which stay placed and
-tied off. Release 1.2's record also lists as open the comparison with release 1.1's released files by full checksum
-or frozen run, and the gate's clock arrival table at the changed nets' sinks, which was not kept.
 
 CI time
 ~~~~~~~
@@ -148,19 +149,28 @@ document (Reset) requires the reset source to hold ``rst_n`` low for at least tw
 guards against nor detects a shorter reset. The bench applies no reset of one edge (run record Reset checks,
 One-edge reset).
 
-ECO crossing rule
-~~~~~~~~~~~~~~~~~
+Thin timing margins
+~~~~~~~~~~~~~~~~~~~
 
-The crossing rule of the ECO lowers the risk of a DRT-1231 stop, but the router recreates such crossings (244 kept
-nets in release 1.0's first round). The in-session retry stays as a fallback. It reuses the router's stale state, so
-if it acts, only the second round's fresh session clears its markers. It did not act in sign-offs 6 and 7 or in
-release 1.0 (``eco_route.rst``).
+Release 1.3 holds its ``func`` margins by 0.35 ps of setup at SS (+5.35 ps) and 0.11 ps of hold at FF (+5.11 ps),
+against +8.4 and +7.0 ps in release 1.2. The second ECO round repairs only negative slack, so it leaves both as the
+first round's route gives them. A rebuild that moves them by a few tenths of a picosecond fails ``make
+check-margins`` (``release_1.3.rst``).
+
+ECO routing sessions
+~~~~~~~~~~~~~~~~~~~~
+
+The crossing rule of the ECO lowers the risk of a DRT-1231 stop, but the router recreates such crossings. Since
+release 1.3 a stop ends the routing session and make starts a new one from the round's edited database. That path
+ran only on a scripted stop (``make eco ECO_FORCE_STOP=1``); no round has stopped on its own since 26146eb, and a
+marker left after a round and three sessions that all stop were run only against a stand-in for ``openroad``
+(``eco_route.rst``).
 
 Cell count
 ~~~~~~~~~~
 
-The block is 70% above the planned 52,000 cells, with 88,151 placed in release 1.1, 92,000 in release 1.0 and 85,346
-synthesized. The state of eight contexts, the pipeline registers and the hold buffers account for it, and no function
+The block is 70% above the planned 52,000 cells, with 88,129 placed in release 1.3, 88,151 in release 1.1, 92,000 in
+release 1.0 and 85,346 synthesized. The state of eight contexts, the pipeline registers and the hold buffers account for it, and no function
 was cut. The choice of ``EQ_TAPS`` = 4 is in ``first_synthesis.rst``.
 
 Surviving mutants and an uncaught fault

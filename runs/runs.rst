@@ -397,18 +397,54 @@ project's own extraction for detailed route 2 and ECO 1, the sign-off command's 
      - 0
      - 0 (router, metal-only routing), 0 (deck)
      - 29,556
+   * - release 1.3 working build (tree step removes unloaded clock repeaters; ECO rounds in new sessions)
+     - c537967
+     - final stage, views and ``make check-margins`` with a power-only sign-off run
+     - +5.3
+     - 0
+     - +5.1 (FF), +17.9 (SS)
+     - 0
+     - 0 (router, both ECO rounds), deck not run
+     - 29,554
+   * - ECO with a scripted DRT-1231 stop in round 1 (``make eco ECO_FORCE_STOP=1``)
+     - c537967, working build
+     - ECO, both rounds; the first routing session stopped by script, the second finished
+     - +5.3
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0 (router, second routing session of round 1)
+     - not measured
+   * - record run of c537967 (fresh clone, build seeded with the working build's stage outputs, ``--record``)
+     - c537967
+     - complete sign-off run, SIGNOFF PASS, ``signoff.csv`` written, every project check passed
+     - +5.3
+     - 0
+     - +5.1 (FF), +17.9 (SS)
+     - 0
+     - 0 (router, both ECO rounds), 0 (deck)
+     - 29,554
+   * - release 1.3 (fresh clone, empty build, ``--release``)
+     - e7518bf
+     - complete sign-off run, SIGNOFF PASS, record compared (16 of 16 within 2%), every project check passed
+     - +5.3
+     - 0
+     - +5.1 (FF), +17.9 (SS)
+     - 0
+     - 0 (router, both ECO rounds), 0 (deck)
+     - 29,554
 
 Records: ``first_synthesis.rst``, ``place_1.rst``, ``place_2.rst``, ``groute_1.rst``, ``cts_2.rst`` (placement 3 and
 both tries of clock tree 2), ``groute_2.rst``, ``droute.rst`` (detailed routes 1 and 2), ``eco_1.rst``,
 ``signoff_1.rst`` (sign-offs 1 and 2), ``signoff_3.rst`` (sign-off 3 from a fresh clone, the ECO stop and
 sign-offs 4 and 5, with the stages from placement 4 on), ``clock_spread.rst`` (clock tree 4), ``eco_route.rst`` (the ECO
-route in one pass), ``signoff_6.rst``, ``signoff_7.rst``, ``port_buffers.rst`` (port buffers at their pins), ``check_drc.rst`` (OpenROAD's own DRC on the routed block),
-``ci_time.rst`` (the two global placement runs above), ``reset_checks.rst`` (the power-up check on a faulted copy),
-``release_1.0.rst``, ``release_1.1.rst`` (release 1.1's run, the runs judged for it and the record runs), ``release_1.2.rst`` (the metal-only change: its gate, record and release runs) with ``release_1.2_gate_moved.tsv`` (every endpoint that the gate saw move by more than 1 ps, written by ``scripts/metal_eco_gate.py``), ``hold_classes.rst`` (hold buffers by class, runs 1 to 3 and the record runs), ``power_recovery.rst`` (the power
+route in one pass, and in new sessions from release 1.3), ``signoff_6.rst``, ``signoff_7.rst``, ``port_buffers.rst`` (port buffers at their pins), ``check_drc.rst`` (OpenROAD's own DRC on the routed block),
+``ci_time.rst`` (the two global placement runs above), ``reset_checks.rst`` (the reset checks, each on a faulted copy),
+``release_1.0.rst``, ``release_1.1.rst`` (release 1.1's run, the runs judged for it and the record runs), ``release_1.2.rst`` (the metal-only change: its gate, record and release runs), ``release_1.3.rst`` (the tree step's fix, the margins, the hand-off checksums, record and release runs) with ``release_1.2_gate_moved.tsv`` (every endpoint that the gate saw move by more than 1 ps, written by ``scripts/metal_eco_gate.py``), ``hold_classes.rst`` (hold buffers by class, runs 1 to 3 and the record runs), ``power_recovery.rst`` (the power
 levers and the tree variants, runs 1 and 2), ``power_estimate.rst`` (the workload power of a flow database) and
 ``rc_correlation.rst`` (the estimates before routing against release 1.0's extraction, and the three remedies for the ECO's hold buffers); ``stall.rst`` and ``carrier_loop.rst`` tell how the stall and the carrier loop
 closed, and ``open_items.rst`` lists what is closed and what stays open, with the record of each. Pictures: ``place.png`` (placement 2), ``groute_congestion.png``
 (global route 2) and ``routed.png`` (the routed block of release 1.0, drawn from its GDS by ``make final-image``).
-``routed_1.2.png`` is the routed block of release 1.2. ``routed_1.1.png`` is the routed block of release 1.1; the record run of 96566bc drew the same file byte for byte. ``signoff.csv`` holds the main figures
+``routed_1.3.png`` and ``routed_1.2.png`` are the routed blocks of releases 1.3 and 1.2. ``routed_1.1.png`` is the routed block of release 1.1; the record run of 96566bc drew the same file byte for byte. ``signoff.csv`` holds the main figures
 of that record run, written by the sign-off command's ``--record``, which the record check compares each later run
 with; until then it held sign-off 7's, within 2% of which release 1.0 lay.
