@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work, a second time later, a third time for the
 power and area recovery of release 1.1 (rows P1 to P5), a fourth time for the metal-only change of release 1.2
-(rows E1 to E5), and a fifth time for the base-layer release 1.3 (rows F1 to F5). Each row below is a fault that a concrete case showed, the fix now in the specification or the
-flow, and the bench run or layout run that covers it.
+(rows E1 to E5), a fifth time for the base-layer release 1.3 (rows F1 to F5), and a sixth time for the functional
+change of release 1.4 (rows G1 to G5). Each row below is a fault that a concrete case showed, the fix now in the
+specification or the flow, and the bench run or layout run that covers it.
 Bench runs are named by their ``+test`` plusarg. The comparison ``compare`` runs in the same bench run as ``seven``,
 after it (``+test=seven +then=compare``). It offers the west stream of the stall case once with ``e_ready`` high,
 checked against the model, and then three times after a reset with random ``e_ready`` patterns, and each of these
@@ -263,3 +264,52 @@ stalled passes must give the symbols and reports of the unstalled one.
      - The record and release runs' reports, which name ``build/flow/final/ubr.odb`` (the margin check fails
        unless the report names the hand-off database), and the hand-off checksums, which list the final stage's
        files.
+   * - G1
+     - The mid-traffic reset held ``e_ready`` low from 12 cycles before ``rst_n`` fell to 3 cycles after it rose, and
+       the power-up and compare resets meet drained queues, so no run had ``e_ready`` high in the cycle after edge
+       L. A check on east transfers passes on release 1.3's RTL, and a mutant that drops the east gates survives.
+     - high
+     - In the several-edge mid-traffic reset of ``reset`` and in the one-edge mid-traffic reset of
+       ``reset_one_edge``, the patched bench drives ``e_ready`` high in the cycle after edge L while a last symbol
+       and a done report wait. On release 1.3's RTL the last symbol 2754 of tag 27 and the done report of tag 26
+       leave at edge L + 1, and the failure names them.
+     - ``reset`` then ``reset_one_edge``, failing on release 1.3's RTL and passing on the patched RTL and both
+       netlists (``runs/release_1.4.rst``). The pulse masked a control mutant that leaves the internal reset out of
+       a frozen clock gate's enable, so the same run ends with ``reset_frozen``, the several-edge mid-traffic reset
+       with ``e_ready`` low throughout, which catches it.
+   * - G2
+     - The plan allowed ``rst_early`` or ``port_reset`` in the RTL and in the netlist edit. The two differ in states
+       that ``equiv`` and ``rtl`` compare, and flat synthesis may merge the two ORs. ``port_reset`` would also make
+       ``reset_q`` a new port register.
+     - medium
+     - One signal, ``rst_early``, in the RTL patch and in the edit. ``eco/edit.tcl`` taps the net ``rst_early`` or a
+       net that carries it through buffers only, and stops otherwise.
+     - ``equiv`` and ``rtl`` of the change's configuration, and the port register check, in the release 1.4
+       record.
+   * - G3
+     - Both planted faults patch ``rtl/`` and ``tb/`` and had no build step, while the change's configuration reads
+       patched copies under ``build/``, so a fault would never reach the design that is judged.
+     - medium
+     - Each fault of ``signoff/ubr_eco.toml`` runs ``make eco-sources``, which makes the copies again from the
+       faulted sources through the patches. The bench patch keeps clear of the lines that the bench fault rewrites
+       and applies after it with no fuzz.
+     - ``faults`` of the change's configuration in CI and in the record and release runs.
+   * - G4
+     - Release 1.3 holds its ``func`` margins by 0.35 ps of setup and 0.11 ps of hold, and release 1.2's reroute of
+       a few hundred nets moved over 400 FF endpoints by more than 1 ps. The plan had no gate before the record run
+       and no repair.
+     - medium
+     - ``make eco-gate`` compares release 1.3's and the changed database endpoint by endpoint in both modes at SS
+       and FF before any record or release run. A hold repair within 1,668 hold buffers is allowed and counts in
+       the cell target.
+     - The gate table in ``runs/release_1.4.rst``.
+   * - G5
+     - The bench judged only after ``rst_n`` had been sampled low three times and counted ``w_ready`` rises only
+       while judging, so after a one-edge reset the rise count missed one and nothing was checked until the next
+       reset.
+     - low
+     - The bench patch judges from edge L, keeps the several-edge mid-traffic reset, runs the locked ``reset`` case
+       a second time in the same run with one-edge resets (``reset_one_edge``), and gives ``config`` a one-edge
+       power-up reset. ``+then`` takes a list, so the run is ``+test=reset +then=reset_one_edge,reset_frozen``.
+     - ``reset`` then ``reset_one_edge`` and ``reset_frozen``, and ``config``, on the patched RTL and both
+       netlists.

@@ -8,10 +8,12 @@ Figures that come from a run name it, and the run is described in the project's 
 Views
 -----
 
-Every view is built from the hand-off layout in ``build/flow/final/``, which is the final stage's layout (release
-1.3, below). ``make views`` builds the LEF, the netlist, both Liberty views, both SPEF files and the four SDC files
-in ``build/flow/views/``, and ``make final`` builds the hand-off database, DEF and GDS. ``make signoff`` builds all
-of them, checks the SDC files and writes the checksums of the hand-off files to ``build/flow/final/sha256.txt``.
+Every view is built from the hand-off layout. In release 1.4 (below) this is the changed layout in
+``build/eco/final/``, which holds the hand-off database, DEF and GDS, and the views are in ``build/eco/views/``.
+``make signoff`` builds all of them. It runs the view rules with these two folders in place of the final stage's
+``build/flow/final/`` and ``build/flow/views/``, checks the SDC files and writes the checksums of the hand-off files
+to ``build/eco/final/sha256.txt``. ``make final`` and ``make views`` alone build release 1.3's
+layout and views in the final stage's folders. The table names the files without their folder.
 
 .. list-table::
    :header-rows: 1
@@ -22,30 +24,30 @@ of them, checks the SDC files and writes the checksums of the hand-off files to 
      - Built by
      - File
    * - GDS
-     - ``final``
-     - KLayout with ``flow/stream.py``, from the hand-off DEF that ``flow/finish.tcl`` writes, without time stamps
-     - ``build/flow/final/ubr.gds``
+     - ``eco-layout`` (release 1.3: ``final``)
+     - KLayout with ``flow/stream.py``, from the hand-off DEF, without time stamps
+     - ``ubr.gds``
    * - LEF
      - ``views-lef``
      - ``flow/view_abstract.tcl`` (OpenROAD ``write_abstract_lef``)
-     - ``build/flow/views/ubr.lef``
+     - ``ubr.lef``
    * - netlist
      - ``views-netlist``
      - ``flow/view_abstract.tcl`` (OpenROAD ``write_verilog``), in the same session as the LEF
-     - ``build/flow/views/ubr.v``
+     - ``ubr.v``
    * - Liberty, SS and FF
      - ``views-liberty``
      - ``flow/view_liberty.tcl`` (OpenSTA ``write_timing_model``), one session for each corner
-     - ``build/flow/views/ubr_SS.lib``, ``build/flow/views/ubr_FF.lib``
+     - ``ubr_SS.lib``, ``ubr_FF.lib``
    * - SPEF, SS and FF
      - ``views-spef``
      - ``flow/view_spef.tcl`` (OpenROAD ``extract_parasitics``)
-     - ``build/flow/views/ubr_SS.spef``, ``build/flow/views/ubr_FF.spef``
+     - ``ubr_SS.spef``, ``ubr_FF.spef``
    * - SDC, ``func`` and ``shift`` at SS and FF
      - ``views-sdc``
      - ``flow/view_sdc.tcl`` (OpenROAD), one session for each mode and corner, on the hand-off database and the SPEF
        of the corner
-     - ``build/flow/views/ubr_func_SS.sdc``, ``ubr_func_FF.sdc``, ``ubr_shift_SS.sdc``, ``ubr_shift_FF.sdc``
+     - ``ubr_func_SS.sdc``, ``ubr_func_FF.sdc``, ``ubr_shift_SS.sdc``, ``ubr_shift_FF.sdc``
 
 The GDS holds the standard cells as instances of the kit's cell layouts. The kit ships no layout of the SRAM macros,
 so the GDS holds them as empty cells under their macro names, and sign-off took them as black boxes by their LEF
@@ -80,9 +82,11 @@ and both arrivals. The project's timing of the hand-off database (``flow/handoff
 before the SPEF and so can pick another register. In release 1.0 it picked ``u_ingress.cfg_buffer_q[10]$_DFF_P_``,
 whose arrivals at SS were 0.51 ps (late) and 1.00 ps (early) later.
 
-Both modes count from the same register at each corner, with the same arrivals. Release 1.3's hand-off database
-gave these (the release run of e7518bf; release 1.0's were ``u_staging.hold_q[34]$_DFF_P_`` at SS, 466.9586 and
-404.2075 ps, and ``u_preamble.sr_valid_q[7]$_DFF_P_`` at FF, 274.9713 and 239.8611 ps).
+Both modes count from the same register at each corner, with the same arrivals. Release 1.4's hand-off database
+gave @@FIGURE: reference register and its late and early arrivals at SS and FF, release 1.4's release run@@.
+Release 1.3's hand-off database gave these (the release run of e7518bf; release 1.0's were
+``u_staging.hold_q[34]$_DFF_P_`` at SS, 466.9586 and 404.2075 ps, and ``u_preamble.sr_valid_q[7]$_DFF_P_`` at FF,
+274.9713 and 239.8611 ps).
 
 .. list-table::
    :header-rows: 1
@@ -128,6 +132,8 @@ two bad inputs, which it must reject:
 * the shift SS view written and checked with the kit's sequential Liberty as shipped, where 179 ports have no timed
   path.
 
+On release 1.4's hand-off database it gave
+@@FIGURE: ports compared, ports with timed paths and largest difference for each view, release 1.4's release run@@.
 On release 1.3's hand-off database (the release run of e7518bf) it gave the figures below. On release 1.0's final
 database the largest differences were 0.0001, 0.0001, 0.0009 and 0.0001 ps in the same order. The one port without a
 timed path in each view is ``scan_en``, which the case analysis holds.
@@ -156,6 +162,25 @@ timed path in each view is ``scan_en``, which the case analysis holds.
      - 183
      - 182
      - 0.0009 ps
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 is a functional change made on release 1.3's routed database. It changes what the three handshake
+outputs do in reset (Reset, below) and nothing else that the chip sees. The pins, their layers and positions, the
+outline, the formats of the timing views and the list of hand-off files are those of release 1.3.
+
+The layout adds an AND2 gate beside the port buffer of each of ``w_ready``, ``e_sym_valid`` and ``e_rpt_valid``, and
+one inverter of the west reset register on each die side. The new cells stand where fillers stood. No flip-flop is
+added, every other cell keeps its place, the clock tree is release 1.3's, and only the nets that the change touches
+are routed again. The mask layers that differ from release 1.3's GDS are
+@@FIGURE: mask layers that differ from release 1.3's GDS (make mask-diff), release 1.4's release run@@,
+and the chip must take those layers anew.
+
+The hand-off files are in ``build/eco/final/`` (``ubr.odb``, ``ubr.def``, ``ubr.gds`` and ``sha256.txt``) and
+``build/eco/views/``. Release 1.4's RTL is ``rtl/`` with ``eco/rtl.patch`` applied. ``make eco-sources`` writes the
+patched copy to ``build/eco/source/rtl/``, and a chip simulation at RTL must use that copy, because ``rtl/`` itself
+is release 1.3's. The next base-layer release folds the patch into ``rtl/``.
 
 Release 1.3
 ~~~~~~~~~~~
@@ -207,7 +232,9 @@ carry that insertion as the ``min_clock_tree_path`` and ``max_clock_tree_path`` 
 tree must deliver ``clk`` to the pin earlier than to its own registers by the block's insertion, so that the block's
 registers are clocked with the chip's. Otherwise the hold checks at the block's inputs grow by the insertion.
 
-Release 1.3's views give these clock figures (the release run of e7518bf).
+Release 1.4 keeps release 1.3's clock tree. Its views give
+@@FIGURE: clock latency, spread at SS, largest port register offset at SS and FF and largest clock pin slew at TT, release 1.4's release run@@.
+Release 1.3's views gave these clock figures (the release run of e7518bf).
 
 .. list-table::
    :header-rows: 1
@@ -243,6 +270,10 @@ pin before detailed placement (in release 1.0 the ``e_ready`` buffer stands 1.9 
 ``runs/port_buffers.rst``), so that the chip's driver sees a short stub. ``scan_en`` is held at 0 in functional mode and at 1 in shift mode, and
 is not timed as data in either mode.
 
+In release 1.4 the ``w_ready``, ``e_sym_valid`` and ``e_rpt_valid`` outputs each pass one AND2 gate ahead of their
+port buffer, with the same 390 ps budget. The worst slacks of the paths through the gates are
+@@FIGURE: worst setup slack at SS and hold slack at FF through each new gate, from the driver and from rst_early (make eco-port-paths), release 1.4's release run@@.
+
 The decoder's ``e_ready`` must never wait for a valid before it is raised (interface document, Transfers). The
 block advances only while its registered ready is high, so a decoder that waits hangs it. The top module carries
 the assertion ``e_ready_not_waiting``, which fails when ``e_ready`` stays low for 1,024 consecutive cycles outside
@@ -257,9 +288,11 @@ Reset
 drive it from a register on ``clk``. It passes two registers inside the block, the first at the west edge, and no
 flip-flop of the block has an asynchronous reset. Reset clears the control state (queues, parser, contexts, table
 request queue and valid bits) and keeps the modem table, the profiles and the loop gains. The port behaviour is
-given in the interface document (Reset). Edge H is the first edge after the start of reset at which ``rst_n`` is
-sampled high. The chip must hold ``rst_n`` low for at least two clock edges, because after a reset of one edge a
-beat accepted at edge H is discarded.
+given in the interface document (Reset). Edge L is the first edge at which ``rst_n`` is sampled low, and edge H the
+first edge after it at which ``rst_n`` is sampled high. In release 1.4 the chip may hold ``rst_n`` low for any
+number of edges, one included. ``w_ready``, ``e_sym_valid`` and ``e_rpt_valid`` are 0 from the cycle after edge L up
+to edge H + 1, so no transfer takes place on any port from edge L + 1 to edge H + 1. A transfer at edge L belongs to
+the traffic before the reset, which cuts its burst like any other burst in flight.
 
 .. list-table::
    :header-rows: 1
@@ -269,11 +302,11 @@ beat accepted at edge H is discarded.
      - During reset
      - After reset
    * - ``w_ready``
-     - 0 from the second edge at which ``rst_n`` is sampled low
+     - 0 from the cycle after edge L
      - Rises at exactly edge H + 1 after every reset, with ``e_ready`` high or low. A beat offered from the first
        cycle after reset waits and is accepted at edge H + 2.
    * - ``e_sym_valid``, ``e_rpt_valid``
-     - 0 from the second edge at which ``rst_n`` is sampled low
+     - 0 from the cycle after edge L
      - 0 until new traffic gives a symbol or a report. Words offered and not taken when reset came are lost,
        because reset clears the output queues.
    * - ``e_ready``
@@ -284,8 +317,13 @@ beat accepted at edge H is discarded.
      - No beat is accepted while ``w_ready`` is 0.
      - The parser discards beats until a packet start. A configuration packet that reset cut is lost.
 
-The project's simulations hold ``rst_n`` low for 6 to 16 cycles. One reset of one edge was simulated on a copy of
-the testbench, and ``w_ready`` was 1 in the cycle before edge H, as the interface document describes.
+Release 1.3 differs. Its three handshakes are 0 only from edge L + 1, so a beat offered in the cycle after edge L
+is accepted at edge L + 1 and discarded, a word can leave at edge L + 1 from a queue that reset clears at that edge,
+and after a reset of one edge a beat accepted at edge H is discarded. A chip that keeps release 1.3 must hold
+``rst_n`` low for at least two clock edges. In release 1.3's simulations ``rst_n`` was held low for 6 to 16 cycles,
+and one reset of one edge, simulated on a copy of the testbench, showed ``w_ready`` at 1 in the cycle before edge H.
+Release 1.4's simulations applied
+@@FIGURE: reset lengths applied by release 1.4's bench, and its one-edge reset if any, with the result@@.
 
 Scan
 ----
@@ -306,7 +344,8 @@ by its earliest. Each flip-flop shifts from the QN output of the one before, so 
 ``scan_out`` is inverted when the chain length is odd. In release 1.3 the chains hold 837 or 838 of the 13,404
 flip-flops, and the project's scan check shifted through every chain on the hand-off database (the release run of
 e7518bf). Release 1.0 ran each band west to east in columns, branch after branch, and entered and left a branch at
-any flip-flop.
+any flip-flop. Release 1.4 adds no flip-flop and keeps the chains, and on its hand-off database the scan check gave
+@@FIGURE: scan check result on release 1.4's hand-off database, release run@@.
 
 Power
 -----
@@ -321,6 +360,7 @@ The feed points are written into the sign-off power configuration (``signoff/ubr
 ``scripts/power_sources.py`` (``make power-sources``) from the power grid database, and ``make signoff`` first
 checks that the committed points still match the grid. Release 1.3's sign-off (the release run of e7518bf) used 190
 VDD and 190 VSS feed points and read a worst drop of 1.06% (7.4 mV) on VDD, an estimate for the reason given below.
+Release 1.4's sign-off read @@FIGURE: worst static IR drop and its rail, release 1.4's release run@@.
 A chip grid at other positions needs the analysis run again with its own crossings.
 
 Routing
@@ -346,10 +386,12 @@ estimates.
      - the typical SRAM views
    * - The Liberty views at SS and FF, which load the same typical SRAM view
      - the typical SRAM views
-   * - Power, 81.3 mW over the workload run in release 1.3 (the release run of e7518bf), 43.2 mW of it in the macros
+   * - Power, @@FIGURE: total power and power in the macros over the workload run, release 1.4's release run@@
+       in release 1.4, and 81.3 mW in release 1.3 (the release run of e7518bf), 43.2 mW of it in the macros
        (83.6 mW in release 1.0)
      - the typical SRAM views and the stated macro power
-   * - Static IR drop, 1.06% on the worst rail in release 1.3 (the release run of e7518bf), as in release 1.0
+   * - Static IR drop, @@FIGURE: worst rail drop, release 1.4's release run@@ in release 1.4, and 1.06% on the
+       worst rail in release 1.3 (the release run of e7518bf), as in release 1.0
      - the stated macro power of 3 mW per staging and 2 mW per table SRAM
 
 Sign-off took the SRAMs as black boxes by their LEF pins, since the GDS holds no layout for them.

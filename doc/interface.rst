@@ -41,7 +41,8 @@ Ports
      - out
      - 1
      - west
-     - The block accepts the offered beat. Driven from a register.
+     - The block accepts the offered beat. Driven from a register, ANDed with the inverse of the west register of
+       ``rst_n``.
    * - ``e_sym_valid``
      - out
      - 1
@@ -88,13 +89,13 @@ Transfers
 
 A beat, a symbol word or a report is transferred on a rising edge of ``clk`` at which its valid and the matching
 ready are both 1. A symbol word and a report can be transferred on the same edge. Once a valid is raised, the data
-is held and the valid stays high until the transfer.
+is held and the valid stays high until the transfer or until a reset takes it down (Reset).
 
 ``e_ready`` must be driven independently of ``e_sym_valid`` and ``e_rpt_valid``. The decoder must never wait for
 either valid before it raises ``e_ready``, because the block advances its whole pipeline only while the registered
-``e_ready`` is high, so an empty output would never fill. The top module carries an assertion of this rule: it
-fails when ``e_ready`` stays low for 1,024 consecutive cycles while both valids are low. Chip integration should
-keep that assertion enabled in its own simulations. The assertion counts only cycles outside reset.
+``e_ready`` is high, so an empty output would never fill. The top module carries an assertion of this rule: it fails
+when ``e_ready`` stays low for 1,024 consecutive cycles while both valids are low. Chip integration should keep that
+assertion enabled in its own simulations. The assertion counts only cycles in which the internal reset is 0.
 
 ``e_ready`` is registered at the east edge. When ``e_ready`` is low at edge k, every pipeline, context and loop
 register of the block holds its value at edge k + 1 and after, until the edge after ``e_ready`` is seen high
@@ -450,40 +451,53 @@ queue and every valid bit. It keeps the modem table, the profiles and the loop g
 registers. A reset while ``e_ready`` is low clears the frozen registers too, because the internal reset opens every
 clock gate.
 
-``rst_n`` passes through two registers, the first at the west edge. Edge L is the first edge at which ``rst_n`` is
-sampled low, and edge H the first edge after it at which ``rst_n`` is sampled high. A signal that rises at edge k is
-1 in the cycle after edge k, so a transfer that needs it can take place at edge k + 1 at the earliest. The internal
-reset rises at edge L + 1 and falls at edge H + 1. ``w_ready``, ``e_sym_valid`` and ``e_rpt_valid`` are 0 from edge
-L + 1, which is the second edge at which ``rst_n`` is sampled low. A beat transferred at edge L + 1 is discarded,
-because reset clears the input queue at that edge. The reset source must hold ``rst_n`` low for at least two clock
-edges, so that H is at least L + 2.
+Edge L is the first edge at which ``rst_n`` is sampled low, and edge H the first edge after it at which ``rst_n`` is
+sampled high. A signal that rises at edge k is 1 in the cycle after edge k, so a transfer that needs it can take
+place at edge k + 1 at the earliest. ``rst_n`` passes through two registers. The first, at the west edge, rises at
+edge L and falls at edge H. The second holds the internal reset, which rises at edge L + 1 and falls at edge H + 1.
+The input and output queues are cleared at every edge from L + 1 to H + 1, and the rest of the control state at
+every edge from L + 2 to H + 1.
 
-``w_ready`` rises at exactly edge H + 1 after every reset. Its register is loaded with 1 at that edge whatever the
-input queue, the parser and ``e_ready`` hold, because the internal reset is still 1 and the west register of
-``rst_n`` is already 0.
+``w_ready``, ``e_sym_valid`` and ``e_rpt_valid`` are 0 in every cycle from edge L to edge H + 1. Each is held at 0
+while the west register is 1. In the cycle after edge H the register behind ``w_ready`` still holds the 0 loaded at
+edge H, and the output queues are empty. No transfer therefore takes place on any port at any edge from L + 1 to
+H + 1. This holds for a reset of any length, down to a single edge (H = L + 1).
+
+A transfer at edge L completes before the block sees the reset and belongs to the traffic before it. A beat
+accepted at edge L is cut with its burst or packet like any other beat in flight, and a symbol word or report
+transferred at edge L has been delivered. A word that is offered and not taken at edge L is withdrawn without a
+transfer and is lost.
+
+``w_ready`` rises at exactly edge H + 1 after every reset, and the first beat is accepted at edge H + 2. The
+register behind ``w_ready`` is loaded with 1 at edge H + 1 whatever the input queue, the parser and ``e_ready``
+hold, because the internal reset is still 1 and the west register is already 0. A beat offered in the first cycle
+after reset waits for ``w_ready`` and is accepted at edge H + 2. ``e_sym_valid`` and ``e_rpt_valid`` stay 0 after
+reset until new traffic gives a symbol word or a report.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 46 20
+   :widths: 28 28 26 18
 
    * - Reset
      - ``w_ready``
+     - ``e_sym_valid``, ``e_rpt_valid``
      - First beat accepted
    * - Power-up, ``rst_n`` low from the first edge
-     - Unknown until edge L + 1, 0 from edge L + 1, rises at edge H + 1.
+     - Unknown before edge L, 0 from edge L, rises at edge H + 1.
+     - Unknown before edge L, 0 from edge L.
      - Edge H + 2
    * - In mid-traffic with ``e_ready`` high
-     - 0 from edge L + 1, rises at edge H + 1.
+     - 0 from edge L, rises at edge H + 1.
+     - 0 from edge L.
      - Edge H + 2
    * - While ``e_ready`` is low and the block is frozen
-     - 0 from edge L + 1, rises at edge H + 1.
+     - 0 from edge L, rises at edge H + 1.
+     - 0 from edge L.
      - Edge H + 2
-
-A beat offered in the first cycle after reset simply waits for ``w_ready`` and is accepted at edge H + 2.
-
-A reset of one edge (H = L + 1) does not meet the requirement on the reset source. ``w_ready`` then keeps its value
-from normal operation until edge H, so a beat can be transferred at edge H, after ``rst_n`` is already sampled high,
-and that beat is discarded. The block does not detect such a reset.
+   * - One edge (H = L + 1), in any of the cases above
+     - 0 from edge L, rises at edge L + 2.
+     - 0 from edge L.
+     - Edge L + 3
 
 After reset the parser is idle. It discards beats until a packet start. No symbol word or report of a burst that
 reset cut is offered after it, and its tag can open a new burst. A continuation descriptor names no open tag and

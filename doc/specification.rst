@@ -267,7 +267,8 @@ Units and pipeline
      - Registered ready, symbol formatting, the two-entry output queue, the report queue and write-back requests.
    * - reset
      - ``ubr_reset``
-     - Registers ``rst_n`` at the west edge and distributes the internal reset.
+     - Registers ``rst_n`` at the west edge (``rst_early``) and again for the internal reset (``rst``), which it
+       distributes.
    * - clock gate
      - ``ubr_clock_gate``
      - Wraps the kit's ICGx1 cell, with its test enable on ``scan_en``.
@@ -358,11 +359,25 @@ their own valid to the enable.
 Clocks, reset and modes
 -----------------------
 
-There is one clock, ``clk``, and no asynchronous input. ``rst_n`` is registered at the west edge in ``ubr_reset`` and
-then distributed as a synchronous internal reset. Flip-flops have no asynchronous reset. Reset clears control state,
-not datapath registers, SRAM contents, profiles or loop gains, and every port refuses transfers while reset is active
-and until the internal reset has ended. The internal reset forces every clock gate open, so a reset clears the frozen
-register groups too, including a reset that arrives while ``e_ready`` is low.
+There is one clock, ``clk``, and no asynchronous input. Flip-flops have no asynchronous reset. ``rst_n`` is
+registered at the west edge in ``ubr_reset`` by ``reset_west_q``, whose output is ``rst_early``, and again by
+``reset_q``, whose output is the synchronous internal reset ``rst``. Reset clears control state, not datapath
+registers, SRAM contents, profiles or loop gains. The west input queue and the east output queues are reset by
+``rst_early | rst``, so they are cleared one edge before the rest of the control state. The internal reset forces
+every clock gate open, so a reset clears the frozen register groups too, including a reset that arrives while
+``e_ready`` is low.
+
+No port makes a transfer while the logic behind it is in reset. The top module ANDs ``w_ready``, ``e_sym_valid`` and
+``e_rpt_valid`` with the inverse of ``rst_early``, after the handshake logic of ``ubr_ingress`` and ``ubr_egress``,
+so all three are 0 from the edge at which ``rst_n`` is first sampled low until the internal reset has ended, for a
+reset of any length down to one edge. The internal pushes and pops of the queues are not gated, and they make no
+difference, because the queues are cleared at the next edge whatever they pushed or popped. The edges are given in
+the interface document (Reset).
+
+This is release 1.4's behaviour. In release 1.3 the three handshakes were not gated. A beat could then be transferred
+at the edge after edge L and discarded, a word could leave at that edge from a queue cleared at the same edge, and a
+reset of one edge could lose a beat transferred at edge H, so the reset source had to hold ``rst_n`` low for at
+least two edges.
 
 .. list-table::
    :header-rows: 1
@@ -505,17 +520,17 @@ The Python model is the reference for every symbol and report. Its unit tests ch
 rules, and its case generator writes the bench's cases, each a west stream with the symbols and reports that it must
 give. The self-checking testbench drives ``ubr`` as the upstream source and as the decoder. In every run it checks
 each symbol word and done report against the model, per tag and in order, and the error reports in stream order. It
-also checks the port rules of the interface document. In every reset that it applies, ``w_ready``, ``e_sym_valid``
-and ``e_rpt_valid`` must be 0 from the second edge at which ``rst_n`` is sampled low until edge H + 1, and
-``w_ready`` must rise at exactly edge H + 1. No transfer takes place before edge H + 2, and a beat offered from the
-first cycle after reset is accepted at that edge. Each run counts the resets that it applies against the rises that
-it has checked and fails if the two differ. After every reset each word must come from traffic accepted after it,
-counted per tag since the reset. A new burst of symbol words needs a first descriptor that no earlier burst has
-used, a done report needs a burst that ended and has not been reported, and an error report needs a descriptor that
-no earlier error report has used. No control output may be unknown after reset, an offered word holds until it is
-taken, nothing is offered before the first beat, no new output appears once ``e_ready`` has been low for eight
-cycles, and at most two beats are accepted after the block has stopped. Its own ``e_ready`` must never stay low for
-1,024 cycles while both valids are low, and a watchdog fails a run that makes no transfer for 3,000 cycles.
+also checks the port rules of the interface document. In every reset that it applies, ``w_ready``, ``e_sym_valid`` and
+``e_rpt_valid`` must be 0 in every cycle from edge L to edge H + 1 (from edge L + 1 in release 1.3's bench), and
+``w_ready`` must rise at exactly edge H + 1. No transfer takes place from edge L + 1 to edge H + 1, and a beat offered
+from the first cycle after reset is accepted at edge H + 2. Each run counts the resets that it applies against the
+rises that it has checked and fails if the two differ. After every reset each word must come from traffic accepted
+after it, counted per tag since the reset. A new burst of symbol words needs a first descriptor that no earlier burst
+has used, a done report needs a burst that ended and has not been reported, and an error report needs a descriptor
+that no earlier error report has used. No control output may be unknown after reset, an offered word holds until it is
+taken, nothing is offered before the first beat, no new output appears once ``e_ready`` has been low for eight cycles,
+and at most two beats are accepted after the block has stopped. Its own ``e_ready`` must never stay low for 1,024
+cycles while both valids are low, and a watchdog fails a run that makes no transfer for 3,000 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -584,3 +599,71 @@ symbol. The utilization, SLVT and floorplan checks hold the layout to the 54% st
 ceiling of the placed and routed block, the 32% SLVT share, the pin sides, the macro placement and orientation, the
 table channels, the routing layers and the scan connections. ``make check-fails`` runs each check on a planted bad
 input and requires it to fail for that reason.
+
+Releases
+--------
+
+Release 1.3 is the last base-layer release, built by the flow from ``rtl/``. Release 1.4 is a functional change on
+release 1.3's routed database, the reset gating of the port handshakes (Clocks, reset and modes). It adds no
+flip-flop. Its RTL is ``rtl/`` with ``eco/rtl.patch`` applied, and the next base-layer release folds that patch into
+``rtl/``.
+
+Making a change to a released layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rtl/``, ``tb/`` and the flow stay as release 1.3 has them, so that make rebuilds release 1.3's final database.
+Every RTL and bench change is a patch in ``eco/`` that make applies to copies, and the change to the layout is a
+script that runs on release 1.3's final database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Make target
+     - Work
+   * - ``eco-sources``
+     - Copies ``rtl/`` and ``tb/`` to ``build/eco/source/`` and applies ``eco/rtl.patch`` and ``eco/tb.patch`` to the
+       copies.
+   * - ``eco-synth``
+     - Synthesizes the patched RTL with the base synthesis script and settings, for the checks of the synthesized
+       netlist.
+   * - ``eco-start``
+     - Rebuilds release 1.3's final database and requires its hand-off files to have the checksums that the run
+       record Release 1.3 lists (Hand-off files).
+   * - ``eco-layout``
+     - Runs ``eco/edit.tcl`` on that database, then ``eco/route.tcl`` in fresh sessions, and writes the database, DEF
+       and GDS to ``build/eco/final/``.
+   * - ``eco-gate``
+     - Times release 1.3's and the changed database in both modes at SS and FF and compares them endpoint by endpoint
+       against the margins that release 1.3 keeps.
+   * - ``eco-port-paths``
+     - Reports the worst setup at SS and hold at FF of the paths through each new gate.
+
+``eco/edit.tcl`` finds the port buffer of ``w_ready``, ``e_sym_valid`` and ``e_rpt_valid`` from the port, and places
+an AND2x2 gate beside it between the handshake's driver and the buffer. The other input of each gate comes from one
+INVx3 of ``rst_early`` for each die side, placed beside its tap on a net that carries ``rst_early`` through buffers
+only, so that the tapped net gains only a short stub. A new connection longer than 100 um gets a BUFx4 halfway
+along it, because the wire alone breaks the 320 ps slew limit at its far end. The new cells take the place of
+fillers, and the rows are filled again. The script stops if a cell other than a removed filler has moved or changed,
+if it adds a flip-flop, or if it adds more than eight cells. The changed nets get an incremental global route.
+Detailed routing runs in a fresh session from the edited database, and a stop on DRT-1231 starts another, up to
+three sessions.
+
+Only the net ``rst_early`` carries ``rst_early``, and it runs between the west reset register and the second reset
+register in the north-west of the die, because the east queues take ``rst_early | rst``, which is formed there. The
+east gates' inverse of ``rst_early`` therefore crosses the die, about 236 um from the tap to the east port buffers,
+with one repeater halfway. The ``e_rpt_valid`` driver stands 125 um from its port buffer and gets a repeater as well.
+The edit adds seven cells: three AND2x2 gates, two INVx3 inverters and two BUFx4 repeaters.
+
+The change has its own sign-off configuration, ``signoff/ubr_eco.toml``. It includes the same limits and power
+settings as the base configuration, reads the patched sources, and plants the same two faults, each in ``rtl/`` or
+``tb/`` with the copies made again. Its ``[frozen]`` table holds the ports, pins, pin order, outline, clock tree and
+placement to release 1.3's final database. The fillers that the new cells replace need no exception, because the
+placement item counts no filler. ``make
+signoff`` builds release 1.3's layout, checks its checksums, makes the change, runs the sign-off command
+with this configuration, builds the views from ``build/eco/final/`` into ``build/eco/views/`` and runs the project's
+checks on the changed database. CI runs the bench, coverage, mutants and faults of both configurations.
+
+In release 1.4's release run the edit added the following cells and removed the following fillers:
+@@FIGURE: cells added and fillers removed, from the ECO_FUNCTION lines of the edit log@@.
+Routing took @@FIGURE: nets routed again and routing sessions used@@.

@@ -103,7 +103,7 @@ FINAL_LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 export BACKEND_INPUT BACKEND_DIR STITCH_DB CTS_GATE_LEAF_SIZE CTS_GATE_LEAF_SPAN CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_TOLERANCE CTS_PORT_TOLERANCE CTS_PORT_BRANCH_LIMIT CTS_SINK_SLEW_PS CTS_GATE_QUANTILE CTS_GATE_TOLERANCE CTS_GATE_MOVE_SPAN CTS_GATE_MOVE_LOADS CTS_SRAM_ADVANCE_PS CTS_HANG_SEGMENT_UM
 export SETUP_MARGIN_PS HOLD_MARGIN_PS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_SLEW_MARGIN_PCT ECO_SPEF REPAIR_SETUP_ITERATIONS GROUTE_ADJUSTMENT GROUTE_MIN_SETUP_PS SHIFT_SDC
-export POWER_RECOVERY_PCT POWER_RECOVERY_MARGIN_PS HANDOFF_DB
+export POWER_RECOVERY_PCT POWER_RECOVERY_MARGIN_PS HANDOFF_DB VIEWS_DIR
 
 # save_image renders without a display
 BACKEND_ENV = OUT_DIR=$(abspath $(BACKEND_DIR)) QT_QPA_PLATFORM=offscreen
@@ -611,17 +611,12 @@ check-margins-fails: $(MARGIN_DIR)/done
 	$(call expect_failure,$(CHECK_DIR)/margins_bad.out,FAIL.*func_hold_FF_ps 3.000, \
 	  $(PYTHON) scripts/check_margins.py --timing $(CHECK_DIR)/margins_bad $(margin_args))
 
-ifneq ($(METAL_ECO_ROWS),0)
-# Gate of the metal-only change, run in a working build before any record
-# or release run: the final database (the start) and the hand-off database
-# each extracted, timed in both modes at SS and FF and their clocks
-# reported at SS, TT and FF, one session each; then compared endpoint by
-# endpoint, with the clock arrival at every sink of the clock nets that
-# lost a load, against the margins that a metal-only release must keep
-GATE_DIR = $(BACKEND_DIR)/gate
+# The gate of a change to the final database, run in a working build
+# before any record or release run: one database extracted, timed in both
+# modes at SS and FF and its clocks reported at SS, TT and FF, one session
+# each, into GATE_DIR/side, with the clock arrival at every sink of
+# GATE_SINK_NETS
 GATE_THREADS ?= 4
-GATE_SINK_NETS ?= delaynet_62_clk clknet_leaf_44_clk
-.PHONY: metal-eco-gate
 GATE_INPUTS = $(VIEW_LIBS) flow/gate_extract.tcl flow/metal_eco_gate.tcl flow/clock_report.tcl $(BACKEND_SCRIPTS)
 # $(call gate_side,side,database)
 gate_run = $(BACKEND_ENV) /usr/bin/time -v -o $(GATE_DIR)/$(1)/$(2).time \
@@ -645,6 +640,23 @@ define gate_side
 	touch $(GATE_DIR)/$(1)/done
 endef
 
+
+# mask layers of the hand-off gds that differ from the final stage's
+.PHONY: mask-diff
+mask-diff: $(FINAL_DIR)/ubr.gds $(HANDOFF_DIR)/ubr.gds scripts/mask_diff.py
+	$(PYTHON_EXE) scripts/mask_diff.py --before $(FINAL_DIR)/ubr.gds --after $(HANDOFF_DIR)/ubr.gds \
+	  --layer-names $(PLATFORM_DIR)/KLayout/asap7.lyp --threads $(NUM_THREADS) | tee $(HANDOFF_DIR)/mask_diff.txt
+
+
+ifneq ($(METAL_ECO_ROWS),0)
+# Gate of the metal-only change: the final database (the start) and the
+# hand-off database compared endpoint by endpoint, with the clock arrival
+# at every sink of the clock nets that lost a load, against the margins
+# that a metal-only release must keep
+GATE_DIR = $(BACKEND_DIR)/gate
+GATE_SINK_NETS ?= delaynet_62_clk clknet_leaf_44_clk
+.PHONY: metal-eco-gate
+
 $(GATE_DIR)/start/done: $(FINAL_DIR)/ubr.odb $(GATE_INPUTS)
 	$(call gate_side,start,$(FINAL_DIR)/ubr.odb)
 
@@ -654,12 +666,6 @@ $(GATE_DIR)/handoff/done: $(HANDOFF_DB) $(GATE_INPUTS)
 metal-eco-gate: $(GATE_DIR)/start/done $(GATE_DIR)/handoff/done scripts/metal_eco_gate.py
 	$(PYTHON) scripts/metal_eco_gate.py --before $(GATE_DIR)/start --after $(GATE_DIR)/handoff \
 	  --nets $(METAL_ECO_DIR)/nets.tsv --out $(GATE_DIR)/gate.rst --moved $(GATE_DIR)/moved.tsv
-
-# mask layers of the hand-off gds that differ from the final stage's
-.PHONY: mask-diff
-mask-diff: $(FINAL_DIR)/ubr.gds $(HANDOFF_DIR)/ubr.gds scripts/mask_diff.py
-	$(PYTHON_EXE) scripts/mask_diff.py --before $(FINAL_DIR)/ubr.gds --after $(HANDOFF_DIR)/ubr.gds \
-	  --layer-names $(PLATFORM_DIR)/KLayout/asap7.lyp --threads $(NUM_THREADS) | tee $(HANDOFF_DIR)/mask_diff.txt
 
 # the gate on a bad input: the hand-off side with one func hold endpoint
 # at FF put 2 ps under the margin must fail on that margin

@@ -6,7 +6,9 @@ CHECK_DB ?= $(PLACE_DB)
 SCAN_CHECK_DB ?= $(STITCH_DB)
 CHECK_CASE ?= tests/cases/workload
 MACRO_MODELS := tb/models/fakeram_256x64.v tb/models/fakeram7_2048x39.v
-RTL_BENCH_ARGS := --icg scripts/icg_model.v --models $(MACRO_MODELS) --case $(CHECK_CASE)
+# the design whose RTL the reset and latency checks simulate
+DESIGN_JSON ?= design.json
+RTL_BENCH_ARGS = --design $(DESIGN_JSON) --icg scripts/icg_model.v --models $(MACRO_MODELS) --case $(CHECK_CASE)
 ODB_PYTHON := openroad -exit -no_init -no_splash -python
 
 .PHONY: scan-stitch checks check-scan check-reset-x check-utilization check-slvt check-latency check-floorplan

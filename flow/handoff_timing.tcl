@@ -7,7 +7,7 @@ set corner $::env(TIMING_CORNER)
 read_db $::env(HANDOFF_DB)
 read_one_corner $corner
 read_func_sdc_after_tree
-read_spef $::env(BACKEND_DIR)/views/ubr_$corner.spef
+read_spef $::env(VIEWS_DIR)/ubr_$corner.spef
 report_stage_timing handoff_$corner
 report_stage_paths handoff_$corner
 report_clock_skew -digits 1

@@ -1,7 +1,7 @@
 source $::env(FLOW_HOME_DIR)/backend.tcl
 
 read_db $::env(HANDOFF_DB)
-set views $::env(BACKEND_DIR)/views
+set views $::env(VIEWS_DIR)
 write_abstract_lef -bloat_occupied_layers $views/ubr.lef
 
 # the netlist without fill and taps, which have no logic

@@ -8,8 +8,8 @@ read_db $::env(HANDOFF_DB)
 read_one_corner $corner
 set ::clock_tree_built 1
 read_sdc_strict $::env(VIEW_SDC)
-read_spef $::env(BACKEND_DIR)/views/ubr_$corner.spef
+read_spef $::env(VIEWS_DIR)/ubr_$corner.spef
 
 # the model carries the tree's own latency, not a source latency
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ubr_$corner -cell_name ubr $::env(BACKEND_DIR)/views/ubr_$corner.lib
+write_timing_model -library_name ubr_$corner -cell_name ubr $::env(VIEWS_DIR)/ubr_$corner.lib

@@ -8,7 +8,7 @@ set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set constraints $::env(VIEW_CONSTRAINTS)
 set database $::env(HANDOFF_DB)
-set parasitics $::env(BACKEND_DIR)/views/ubr_$corner.spef
+set parasitics $::env(VIEWS_DIR)/ubr_$corner.spef
 set view $::env(VIEW_SDC_FILE)
 read_db $database
 suppress_message STA 1212

@@ -3,7 +3,7 @@ source $::env(FLOW_HOME_DIR)/backend.tcl
 set side $::env(CHECK_SIDE)
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
-set parasitics $::env(BACKEND_DIR)/views/ubr_$corner.spef
+set parasitics $::env(VIEWS_DIR)/ubr_$corner.spef
 set reference $::env(CHECK_SLACKS)
 set tolerance_ps 0.01
 
@@ -103,7 +103,7 @@ suppress_msg 1212
 foreach lib [view_libs $corner] {
   read_liberty $lib
 }
-read_verilog $::env(BACKEND_DIR)/views/ubr.v
+read_verilog $::env(VIEWS_DIR)/ubr.v
 link_design ubr
 if {[catch {read_sdc_strict $view} message]} {
   fail "$view does not read: $message"

@@ -7,6 +7,6 @@ read_db $::env(HANDOFF_DB)
 # parasitics are the same extraction
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set views $::env(BACKEND_DIR)/views
+set views $::env(VIEWS_DIR)
 write_spef $views/ubr_SS.spef
 file copy -force $views/ubr_SS.spef $views/ubr_FF.spef

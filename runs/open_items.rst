@@ -75,6 +75,15 @@ and a copy whose ``w_ready`` rises at edge H + 2, which the earlier bench passed
 Reset checks). In the record run of c537967 they passed on the RTL (bench, 15 of 15) and on both netlists
 (gatesim, 24 of 24).
 
+Release 1.4
+~~~~~~~~~~~
+
+In release 1.3 a reset of one edge let a beat be accepted at edge H and then dropped (run record Reset checks,
+One-edge reset). Release 1.4 holds ``w_ready``, ``e_sym_valid`` and ``e_rpt_valid`` at 0 while the west register of
+``rst_n`` is 1, so no port makes a transfer from the edge after ``rst_n`` is first sampled low until the internal
+reset has ended, whatever the length of the reset. The interface document (Reset) no longer asks for two low edges. The bench's reset of one edge gave
+@@FIGURE: bench run with a reset of one edge, on the RTL and the netlists, and its result@@.
+
 Release 1.3
 ~~~~~~~~~~~
 
@@ -138,16 +147,6 @@ in its first timing-driven iteration, which removes the synthesis buffers. Remov
 placement to 5.3 minutes, but it cost 4.1 ps of setup and 440 hold buffers at global route. Moving the timing-driven
 iterations did not make the pass faster. Neither change is taken (``ci_time.rst``). The model's unit tests (about
 50 s) now run beside the flow rather than ahead of it.
-
-One-edge reset
-~~~~~~~~~~~~~~
-
-With ``rst_n`` sampled low at one edge only, ``w_ready`` keeps its value from normal operation until edge H, so a
-beat can be accepted at edge H and is then dropped, because reset clears the input queue at that edge. A probe on a
-copy of the bench failed the in-reset check (``cycle 57: in reset: w_ready 1``). The RTL is unchanged. The interface
-document (Reset) requires the reset source to hold ``rst_n`` low for at least two clock edges, and the block neither
-guards against nor detects a shorter reset. The bench applies no reset of one edge (run record Reset checks,
-One-edge reset).
 
 Thin timing margins
 ~~~~~~~~~~~~~~~~~~~
