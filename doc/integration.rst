@@ -83,7 +83,8 @@ before the SPEF and so can pick another register. In release 1.0 it picked ``u_i
 whose arrivals at SS were 0.51 ps (late) and 1.00 ps (early) later.
 
 Both modes count from the same register at each corner, with the same arrivals. Release 1.4's hand-off database
-gave @@FIGURE: reference register and its late and early arrivals at SS and FF, release 1.4's release run@@.
+gave ``u_fetch.g_ctx[6].win_tail_q[7]$_DFF_P_`` at SS, 476.0161 ps late and 413.1088 ps early, and
+``u_ingress.g_config[15].gains_set_q[7]$_DFF_P_`` at FF, 278.2225 and 242.8959 ps (the record run of 4c5413c).
 Release 1.3's hand-off database gave these (the release run of e7518bf; release 1.0's were
 ``u_staging.hold_q[34]$_DFF_P_`` at SS, 466.9586 and 404.2075 ps, and ``u_preamble.sr_valid_q[7]$_DFF_P_`` at FF,
 274.9713 and 239.8611 ps).
@@ -174,7 +175,9 @@ The layout adds an AND2 gate beside the port buffer of each of ``w_ready``, ``e_
 one inverter of the west reset register on each die side. The new cells stand where fillers stood. No flip-flop is
 added, every other cell keeps its place, the clock tree is release 1.3's, and only the nets that the change touches
 are routed again. The mask layers that differ from release 1.3's GDS are
-@@FIGURE: mask layers that differ from release 1.3's GDS (make mask-diff), release 1.4's release run@@,
+17 of the 39 (``make mask-diff``, the record run of 4c5413c): GCut, Active, LIG, LISD, SDT and V0 under the new
+cells, and M1 to M6 with V1 to V5. V6, M7, the pins and labels, the gate, well, select and threshold-voltage layers
+are unchanged,
 and the chip must take those layers anew.
 
 The hand-off files are in ``build/eco/final/`` (``ubr.odb``, ``ubr.def``, ``ubr.gds`` and ``sha256.txt``) and
@@ -232,9 +235,10 @@ carry that insertion as the ``min_clock_tree_path`` and ``max_clock_tree_path`` 
 tree must deliver ``clk`` to the pin earlier than to its own registers by the block's insertion, so that the block's
 registers are clocked with the chip's. Otherwise the hold checks at the block's inputs grow by the insertion.
 
-Release 1.4 keeps release 1.3's clock tree. Its views give
-@@FIGURE: clock latency, spread at SS, largest port register offset at SS and FF and largest clock pin slew at TT, release 1.4's release run@@.
-Release 1.3's views gave these clock figures (the release run of e7518bf).
+Release 1.4 keeps release 1.3's clock tree, and its views give the same clock figures to 0.1 ps (the record run
+of 4c5413c): mean insertion 444.6 ps at SS (406.7 to 467.7 ps), register spread 61.0 ps at SS, port registers
+within 24.9 ps of the mean at SS and 21.2 ps at FF, and a largest clock pin slew of 55.3 ps at TT. Release 1.3's
+views gave these clock figures (the release run of e7518bf).
 
 .. list-table::
    :header-rows: 1
@@ -271,8 +275,32 @@ pin before detailed placement (in release 1.0 the ``e_ready`` buffer stands 1.9 
 is not timed as data in either mode.
 
 In release 1.4 the ``w_ready``, ``e_sym_valid`` and ``e_rpt_valid`` outputs each pass one AND2 gate ahead of their
-port buffer, with the same 390 ps budget. The worst slacks of the paths through the gates are
-@@FIGURE: worst setup slack at SS and hold slack at FF through each new gate, from the driver and from rst_early (make eco-port-paths), release 1.4's release run@@.
+port buffer, with the same 390 ps budget. The worst slacks of the paths through the gates, from the handshake's register and from the west reset register,
+are these (``make eco-port-paths``, the record run of 4c5413c).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Setup at SS, from the register
+     - Setup at SS, from ``rst_early``
+     - Hold at FF, from the register
+     - Hold at FF, from ``rst_early``
+   * - ``w_ready``
+     - +367.72 ps
+     - +253.43 ps
+     - +73.16 ps
+     - +124.32 ps
+   * - ``e_sym_valid``
+     - +207.77 ps
+     - +103.99 ps
+     - +147.03 ps
+     - +208.18 ps
+   * - ``e_rpt_valid``
+     - +100.87 ps
+     - +104.05 ps
+     - +146.40 ps
+     - +208.19 ps
 
 The decoder's ``e_ready`` must never wait for a valid before it is raised (interface document, Transfers). The
 block advances only while its registered ready is high, so a decoder that waits hangs it. The top module carries
@@ -322,8 +350,9 @@ is accepted at edge L + 1 and discarded, a word can leave at edge L + 1 from a q
 and after a reset of one edge a beat accepted at edge H is discarded. A chip that keeps release 1.3 must hold
 ``rst_n`` low for at least two clock edges. In release 1.3's simulations ``rst_n`` was held low for 6 to 16 cycles,
 and one reset of one edge, simulated on a copy of the testbench, showed ``w_ready`` at 1 in the cycle before edge H.
-Release 1.4's simulations applied
-@@FIGURE: reset lengths applied by release 1.4's bench, and its one-edge reset if any, with the result@@.
+Release 1.4's bench applies resets of one edge (a power-up reset in ``config``, and every reset of the
+``reset_one_edge`` pass) besides the several-edge resets of the other runs, and every run passed on the patched RTL and on both
+netlists in the record run of 4c5413c.
 
 Scan
 ----
@@ -360,7 +389,7 @@ The feed points are written into the sign-off power configuration (``signoff/ubr
 ``scripts/power_sources.py`` (``make power-sources``) from the power grid database, and ``make signoff`` first
 checks that the committed points still match the grid. Release 1.3's sign-off (the release run of e7518bf) used 190
 VDD and 190 VSS feed points and read a worst drop of 1.06% (7.4 mV) on VDD, an estimate for the reason given below.
-Release 1.4's sign-off read @@FIGURE: worst static IR drop and its rail, release 1.4's release run@@.
+Release 1.4's sign-off read the same worst drop, 1.06% (7.4 mV) on VDD (the record run of 4c5413c).
 A chip grid at other positions needs the analysis run again with its own crossings.
 
 Routing
@@ -386,11 +415,11 @@ estimates.
      - the typical SRAM views
    * - The Liberty views at SS and FF, which load the same typical SRAM view
      - the typical SRAM views
-   * - Power, @@FIGURE: total power and power in the macros over the workload run, release 1.4's release run@@
-       in release 1.4, and 81.3 mW in release 1.3 (the release run of e7518bf), 43.2 mW of it in the macros
+   * - Power, 81.3 mW over the workload run in release 1.4 (the record run of 4c5413c), 43.2 mW of it in the
+       macros, and 81.3 mW in release 1.3 (the release run of e7518bf), 43.2 mW of it in the macros
        (83.6 mW in release 1.0)
      - the typical SRAM views and the stated macro power
-   * - Static IR drop, @@FIGURE: worst rail drop, release 1.4's release run@@ in release 1.4, and 1.06% on the
+   * - Static IR drop, 1.06% on the worst rail in release 1.4 (the record run of 4c5413c), and 1.06% on the
        worst rail in release 1.3 (the release run of e7518bf), as in release 1.0
      - the stated macro power of 3 mW per staging and 2 mW per table SRAM
 

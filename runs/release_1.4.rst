@@ -9,7 +9,11 @@ and ``eco/tb.patch``, which make applies to copies under ``build/eco/source``, t
 ``eco/edit.tcl`` and ``eco/route.tcl`` on release 1.3's final database, and the change has its own sign-off
 configuration, ``signoff/ubr_eco.toml``.
 
-@@RUNS@@
+The change was made and judged in a working build whose stages came from release 1.3's release run, then recorded
+from a fresh clone of 4c5413c with its build seeded from that working build, ``make signoff NUM_THREADS=8
+SIGNOFF_ARGS=--record`` (@@RECTIME@@). That run gave ``SIGNOFF PASS`` with ``signoff/ubr_eco.toml`` and wrote the
+change's rows of ``signoff.csv``. The release run from a fresh clone with an empty ``build/`` has not been made, so
+release 1.4 is not released and release 1.3 stays the current release.
 
 The start
 ---------
@@ -21,7 +25,9 @@ all 12 files matched: 10 byte for byte, the two SPEF files by content without th
 stops if a file differs, and ``make eco-start-fails`` shows it failing on a record whose netlist checksum is
 changed (``ubr.v: differs``).
 
-@@START@@
+The record run's clone rebuilt the start's views with the current view scripts, which now write to the folder
+that make names, and they gave the same 12 checksums as release 1.3 (``handoff-checksums: 12 files compared, 0
+differ: PASS``).
 
 The change to the layout
 ------------------------
@@ -88,11 +94,136 @@ The 23 fillers that the new cells replaced are listed in ``build/eco/removed_fil
 configuration needs no exception for them: a first configuration that excepted the 15 fillers of the first edit
 failed with "15 frozen.except names that match no change".
 
-@@ROUTE@@
+Routing
+-------
 
-@@GATE@@
+The edit session gave the 11 changed nets an incremental global route and wrote ``build/eco/edit.odb`` (46 s). One
+routing session from that database (``eco/route.tcl``, 8 threads, 12 min 40 s, 17.2 GB) routed them with no
+DRT-1231 stop and 0 markers (``STAGE eco_function drc_markers 0``), so the new-session path did not run. ``make
+eco-rerouted`` compares the start's and the change's DEF net by net: of 88,627 nets, 11 differ, all of them the
+edit's (``build/eco/rerouted_nets.tsv``), and no other net's wiring changed.
 
-@@SIGNOFF@@
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Change
+   * - ``rst_early``
+     - gains the two inverters' inputs
+   * - ``net150``, ``net10060``, ``net132``
+     - drive the new gates (``net132`` its repeater) in place of the port buffers
+   * - ``eco_west_rst_early_n``, ``eco_east_rst_early_n``, ``eco_east_rst_early_n_repeater_out``
+     - new: the inverse of ``rst_early`` to the gates, the east one through its repeater
+   * - ``eco_w_ready_gated``, ``eco_e_sym_valid_gated``, ``eco_e_rpt_valid_gated``, ``eco_e_rpt_valid_repeater_out``
+     - new: the gates into the port buffers, and the ``e_rpt_valid`` repeater into its gate
+
+The edit ran twice in the working build with the same inputs, the second time because the start marker's content
+had changed (it now holds release 1.3's listed checksums, which do not depend on when a SPEF was written), and the
+second database's extraction equals the first's by content. ``make
+mask-diff`` lists 17 of the 39 layers of the GDS as changed: the front-end layers under the new cells (GCut, Active,
+LIG, LISD, SDT), V0 and M1 to M6 with V1 to V5. V6, M7, the gate layer, the pins and labels, the well, the
+selects and the threshold-voltage layers are equal, as is the outline.
+
+
+The gate
+--------
+
+``make eco-gate`` ran in the working build before the record run: release 1.3's final database and the changed one,
+each extracted, timed in both modes at SS and FF and their clocks reported at SS, TT and FF, one session each (4
+threads), then compared endpoint by endpoint by ``scripts/metal_eco_gate.py``. Every margin held, so no hold repair
+was made and no hold buffer was added. ``make eco-gate-fails`` puts one FF hold endpoint of the changed side under
+the margin and must fail on it.
+
+.. code-block:: text
+
+   GATE_MARGIN func_setup_SS_ps 5.34 holds
+   GATE_MARGIN func_hold_FF_ps 5.11 holds
+   GATE_MARGIN shift_hold_ps 5.11 holds
+   GATE_MARGIN clock_pin_slew_TT_ps 55.3 holds
+   GATE_MARGIN port_register_offset_ps 24.9 holds
+   metal-eco-gate: PASS, table in build/eco/gate/gate.rst
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, start (ps)
+     - Setup, change (ps)
+     - Hold, start (ps)
+     - Hold, change (ps)
+   * - ``func``, SS
+     - +5.35
+     - +5.34
+     - +17.87
+     - +17.87
+   * - ``func``, FF
+     - +202.00
+     - +201.57
+     - +5.11
+     - +5.11
+   * - ``shift``, SS
+     - +5039.93
+     - +5040.61
+     - +17.87
+     - +17.87
+   * - ``shift``, FF
+     - +5215.44
+     - +5215.01
+     - +5.11
+     - +5.11
+
+The clock figures did not move (clock pin slew 59.4, 55.3 and 55.5 ps at SS, TT and FF; port registers within 24.9
+ps of the mean; mean insertion 444.6 ps at SS). Of 55,222 endpoints in each of the four timings, 303 moved by more
+than 1 ps (121 in ``func`` at SS, 29 at FF). The largest moves are the three handshake outputs, whose setup slack
+at SS fell by 130 ps (``w_ready``, to +253.4 ps), 128 ps (``e_sym_valid``, to +104.0 ps) and 55 ps (``e_rpt_valid``,
+to +100.9 ps). The hold moves are mostly in the east unit (146 of the 268), on paths that ``rst_early`` now reaches
+through a longer wire; the largest loss is 2.9 ps at SS on the enable of a report buffer's clock gate
+(``u_egress.g_rpt_buffer[2].u_rpt_buffer_gate.u_icg/ENA``), far from its margin. The first edit, without the
+repeaters, passed this gate as well (setup +5.35 ps, hold +5.10 ps) but failed the slew check.
+
+
+Sign-off of the change
+----------------------
+
+The record run gave ``SIGNOFF PASS ubr_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, record``.
+Its clone stood in a folder with no locked files beside it, so the lock check had nothing to compare there; the
+working tree's ``signoff run signoff/ubr_eco.toml --only lock`` passed (2 of 2), and the release run will judge it
+again. The record check writes and does not compare with ``--record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result in the record run
+   * - ``frozen``
+     - ports, pins, pin order, outline, clock tree and placement: 0 changes each; cells added 7, moved 0, removed 0,
+       resized 0; nets rerouted 11
+   * - ``equiv``
+     - against the patched RTL's synthesis (85,225 cells): 83 of 83 outputs, 13,404 of 13,404 registers' next
+       states, clocks and resets, 512 of 512 macro inputs, with ``scan_en`` at 0
+   * - ``rtl``
+     - against the patched RTL: 83 of 83 outputs, 13,092 of 13,404 registers' next states proved, the other 312
+       compare points (carrier loop products) on 64 random runs of 20,000 cycles with 0 differences
+   * - ``bench``, ``gatesim``
+     - 15 of 15 bench items on the patched RTL; every run on the synthesized and the final netlist from three random
+       starts and from all ones (24 of 24)
+   * - ``coverage``, ``mutants``
+     - 99.6% of lines and 97.7% of branches; 28 of 30 mutants caught (93.3%) and 18 of 20 in control (90%), the
+       survivors the same as release 1.3's
+   * - ``faults``
+     - both planted faults caught through ``make eco-sources``
+   * - timing
+     - ``func`` setup +5.339 ps at SS, hold +5.105 ps at FF and +17.870 ps at SS; ``shift`` setup +5.040 ns at SS,
+       hold +5.105 ps; 55,222 endpoints timed; clock skew 61.0 ps, port skew 24.9 ps, latency 444.6 ps at SS, clock
+       pin slew 55.3 ps
+   * - electrical, routing, drc, lvs, ir
+     - every pin within the slew limit; 0 router violations; 0 DRC violations; LVS 7 of 7; IR drop 1.06%
+   * - power
+     - 81.298 mW over the workload (43.212 in the macros, clock network 6.700)
+
+The first edit's sign-off run in the working build had failed two checks: ``electrical`` on the slew at the far
+end of the east wire (above) and ``frozen`` on the excepted fillers, which the configuration no longer lists.
+
 
 The bench
 ---------
@@ -143,4 +274,18 @@ runs.
 Not exercised
 -------------
 
-@@NOT@@
+- No routing session stopped on DRT-1231, so the new-session path of ``eco/route.tcl`` has not run on this change;
+  it is release 1.3's path, which ran only on a scripted stop.
+- The east gates take ``rst_early`` over a new wire that crosses the die (236 um with one repeater), because no net
+  carries ``rst_early`` alone near the east port buffers. The plan had assumed a nearby tap. The slew and timing
+  checks pass on it (setup slack +104.0 ps at SS on ``e_sym_valid`` from ``rst_early``), but the wire is longer
+  than a plain ECO would want.
+- No hold repair was needed, so the repair that the plan allows on the changed database has not been run.
+- The ``reset`` run stops at its first pass on release 1.3's RTL, so ``reset_one_edge`` and ``reset_frozen`` were
+  seen failing there only on a scratch copy of the bench that skipped that stop.
+- Mutant 110 is caught by one reset of one case (a stale symbol of a cut burst reappears); no other test covers a
+  frozen clock gate's reset term.
+- The bench prints how many of its resets were one edge long but does not check that count against the runs' plan.
+- No detailed-placement legalizer ran: each new cell goes into a run of abutting fillers on its row's site grid, and
+  ``check_placement`` in the edit session and the sign-off command's placement and frozen checks judged the result.
+

@@ -49,3 +49,21 @@ fails = "bench"
 patch = "tests/faults/integrator_stage_ignores_ready.patch"
 build = "make eco-sources"
 fails = "bench"
+
+# the change's own targets: at most eight cells for the function, and no
+# start cell moved, resized or removed
+[[goal]]
+figure = "cells_added"
+max = 8
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0

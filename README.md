@@ -8,6 +8,13 @@ and one report per burst east to the Reed-Solomon decoder. It is one flat block 
 
 ![Routed block of release 1.3 (e7518bf): staging SRAMs on the west edge, table SRAMs in the north-east corner, M7 straps over all](runs/routed_1.3.png)
 
+Release 1.4, a functional change on release 1.3's layout, is made and recorded but not yet released: no port
+accepts or offers a transfer while the west reset register is set, for a reset of any length from one edge. Its
+record run (fresh clone of 4c5413c, build seeded with the working build's stage outputs, `make signoff
+NUM_THREADS=8 SIGNOFF_ARGS=--record`) gave `SIGNOFF PASS` with `signoff/ubr_eco.toml`, the frozen check included,
+and the release run from an empty build has not been made, so release 1.3 stays the current release
+(`runs/release_1.4.rst`).
+
 ## Targets and results
 
 Figures come from release 1.3 (fresh clone of e7518bf, `make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release`, 22:49 on 2026-12-22 to 01:24 on 2026-12-23).
@@ -36,18 +43,16 @@ of this level.
 
 | Release | Commit | Change | Release run |
 |---|---|---|---|
+| 1.4 | not yet tagged (record run of 4c5413c) | functional ECO on release 1.3's layout: no port handshake while the west reset register is set | not yet made; the record run gave `SIGNOFF PASS`, 29 passed with the frozen check |
 | 1.3 | e7518bf (tag `v1.3`) | base layers: the tree step removes unloaded clock drivers; ECO rounds route in new sessions; repeatable hand-off files | `SIGNOFF PASS`, 30 passed, record within 2%, every project check passed, 2 h 35 min |
 | 1.2 | ea0e586 (tag `v1.2`) | metal only: two unloaded clock buffers tied off | `SIGNOFF PASS`, 31 passed with the frozen check, 2 h 37 min |
 | 1.1 | 4da1e39 (tag `v1.1`) | power and area recovery | `SIGNOFF PASS`, 30 passed, 2 h 0 min |
 | 1.0 | c34f27a (tag `v1.0`) | first release | `SIGNOFF PASS`, 30 passed, 3 h 23 min |
 
-Release 1.3 rebuilds the clock tree and every stage after it, so it changes every mask layer, and the sign-off
-command's frozen check stands not applicable: the configuration freezes nothing, because the base layers change by
-design. Its hand-off is the final stage's folder
-`build/flow/final/`, since the committed metal-only change list `flow/metal_eco_changes.tsv` is empty. Two builds of
-one commit at one thread count give the same hand-off files byte for byte, the SPEF apart from its `*DATE` line
-(`make handoff-checksums`). Each release builds from its own tag. The records are `runs/release_1.0.rst` to
-`runs/release_1.3.rst`.
+Release 1.3 rebuilt the clock tree and every stage after it, so its frozen check stands not applicable; release
+1.4 freezes ports, pins, outline, clock tree and placement against it. Two builds of one commit at one thread count
+give the same hand-off files byte for byte, the SPEF apart from its `*DATE` line (`make handoff-checksums`). Each
+release builds from its own tag. The records are `runs/release_1.0.rst` to `runs/release_1.4.rst`.
 
 ## Closed and open
 
@@ -55,13 +60,17 @@ Closed items and every open item with its record are in `runs/open_items.rst`; `
 decided something, and `doc/design_review.rst` each review finding with the run that covers it. Closed in release
 1.3: no clock driver without a load, hand-off files that repeat byte for byte, ECO routing in new sessions, the
 edge of `w_ready` after reset with the cut-burst check burst by burst, and the margins checked on the released files
-(`runs/release_1.3.rst`). Open:
+(`runs/release_1.3.rst`). Closed by release 1.4's change (recorded, not yet released): a reset of one edge no
+longer loses a beat, and no port makes a transfer at any edge from L + 1 to H + 1 (`runs/release_1.4.rst`). Open:
 
 - The `func` margins are thin: setup +5.35 ps at SS and hold +5.11 ps at FF against +5 ps (`runs/release_1.3.rst`).
 - Power outside the macros is 38.09 mW against the aim of 36.4 mW (`runs/power_recovery.rst`).
 - Clock pin slew at TT is 55.3 ps against the limit of 60 ps.
 - The DRT-1231 new-session path ran only on a scripted stop; no round has stopped on its own (`runs/eco_route.rst`).
-- `rst_n` must be low for at least two edges; a one-edge reset can drop a beat (`runs/reset_checks.rst`).
+- Release 1.4's release run from an empty build is still to be made; until it passes, release 1.3 is the current
+  release and `rtl/` is its RTL (release 1.4's is `rtl/` with `eco/rtl.patch`).
+- Release 1.4's east gates take `rst_early` over a new 236 um wire with one repeater, since no net carries it near
+  the east port buffers (`runs/release_1.4.rst`).
 - The block has 88,129 placed cells against the planned 52,000 (`runs/first_synthesis.rst`).
 - CI time, the remaining mutants, per-stage registers, the 64-QAM acquisition limit, typical-only SRAM views and
   the DRC deck's 115 of 575 windows (`runs/open_items.rst`).
@@ -70,15 +79,18 @@ edge of `w_ready` after reset with the cut-burst check burst by burst, and the m
 
 The tools are the machine's `signoff` command (the project's sign-off), OpenROAD, Yosys with `read_slang`,
 Verilator, Icarus Verilog, KLayout and Python 3 with NumPy and pytest, and the ASAP7 kit of the OpenROAD flow
-scripts under `$FLOW_HOME/platforms/asap7`. Only `SIGNOFF PASS` from `signoff run signoff/ubr.toml` counts as
+scripts under `$FLOW_HOME/platforms/asap7`, and `patch`. Only `SIGNOFF PASS` from the sign-off command counts as
 signed off.
 
 The test command is `make test`, which `.ci/run` calls: the model's unit tests and the sign-off command's lock,
-design, bench, coverage, mutant and fault checks (7 jobs), beside the flow through global placement with its
-floorplan check and `signoff run --early` (8 threads). `make signoff` rebuilds every result from the committed
-files: all stages to GDS, the sign-off run on the hand-off folder, the views, the path and hold reports and the
-project's own checks, the margins among them. `SIGNOFF_ARGS=--release` applies the release bars and compares the
-record `runs/signoff.csv`; `SIGNOFF_ARGS=--record` writes it.
+design, bench, coverage, mutant and fault checks of both configurations, `signoff/ubr.toml` and the change's
+`signoff/ubr_eco.toml` (7 jobs), beside the flow through global placement with its floorplan check and `signoff run
+--early` (8 threads). `make signoff` rebuilds every result from the committed files: all stages to release 1.3's
+GDS, that hand-off checked against release 1.3's listed checksums, release 1.4's change on it, the sign-off run of
+`signoff/ubr_eco.toml`, the change's views, the path and hold reports, the new port paths, the changed mask layers,
+the rerouted nets and the project's own checks, the margins among them. `SIGNOFF_ARGS=--release` applies the
+release bars and compares the record `runs/signoff.csv`; `SIGNOFF_ARGS=--record` writes it. `make signoff-base`
+runs release 1.3's configuration on the final stage's folder.
 
 | Command | Result |
 |---|---|
@@ -86,6 +98,8 @@ record `runs/signoff.csv`; `SIGNOFF_ARGS=--record` writes it.
 | `make bench`, `make function` | sign-off function checks |
 | `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make recovery`, `make groute`, `make droute`, `make eco`, `make final` | flow stages to GDS, each saving a database under `build/flow/` |
 | `make metal-eco` | the metal-only change of `flow/metal_eco_changes.tsv` into `build/flow/metal_eco/`, or nothing when it is empty |
+| `make eco-sources`, `make eco-synth`, `make eco-start`, `make eco-layout` | release 1.4: patched copies under `build/eco/source/`, their synthesis, the start checked against release 1.3, the changed layout in `build/eco/final/` |
+| `make eco-bench`, `make eco-function`, `make eco-gate`, `make eco-port-paths`, `make eco-rerouted` | the change's function checks, its gate against release 1.3's margins, the new port paths, the nets routed again |
 | `make views`, `make check-views-sdc` | LEF, Liberty, netlist, SPEF and SDC under `build/flow/views/`, and the SDC views against the constraints |
 | `make checks`, `make check-fails` | the project's own checks, and each on a bad input |
 | `make handoff-checksums`, `make handoff-compare HANDOFF_REFERENCE=FILE` | the hand-off checksums, and their comparison with another build's list |
