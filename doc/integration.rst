@@ -133,8 +133,9 @@ two bad inputs, which it must reject:
 * the shift SS view written and checked with the kit's sequential Liberty as shipped, where 179 ports have no timed
   path.
 
-On release 1.4's hand-off database it gave
-@@FIGURE: ports compared, ports with timed paths and largest difference for each view, release 1.4's release run@@.
+On release 1.4's hand-off database (the record run of 4c5413c) it compared 183 ports in each view, 182 of them with
+timed paths, and the largest differences were 0.0002, 0.0001, 0.0009 and 0.0009 ps (``func`` at SS and FF, then
+``shift``).
 On release 1.3's hand-off database (the release run of e7518bf) it gave the figures below. On release 1.0's final
 database the largest differences were 0.0001, 0.0001, 0.0009 and 0.0001 ps in the same order. The one port without a
 timed path in each view is ``scan_en``, which the case analysis holds.
@@ -373,8 +374,7 @@ by its earliest. Each flip-flop shifts from the QN output of the one before, so 
 ``scan_out`` is inverted when the chain length is odd. In release 1.3 the chains hold 837 or 838 of the 13,404
 flip-flops, and the project's scan check shifted through every chain on the hand-off database (the release run of
 e7518bf). Release 1.0 ran each band west to east in columns, branch after branch, and entered and left a branch at
-any flip-flop. Release 1.4 adds no flip-flop and keeps the chains, and on its hand-off database the scan check gave
-@@FIGURE: scan check result on release 1.4's hand-off database, release run@@.
+any flip-flop. Release 1.4 adds no flip-flop and keeps the chains, and on its hand-off database the scan check shifted through every chain (the record run of 4c5413c).
 
 Power
 -----

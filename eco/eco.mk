@@ -28,7 +28,7 @@ ECO_SESSIONS ?= 3
 # folders in place of the final stage's
 ECO_HANDOFF_VARS = HANDOFF_DIR=$(ECO_FINAL_DIR) VIEWS_DIR=$(ECO_DIR)/views VIEW_CHECK_DIR=$(ECO_DIR)/views_check \
   MARGIN_DIR=$(ECO_DIR)/margins BACKEND_LOGS=$(ECO_LOGS) CHECK_DIR=$(ECO_DIR)/checks \
-  MARGIN_REPORT=build/signoff/ubr_eco/report.json DESIGN_JSON=eco/design.json
+  MARGIN_REPORT=build/signoff/ubr_eco/report.json MARGIN_START=$(ECO_START_DB) DESIGN_JSON=eco/design.json
 
 # the start's hand-off files, named without HANDOFF_DIR and VIEWS_DIR, which
 # the hand-off of the change overrides

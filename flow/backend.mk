@@ -581,8 +581,10 @@ MARGIN_DIR = $(BACKEND_DIR)/margins
 MARGIN_REPORT ?= build/signoff/ubr/report.json
 MARGIN_INPUTS = $(HANDOFF_DB) $(SCAN_CHAINS) $(VIEWS_DIR)/ubr_SS.spef $(VIEWS_DIR)/ubr_FF.spef $(VIEW_LIBS) \
   flow/metal_eco_gate.tcl scripts/hold_classes.py scripts/check_slvt.py scripts/check_margins.py $(BACKEND_SCRIPTS)
+# the report may name a frozen check's start besides the hand-off database
+MARGIN_START ?=
 margin_args = --clock-logs $(BACKEND_LOGS)/clock_handoff_ --hold-log $(MARGIN_DIR)/hold_classes.log \
-  --slvt-log $(MARGIN_DIR)/slvt.log --report $(MARGIN_REPORT) --database $(HANDOFF_DB)
+  --slvt-log $(MARGIN_DIR)/slvt.log --report $(MARGIN_REPORT) --database $(HANDOFF_DB) $(if $(MARGIN_START),--start $(MARGIN_START))
 .PHONY: check-margins check-margins-fails
 checks: check-margins
 check-fails: check-margins-fails

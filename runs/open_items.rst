@@ -81,8 +81,9 @@ Release 1.4
 In release 1.3 a reset of one edge let a beat be accepted at edge H and then dropped (run record Reset checks,
 One-edge reset). Release 1.4 holds ``w_ready``, ``e_sym_valid`` and ``e_rpt_valid`` at 0 while the west register of
 ``rst_n`` is 1, so no port makes a transfer from the edge after ``rst_n`` is first sampled low until the internal
-reset has ended, whatever the length of the reset. The interface document (Reset) no longer asks for two low edges. The bench's reset of one edge gave
-@@FIGURE: bench run with a reset of one edge, on the RTL and the netlists, and its result@@.
+reset has ended, whatever the length of the reset. The interface document (Reset) no longer asks for two low edges. The bench now applies one-edge resets (a power-up reset in ``config`` and every reset of the ``reset_one_edge``
+pass), and they passed on the patched RTL and on both netlists in the record run of 4c5413c, where release 1.3's RTL
+fails them (``runs/release_1.4.rst``). The change is recorded but not yet released.
 
 Release 1.3
 ~~~~~~~~~~~

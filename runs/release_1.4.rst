@@ -11,7 +11,8 @@ configuration, ``signoff/ubr_eco.toml``.
 
 The change was made and judged in a working build whose stages came from release 1.3's release run, then recorded
 from a fresh clone of 4c5413c with its build seeded from that working build, ``make signoff NUM_THREADS=8
-SIGNOFF_ARGS=--record`` (@@RECTIME@@). That run gave ``SIGNOFF PASS`` with ``signoff/ubr_eco.toml`` and wrote the
+SIGNOFF_ARGS=--record`` (04:31 to 05:52 on 2026-12-23, 1 h 20 min 25 s, peak 18.1 GB resident, exit 2, for the reason under Project
+checks). That run gave ``SIGNOFF PASS`` with ``signoff/ubr_eco.toml`` and wrote the
 change's rows of ``signoff.csv``. The release run from a fresh clone with an empty ``build/`` has not been made, so
 release 1.4 is not released and release 1.3 stays the current release.
 
@@ -269,7 +270,90 @@ Both planted faults apply with the bench patch after them at no fuzz, and each f
 copies: the bench fault through the ``e_ready`` assertion, the integrator fault through wrong symbols in the stall
 runs.
 
-@@RESULTS@@
+Project checks
+--------------
+
+The record run's project checks ran on the change's hand-off database after the sign-off run. All passed but one,
+and that one failed on its own input check, not on a margin:
+
+.. code-block:: text
+
+   check-views-sdc: PASS        (183 ports, 182 timed in each view; largest difference 0.0009 ps)
+   check_scan: PASS             (16 chains shift through)
+   check_reset_x: PASS          (patched RTL)
+   check_utilization: PASS      (55.47% with taps, limit 58.0%)
+   check_slvt: PASS             (88,136 cells, SLVT 2,755, 3.13%)
+   check_latency: PASS          (patched RTL)
+   check_floorplan: PASS
+   check-clock-loads: PASS      (1,728 repeaters, 282 clock gates, every one loaded)
+   check-margins: FAIL, build/signoff/ubr_eco/report.json judged ['build/eco/final/ubr.odb',
+     'build/flow/final/ubr.odb'], not build/eco/final/ubr.odb
+
+``check-margins`` requires the sign-off report to have judged the hand-off database and no other, and the change's
+report names the frozen check's start as well. The check now takes that start (``--start``, set by make for the
+change's hand-off), still fails when the report names any other database, and on the record run's own files gives:
+
+.. code-block:: text
+
+   MARGIN func_setup_SS_ps 5.339 >= +5.0 holds
+   MARGIN func_hold_FF_ps 5.105 >= +5.0 holds
+   MARGIN shift_hold_SS_ps 17.870 >= 0 holds
+   MARGIN shift_hold_FF_ps 5.105 >= 0 holds
+   MARGIN clock_pin_slew_TT_ps 55.300 <= 60.0 holds
+   MARGIN port_register_offset_ps 24.900 <= 48.8 holds
+   MARGIN hold_buffers 1622 <= 1668 holds
+   MARGIN power_outside_macros_mw 38.086 <= 38.86 holds
+   MARGIN slvt_cells 2755 <= 2852 holds
+   check-margins: PASS
+
+The same command without ``--start`` fails with the line above. The release run will run the check in make.
+
+Release 1.3 against release 1.4, from release 1.3's release run and release 1.4's record run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - ``func`` setup at SS
+     - +5.346 ps
+     - +5.339 ps
+   * - ``func`` hold at FF / SS
+     - +5.105 / +17.870 ps
+     - +5.105 / +17.870 ps
+   * - ``shift`` setup at SS, hold
+     - +5.040 ns, +5.105 ps
+     - +5.040 ns, +5.105 ps
+   * - clock pin slew at TT, port registers from the mean
+     - 55.3 ps, 24.9 ps
+     - 55.3 ps, 24.9 ps
+   * - clock skew, latency at SS
+     - 61.0 ps, 444.6 ps
+     - 61.0 ps, 444.6 ps
+   * - hold buffers
+     - 1,622
+     - 1,622
+   * - power, outside the macros
+     - 81.298 mW, 38.086 mW
+     - 81.298 mW, 38.086 mW
+   * - SLVT cells, placed cells
+     - 2,755, 88,129
+     - 2,755, 88,136
+   * - wire, vias
+     - 551,634 um, 910,771
+     - 551,900 um, 910,892
+   * - IR drop
+     - 1.06%
+     - 1.06%
+   * - synthesized cells (base RTL, patched RTL)
+     - 85,346
+     - 85,225
+
+The hand-off files of the record run equal the working build's, the two SPEF files by content
+(``handoff-checksums: 12 files compared, 0 differ: PASS``); the GDS is ``095a0c18…``, the DEF ``41399790…``. The
+LEF abstract equals release 1.3's, since outline and pins are unchanged.
+
 
 Not exercised
 -------------

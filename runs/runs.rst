@@ -454,7 +454,9 @@ project's own extraction for detailed route 2 and ECO 1, the sign-off command's 
      - not measured
    * - release 1.4 record run (fresh clone, build seeded with the working build's stage outputs, ``--record``)
      - 4c5413c
-     - complete sign-off run of ``signoff/ubr_eco.toml``, SIGNOFF PASS, ``signoff.csv`` written
+     - complete sign-off run of ``signoff/ubr_eco.toml``, SIGNOFF PASS, ``signoff.csv`` written; every project
+       check passed but ``check-margins``, which rejected the report's second database (the frozen start) and
+       passes on the same files since it takes that start; make exited 2
      - +5.3
      - 0
      - +5.1 (FF), +17.9 (SS)

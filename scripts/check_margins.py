@@ -71,6 +71,7 @@ def main():
     parser.add_argument("--slvt-log", type=Path, required=True, help="check_slvt log of the hand-off database")
     parser.add_argument("--report", type=Path, required=True, help="report.json of the sign-off run")
     parser.add_argument("--database", required=True, help="the hand-off database that the report must name")
+    parser.add_argument("--start", help="a frozen check's start database, which the report may name besides")
     parser.add_argument("--setup-margin", type=float, default=5.0)
     parser.add_argument("--hold-margin", type=float, default=5.0)
     parser.add_argument("--slew-limit", type=float, default=60.0)
@@ -104,8 +105,11 @@ def main():
     databases = set(re.findall(r'[\w./-]+\.odb', text))
     if not databases:
         fail(f"{args.report} names no database")
-    if any(Path(name).resolve() != Path(args.database).resolve() for name in databases):
-        fail(f"{args.report} judged {sorted(databases)}, not {args.database}")
+    allowed = {Path(args.database).resolve()} | ({Path(args.start).resolve()} if args.start else set())
+    if Path(args.database).resolve() not in {Path(name).resolve() for name in databases} \
+            or any(Path(name).resolve() not in allowed for name in databases):
+        fail(f"{args.report} judged {sorted(databases)}, not {args.database}"
+             + (f" with the start {args.start}" if args.start else ""))
     outside = report_figure(report, args.report, "power_mw") - report_figure(report, args.report, "macro_power_mw")
 
     rows = [

@@ -11,9 +11,10 @@ and one report per burst east to the Reed-Solomon decoder. It is one flat block 
 Release 1.4, a functional change on release 1.3's layout, is made and recorded but not yet released: no port
 accepts or offers a transfer while the west reset register is set, for a reset of any length from one edge. Its
 record run (fresh clone of 4c5413c, build seeded with the working build's stage outputs, `make signoff
-NUM_THREADS=8 SIGNOFF_ARGS=--record`) gave `SIGNOFF PASS` with `signoff/ubr_eco.toml`, the frozen check included,
-and the release run from an empty build has not been made, so release 1.3 stays the current release
-(`runs/release_1.4.rst`).
+NUM_THREADS=8 SIGNOFF_ARGS=--record`) gave `SIGNOFF PASS` with `signoff/ubr_eco.toml`, the frozen check included.
+Every project check passed there but `check-margins`, which rejected the report for naming the frozen start besides
+the hand-off database; the check now accepts that start and passes on the same files. The release run from an empty
+build has not been made, so release 1.3 stays the current release (`runs/release_1.4.rst`).
 
 ## Targets and results
 
