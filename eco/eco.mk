@@ -179,7 +179,7 @@ check-fails: eco-start-fails
 .PHONY: eco-start-fails
 eco-start-fails: $(ECO_DIR)/start.ok scripts/release_checksums.py
 	@mkdir -p $(CHECK_DIR)
-	sed 's/b4a8d862ae1955b141a1c0dcac785d4409d55981c5d7cd7824f6564887d08e85/0&/' $(ECO_START_RECORD) > $(CHECK_DIR)/release_changed.rst
+	sed 's/b4a8d862ae1955b141a1c0dcac785d4409d55981c5d7cd7824f6564887d08e85/c4a8d862ae1955b141a1c0dcac785d4409d55981c5d7cd7824f6564887d08e85/' $(ECO_START_RECORD) > $(CHECK_DIR)/release_changed.rst
 	$(PYTHON) scripts/release_checksums.py --record $(CHECK_DIR)/release_changed.rst --out $(CHECK_DIR)/start_changed.txt
 	$(call expect_failure,$(CHECK_DIR)/eco_start_changed.out,^ubr.v: differs, \
 	  $(PYTHON) scripts/handoff_checksums.py --compare $(CHECK_DIR)/start_changed.txt $(FINAL_DIR)/sha256.txt)

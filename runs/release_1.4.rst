@@ -355,6 +355,11 @@ The hand-off files of the record run equal the working build's, the two SPEF fil
 LEF abstract equals release 1.3's, since outline and pins are unchanged.
 
 
+Continuous integration now runs the function checks of both configurations one after the other, beside the flow
+part. A local ``.ci/run`` of ccf726b from a fresh clone with an empty home folder passed in 1,237 s, while the record
+run's checks and another full build ran on the same machine; both configurations passed lock, design, bench,
+coverage, mutants and faults.
+
 Not exercised
 -------------
 
