@@ -11,17 +11,17 @@ configuration, ``signoff/ubr_eco.toml``.
 
 The change was made and judged in a working build whose stages came from release 1.3's release run, then recorded
 from a fresh clone of 4c5413c with its build seeded from that working build, ``make signoff NUM_THREADS=8
-SIGNOFF_ARGS=--record`` (04:31 to 05:52 on 2026-12-23, 1 h 20 min 25 s, peak 18.1 GB resident, exit 2, for the reason under Project
-checks). That run gave ``SIGNOFF PASS`` with ``signoff/ubr_eco.toml`` and wrote the
-change's rows of ``signoff.csv``. The release run from a fresh clone with an empty ``build/`` has not been made, so
+SIGNOFF_ARGS=--record`` (04:31 to 05:52 on 2026-12-23, 1 h 20 min 25 s, peak 18.1 GB resident, exit 2 for the
+reason under Project checks). That run gave ``SIGNOFF PASS`` with ``signoff/ubr_eco.toml`` and wrote the change's
+rows of ``signoff.csv``. The release run from a fresh clone with an empty ``build/`` has not been made, so
 release 1.4 is not released and release 1.3 stays the current release.
 
 The start
 ---------
 
 ``make eco-start`` rebuilds release 1.3's final database and its views and compares their checksums with the ones
-that ``runs/release_1.3.rst`` lists (``scripts/release_checksums.py`` reads the table, ``make handoff-checksums``
-compares). In the working build, whose stages came from release 1.3's release run, the views were built again and
+that ``runs/release_1.3.rst`` lists (``scripts/release_checksums.py`` reads the table,
+``scripts/handoff_checksums.py`` compares). In the working build, whose stages came from release 1.3's release run, the views were built again and
 all 12 files matched: 10 byte for byte, the two SPEF files by content without their ``*DATE`` line. The build
 stops if a file differs, and ``make eco-start-fails`` shows it failing on a record whose netlist checksum is
 changed (``ubr.v: differs``).
@@ -276,18 +276,25 @@ Project checks
 The record run's project checks ran on the change's hand-off database after the sign-off run. All passed but one,
 and that one failed on its own input check, not on a margin:
 
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check-views-sdc``
+     - PASS: 183 ports in each view, 182 with timed paths, largest difference 0.0009 ps
+   * - ``check-scan``, ``check-reset-x``, ``check-latency``
+     - PASS: 16 chains shift through; reset and latencies on the patched RTL
+   * - ``check-utilization``, ``check-slvt``, ``check-floorplan``
+     - PASS: 55.47% with taps (limit 58.0%); 2,755 SLVT of 88,136 cells (3.13%)
+   * - ``check-clock-loads``
+     - PASS: 1,728 repeaters and 282 clock gates, every one loaded
+   * - ``check-margins``
+     - FAIL, with the line below
+
 .. code-block:: text
 
-   check-views-sdc: PASS        (183 ports, 182 timed in each view; largest difference 0.0009 ps)
-   check_scan: PASS             (16 chains shift through)
-   check_reset_x: PASS          (patched RTL)
-   check_utilization: PASS      (55.47% with taps, limit 58.0%)
-   check_slvt: PASS             (88,136 cells, SLVT 2,755, 3.13%)
-   check_latency: PASS          (patched RTL)
-   check_floorplan: PASS
-   check-clock-loads: PASS      (1,728 repeaters, 282 clock gates, every one loaded)
-   check-margins: FAIL, build/signoff/ubr_eco/report.json judged ['build/eco/final/ubr.odb',
-     'build/flow/final/ubr.odb'], not build/eco/final/ubr.odb
+   check-margins: FAIL, build/signoff/ubr_eco/report.json judged ['build/eco/final/ubr.odb', 'build/flow/final/ubr.odb'], not build/eco/final/ubr.odb
 
 ``check-margins`` requires the sign-off report to have judged the hand-off database and no other, and the change's
 report names the frozen check's start as well. The check now takes that start (``--start``, set by make for the
