@@ -362,6 +362,15 @@ The hand-off files of the record run equal the working build's, the two SPEF fil
 LEF abstract equals release 1.3's, since outline and pins are unchanged.
 
 
+A build of 4c5413c from a fresh clone with an empty ``build/`` (``make signoff NUM_THREADS=8
+SIGNOFF_ARGS=--release``, started at 04:50 beside the record run and stopped at 07:06, before its sign-off run, since
+that commit holds no record of the change) rebuilt release 1.3's layout with the same GDS and DEF
+(``1a2fa9e0…``, ``44e9d615…``), passed the start check (``handoff-checksums: 12 files compared, 0 differ: PASS``),
+and made the change with the same seven cells, one routing session and 0 markers, giving the same GDS and DEF as the
+working build and the record run (``095a0c18…``, ``41399790…``). Its databases differ from the working build's by
+checksum at every stage from global route on, although the DEF and GDS written from them are equal; the
+hand-off list carries no database.
+
 Continuous integration now runs the function checks of both configurations one after the other, beside the flow
 part. A local ``.ci/run`` of ccf726b from a fresh clone with an empty home folder passed in 1,237 s, while the record
 run's checks and another full build ran on the same machine; both configurations passed lock, design, bench,
