@@ -363,7 +363,7 @@ LEF abstract equals release 1.3's, since outline and pins are unchanged.
 
 
 A build of 4c5413c from a fresh clone with an empty ``build/`` (``make signoff NUM_THREADS=8
-SIGNOFF_ARGS=--release``, started at 04:50 beside the record run and stopped at 07:06, before its sign-off run, since
+SIGNOFF_ARGS=--release``, started at 04:46 beside the record run and stopped at 07:06 as its sign-off run began, since
 that commit holds no record of the change) rebuilt release 1.3's layout with the same GDS and DEF
 (``1a2fa9e0…``, ``44e9d615…``), passed the start check (``handoff-checksums: 12 files compared, 0 differ: PASS``),
 and made the change with the same seven cells, one routing session and 0 markers, giving the same GDS and DEF as the
