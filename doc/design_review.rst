@@ -274,7 +274,7 @@ stalled passes must give the symbols and reports of the unstalled one.
        and a done report wait. On release 1.3's RTL the last symbol 2754 of tag 27 and the done report of tag 26
        leave at edge L + 1, and the failure names them.
      - ``reset`` then ``reset_one_edge``, failing on release 1.3's RTL and passing on the patched RTL and both
-       netlists (``runs/release_1.4.rst``). The pulse masked a control mutant that leaves the internal reset out of
+       netlists in the record run of 4c5413c and the release run of 45af0d6 (``runs/release_1.4.rst``). The pulse masked a control mutant that leaves the internal reset out of
        a frozen clock gate's enable, so the same run ends with ``reset_frozen``, the several-edge mid-traffic reset
        with ``e_ready`` low throughout, which catches it.
    * - G2
@@ -284,8 +284,8 @@ stalled passes must give the symbols and reports of the unstalled one.
      - medium
      - One signal, ``rst_early``, in the RTL patch and in the edit. ``eco/edit.tcl`` taps the net ``rst_early`` or a
        net that carries it through buffers only, and stops otherwise.
-     - ``equiv`` and ``rtl`` of the change's configuration, and the port register check, in the release 1.4
-       record.
+     - ``equiv`` and ``rtl`` of the change's configuration, and the port register check, in the record run of
+       4c5413c and the release run of 45af0d6 (both passed).
    * - G3
      - Both planted faults patch ``rtl/`` and ``tb/`` and had no build step, while the change's configuration reads
        patched copies under ``build/``, so a fault would never reach the design that is judged.
@@ -293,7 +293,8 @@ stalled passes must give the symbols and reports of the unstalled one.
      - Each fault of ``signoff/ubr_eco.toml`` runs ``make eco-sources``, which makes the copies again from the
        faulted sources through the patches. The bench patch keeps clear of the lines that the bench fault rewrites
        and applies after it with no fuzz.
-     - ``faults`` of the change's configuration in CI and in the record and release runs.
+     - ``faults`` of the change's configuration in CI and in the record run of 4c5413c and the release run of
+       45af0d6 (2 of 2 caught in each).
    * - G4
      - Release 1.3 holds its ``func`` margins by 0.35 ps of setup and 0.11 ps of hold, and release 1.2's reroute of
        a few hundred nets moved over 400 FF endpoints by more than 1 ps. The plan had no gate before the record run
@@ -302,7 +303,8 @@ stalled passes must give the symbols and reports of the unstalled one.
      - ``make eco-gate`` compares release 1.3's and the changed database endpoint by endpoint in both modes at SS
        and FF before any record or release run. A hold repair within 1,668 hold buffers is allowed and counts in
        the cell target.
-     - The gate table in ``runs/release_1.4.rst``.
+     - The gate table in ``runs/release_1.4.rst`` (working build, before the record run); the release run of
+       45af0d6 gave the same margins on its own hand-off database (``make check-margins``).
    * - G5
      - The bench judged only after ``rst_n`` had been sampled low three times and counted ``w_ready`` rises only
        while judging, so after a one-edge reset the rise count missed one and nothing was checked until the next
@@ -312,4 +314,4 @@ stalled passes must give the symbols and reports of the unstalled one.
        a second time in the same run with one-edge resets (``reset_one_edge``), and gives ``config`` a one-edge
        power-up reset. ``+then`` takes a list, so the run is ``+test=reset +then=reset_one_edge,reset_frozen``.
      - ``reset`` then ``reset_one_edge`` and ``reset_frozen``, and ``config``, on the patched RTL and both
-       netlists.
+       netlists in the record run of 4c5413c and the release run of 45af0d6.

@@ -84,7 +84,7 @@ whose arrivals at SS were 0.51 ps (late) and 1.00 ps (early) later.
 
 Both modes count from the same register at each corner, with the same arrivals. Release 1.4's hand-off database
 gave ``u_fetch.g_ctx[6].win_tail_q[7]$_DFF_P_`` at SS, 476.0161 ps late and 413.1088 ps early, and
-``u_ingress.g_config[15].gains_set_q[7]$_DFF_P_`` at FF, 278.2225 and 242.8959 ps (the record run of 4c5413c).
+``u_ingress.g_config[15].gains_set_q[7]$_DFF_P_`` at FF, 278.2225 and 242.8959 ps (the release run of 45af0d6).
 Release 1.3's hand-off database gave these (the release run of e7518bf; release 1.0's were
 ``u_staging.hold_q[34]$_DFF_P_`` at SS, 466.9586 and 404.2075 ps, and ``u_preamble.sr_valid_q[7]$_DFF_P_`` at FF,
 274.9713 and 239.8611 ps).
@@ -133,7 +133,7 @@ two bad inputs, which it must reject:
 * the shift SS view written and checked with the kit's sequential Liberty as shipped, where 179 ports have no timed
   path.
 
-On release 1.4's hand-off database (the record run of 4c5413c) it compared 183 ports in each view, 182 of them with
+On release 1.4's hand-off database (the release run of 45af0d6) it compared 183 ports in each view, 182 of them with
 timed paths, and the largest differences were 0.0002, 0.0001, 0.0009 and 0.0009 ps (``func`` at SS and FF, then
 ``shift``).
 On release 1.3's hand-off database (the release run of e7518bf) it gave the figures below. On release 1.0's final
@@ -176,7 +176,7 @@ The layout adds an AND2 gate beside the port buffer of each of ``w_ready``, ``e_
 one inverter of the west reset register on each die side. The new cells stand where fillers stood. No flip-flop is
 added, every other cell keeps its place, the clock tree is release 1.3's, and only the nets that the change touches
 are routed again. The mask layers that differ from release 1.3's GDS are
-17 of the 39 (``make mask-diff``, the record run of 4c5413c): GCut, Active, LIG, LISD, SDT and V0 under the new
+17 of the 39 (``make mask-diff``, the release run of 45af0d6): GCut, Active, LIG, LISD, SDT and V0 under the new
 cells, and M1 to M6 with V1 to V5. V6, M7, the pins and labels, the gate, well, select and threshold-voltage layers
 are unchanged,
 and the chip must take those layers anew.
@@ -236,8 +236,8 @@ carry that insertion as the ``min_clock_tree_path`` and ``max_clock_tree_path`` 
 tree must deliver ``clk`` to the pin earlier than to its own registers by the block's insertion, so that the block's
 registers are clocked with the chip's. Otherwise the hold checks at the block's inputs grow by the insertion.
 
-Release 1.4 keeps release 1.3's clock tree, and its views give the same clock figures to 0.1 ps (the record run
-of 4c5413c): mean insertion 444.6 ps at SS (406.7 to 467.7 ps), register spread 61.0 ps at SS, port registers
+Release 1.4 keeps release 1.3's clock tree, and its views give the same clock figures to 0.1 ps (the release run
+of 45af0d6): mean insertion 444.6 ps at SS (406.7 to 467.7 ps), register spread 61.0 ps at SS, port registers
 within 24.9 ps of the mean at SS and 21.2 ps at FF, and a largest clock pin slew of 55.3 ps at TT. Release 1.3's
 views gave these clock figures (the release run of e7518bf).
 
@@ -277,7 +277,7 @@ is not timed as data in either mode.
 
 In release 1.4 the ``w_ready``, ``e_sym_valid`` and ``e_rpt_valid`` outputs each pass one AND2 gate ahead of their
 port buffer, with the same 390 ps budget. The worst slacks of the paths through the gates, from the handshake's register and from the west reset register,
-are these (``make eco-port-paths``, the record run of 4c5413c).
+are these (``make eco-port-paths``, the release run of 45af0d6).
 
 .. list-table::
    :header-rows: 1
@@ -353,7 +353,7 @@ and after a reset of one edge a beat accepted at edge H is discarded. A chip tha
 and one reset of one edge, simulated on a copy of the testbench, showed ``w_ready`` at 1 in the cycle before edge H.
 Release 1.4's bench applies resets of one edge (a power-up reset in ``config``, and every reset of the
 ``reset_one_edge`` pass) besides the several-edge resets of the other runs, and every run passed on the patched RTL and on both
-netlists in the record run of 4c5413c.
+netlists in the release run of 45af0d6.
 
 Scan
 ----
@@ -374,7 +374,7 @@ by its earliest. Each flip-flop shifts from the QN output of the one before, so 
 ``scan_out`` is inverted when the chain length is odd. In release 1.3 the chains hold 837 or 838 of the 13,404
 flip-flops, and the project's scan check shifted through every chain on the hand-off database (the release run of
 e7518bf). Release 1.0 ran each band west to east in columns, branch after branch, and entered and left a branch at
-any flip-flop. Release 1.4 adds no flip-flop and keeps the chains, and on its hand-off database the scan check shifted through every chain (the record run of 4c5413c).
+any flip-flop. Release 1.4 adds no flip-flop and keeps the chains, and on its hand-off database the scan check shifted through every chain (the release run of 45af0d6).
 
 Power
 -----
@@ -389,7 +389,7 @@ The feed points are written into the sign-off power configuration (``signoff/ubr
 ``scripts/power_sources.py`` (``make power-sources``) from the power grid database, and ``make signoff`` first
 checks that the committed points still match the grid. Release 1.3's sign-off (the release run of e7518bf) used 190
 VDD and 190 VSS feed points and read a worst drop of 1.06% (7.4 mV) on VDD, an estimate for the reason given below.
-Release 1.4's sign-off read the same worst drop, 1.06% (7.4 mV) on VDD (the record run of 4c5413c).
+Release 1.4's sign-off read the same worst drop, 1.06% (7.4 mV) on VDD (the release run of 45af0d6).
 A chip grid at other positions needs the analysis run again with its own crossings.
 
 Routing
@@ -415,11 +415,11 @@ estimates.
      - the typical SRAM views
    * - The Liberty views at SS and FF, which load the same typical SRAM view
      - the typical SRAM views
-   * - Power, 81.3 mW over the workload run in release 1.4 (the record run of 4c5413c), 43.2 mW of it in the
+   * - Power, 81.3 mW over the workload run in release 1.4 (the release run of 45af0d6), 43.2 mW of it in the
        macros, and 81.3 mW in release 1.3 (the release run of e7518bf), 43.2 mW of it in the macros
        (83.6 mW in release 1.0)
      - the typical SRAM views and the stated macro power
-   * - Static IR drop, 1.06% on the worst rail in release 1.4 (the record run of 4c5413c), and 1.06% on the
+   * - Static IR drop, 1.06% on the worst rail in release 1.4 (the release run of 45af0d6), and 1.06% on the
        worst rail in release 1.3 (the release run of e7518bf), as in release 1.0
      - the stated macro power of 3 mW per staging and 2 mW per table SRAM
 

@@ -1,8 +1,9 @@
 Closed and open items
 =====================
 
-The block is signed off in release 1.3 (``release_1.3.rst``), a base-layer release after the metal-only release 1.2
-(``release_1.2.rst``) and release 1.1 (``release_1.1.rst``). The specification, the interface, the review table and
+The block is signed off in release 1.4 (``release_1.4.rst``), a functional change made on the routed layout of the
+base-layer release 1.3 (``release_1.3.rst``), which followed the metal-only release 1.2 (``release_1.2.rst``) and
+release 1.1 (``release_1.1.rst``). The specification, the interface, the review table and
 the integration notes are complete. So are the reference model and its generated cases, the RTL of every unit at full
 size, the self-checking bench with its twelve runs, mutants and coverage (run in CI), and the constraints of both
 modes. The flow runs from synthesis through scan, clock tree, routing, an ECO stage and fill to GDS and the hand-off
@@ -83,7 +84,9 @@ One-edge reset). Release 1.4 holds ``w_ready``, ``e_sym_valid`` and ``e_rpt_vali
 ``rst_n`` is 1, so no port makes a transfer from the edge after ``rst_n`` is first sampled low until the internal
 reset has ended, whatever the length of the reset. The interface document (Reset) no longer asks for two low edges. The bench now applies one-edge resets (a power-up reset in ``config`` and every reset of the ``reset_one_edge``
 pass), and they passed on the patched RTL and on both netlists in the record run of 4c5413c, where release 1.3's RTL
-fails them (``runs/release_1.4.rst``). The change is recorded but not yet released.
+fails them (``runs/release_1.4.rst``). The release run of 45af0d6 from a fresh clone with an empty ``build/`` gave
+``SIGNOFF PASS`` with ``--release``, the frozen and lock checks among its 31, the start's checksums equal to release
+1.3's, and every project check passing, the margins among them.
 
 Release 1.3
 ~~~~~~~~~~~
@@ -113,10 +116,23 @@ their runs. The locked bench and cases are unchanged.
 Open
 ----
 
+Release 1.4's change
+~~~~~~~~~~~~~~~~~~~~
+
+- The east gates take ``rst_early`` over a new 236 um wire with one BUFx4 repeater, since no net carries it near
+  the east port buffers. Slew and timing pass on it (release run of 45af0d6), but the wire is longer than a plain
+  ECO would want. The next base-layer release folds ``eco/rtl.patch`` into ``rtl/`` and synthesizes the gates in
+  place.
+- The bench prints how many of its resets were one edge long but does not check that count against the runs' plan.
+- Control mutant 110 (a frozen clock gate's reset term) is caught by one reset of one case, ``reset_frozen``.
+- The new-session path after DRT-1231 has not run on this change, since no session stopped.
+- The ``reset`` run stops at its first pass on release 1.3's RTL, so ``reset_one_edge`` and ``reset_frozen`` were
+  seen failing there only on a scratch copy of the bench.
+
 Power outside the macros
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Power outside the macros is 38.09 mW in release 1.3 (38.11 mW in release 1.1) against the aim of 36.4 mW, after
+Power outside the macros is 38.09 mW in releases 1.4 and 1.3 (38.11 mW in release 1.1) against the aim of 36.4 mW, after
 three attempts (Missed aims in
 ``release_1.1.rst``, and ``power_recovery.rst``). The power recovery step adds hold buffers (46 in release 1.1) and
 gives no power on this workload. It stays in the flow for the SLVT count.
@@ -124,14 +140,14 @@ gives no power on this workload. It stays in the flow for the SLVT count.
 Scan and ECO hold buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The scan class (329 in release 1.3, 332 in release 1.1, against 300) and the ECO class (196, 175, against 100) of
+The scan class (329 in releases 1.4 and 1.3, 332 in release 1.1, against 300) and the ECO class (196, 175, against 100) of
 hold buffers stand above their aims, the release 1.1 figures after three attempts each. The causes and the attempts are given under Missed aims in ``release_1.1.rst``, with the detail
 in ``hold_classes.rst`` and ``rc_correlation.rst``.
 
 Clock pin slew
 ~~~~~~~~~~~~~~
 
-The clock pin slew at TT is 55.3 ps in release 1.3 (55.2 ps in release 1.2) against the limit of 60 ps. The limit binds at the gated leaves routed on M2 and
+The clock pin slew at TT is 55.3 ps in releases 1.4 and 1.3 (55.2 ps in release 1.2) against the limit of 60 ps. The limit binds at the gated leaves routed on M2 and
 M3, and the tree's leaf split sees only a placement estimate. The record run of 2a77980 failed this limit
 (``release_1.1.rst``).
 
@@ -155,7 +171,8 @@ Thin timing margins
 Release 1.3 holds its ``func`` margins by 0.35 ps of setup at SS (+5.35 ps) and 0.11 ps of hold at FF (+5.11 ps),
 against +8.4 and +7.0 ps in release 1.2. The second ECO round repairs only negative slack, so it leaves both as the
 first round's route gives them. A rebuild that moves them by a few tenths of a picosecond fails ``make
-check-margins`` (``release_1.3.rst``).
+check-margins`` (``release_1.3.rst``). Release 1.4's change keeps them at +5.34 ps and +5.11 ps (release run of
+45af0d6).
 
 ECO routing sessions
 ~~~~~~~~~~~~~~~~~~~~
@@ -169,7 +186,7 @@ marker left after a round and three sessions that all stop were run only against
 Cell count
 ~~~~~~~~~~
 
-The block is 70% above the planned 52,000 cells, with 88,129 placed in release 1.3, 88,151 in release 1.1, 92,000 in
+The block is 70% above the planned 52,000 cells, with 88,136 placed in release 1.4, 88,129 in release 1.3, 88,151 in release 1.1, 92,000 in
 release 1.0 and 85,346 synthesized. The state of eight contexts, the pipeline registers and the hold buffers account for it, and no function
 was cut. The choice of ``EQ_TAPS`` = 4 is in ``first_synthesis.rst``.
 

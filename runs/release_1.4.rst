@@ -9,12 +9,22 @@ and ``eco/tb.patch``, which make applies to copies under ``build/eco/source``, t
 ``eco/edit.tcl`` and ``eco/route.tcl`` on release 1.3's final database, and the change has its own sign-off
 configuration, ``signoff/ubr_eco.toml``.
 
-The change was made and judged in a working build whose stages came from release 1.3's release run, then recorded
-from a fresh clone of 4c5413c with its build seeded from that working build, ``make signoff NUM_THREADS=8
-SIGNOFF_ARGS=--record`` (04:31 to 05:52 on 2026-12-23, 1 h 20 min 25 s, peak 18.1 GB resident, exit 2 for the
-reason under Project checks). That run gave ``SIGNOFF PASS`` with ``signoff/ubr_eco.toml`` and wrote the change's
-rows of ``signoff.csv``. The release run from a fresh clone with an empty ``build/`` has not been made, so
-release 1.4 is not released and release 1.3 stays the current release.
+Release 1.4 is commit 45af0d6 (tag ``v1.4``). From a fresh clone of that commit with an empty ``build/``, ``make
+signoff NUM_THREADS=8 SIGNOFF_ARGS=--release`` ran as one command from 07:26 to 10:23 on 2026-12-23 (2 h 57 min 21 s
+wall time, peak 17.8 GiB resident, exit 0). It rebuilt release 1.3's layout, passed the start check, made the change
+and gave ``SIGNOFF PASS ubr_eco: 31 passed; not applicable: antenna, rebuilt, levels``, the frozen and lock checks
+included, with every project check passing on the change's hand-off database (section Release run below).
+
+Before that, the change was made and judged in a working build whose stages came from release 1.3's release run,
+then recorded from a fresh clone of 4c5413c with its build seeded from that working build, ``make signoff
+NUM_THREADS=8 SIGNOFF_ARGS=--record`` (04:31 to 05:52 on 2026-12-23, 1 h 20 min 25 s, peak 17.2 GiB resident, exit 2
+for the reason under Project checks). That run gave ``SIGNOFF PASS`` with ``signoff/ubr_eco.toml`` and wrote the
+change's rows of ``signoff.csv``. Between 4c5413c and 45af0d6 the change's configuration gained its four cell goals
+(``cells_added`` at most 8, ``cells_moved``, ``cells_resized`` and ``cells_removed`` at most 0), ``runs/signoff.csv``
+gained the record's rows, ``scripts/check_margins.py`` gained ``--start`` with the make rule that sets it, the start
+check's bad input changed one hex digit, and the documents and the routed picture were added; no design, layout
+script or bench file changed. The sections below give the
+working build's and the record run's figures where they say so; the release run's equal them except where stated.
 
 The start
 ---------
@@ -99,7 +109,7 @@ Routing
 -------
 
 The edit session gave the 11 changed nets an incremental global route and wrote ``build/eco/edit.odb`` (46 s). One
-routing session from that database (``eco/route.tcl``, 8 threads, 12 min 40 s, 17.2 GB) routed them with no
+routing session from that database (``eco/route.tcl``, 8 threads, 12 min 40 s, 16.4 GiB) routed them with no
 DRT-1231 stop and 0 markers (``STAGE eco_function drc_markers 0``), so the new-session path did not run. ``make
 eco-rerouted`` compares the start's and the change's DEF net by net: of 88,627 nets, 11 differ, all of them the
 edit's (``build/eco/rerouted_nets.tsv``), and no other net's wiring changed.
@@ -188,8 +198,8 @@ Sign-off of the change
 
 The record run gave ``SIGNOFF PASS ubr_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, record``.
 Its clone stood in a folder with no locked files beside it, so the lock check had nothing to compare there; the
-working tree's ``signoff run signoff/ubr_eco.toml --only lock`` passed (2 of 2), and the release run will judge it
-again. The record check writes and does not compare with ``--record``.
+working tree's ``signoff run signoff/ubr_eco.toml --only lock`` passed (2 of 2), and in the release run the lock
+check passed (2 of 2: 0 of 59 locked files missing or changed, 0 pending rows off the locked list). The record check writes and does not compare with ``--record``.
 
 .. list-table::
    :header-rows: 1
@@ -313,7 +323,8 @@ change's hand-off), still fails when the report names any other database, and on
    MARGIN slvt_cells 2755 <= 2852 holds
    check-margins: PASS
 
-The same command without ``--start`` fails with the line above. The release run will run the check in make.
+The same command without ``--start`` fails with the line above. In the release run make ran the check with the
+start given, and it passed with the same nine lines.
 
 Release 1.3 against release 1.4, from release 1.3's release run and release 1.4's record run:
 
@@ -375,6 +386,121 @@ Continuous integration now runs the function checks of both configurations one a
 part. A local ``.ci/run`` of ccf726b from a fresh clone with an empty home folder passed in 1,237 s, while the record
 run's checks and another full build ran on the same machine; both configurations passed lock, design, bench,
 coverage, mutants and faults.
+
+Release run
+-----------
+
+The release run of 45af0d6 (fresh clone under the work folder, empty ``build/``, empty home folder, ``make signoff
+NUM_THREADS=8 SIGNOFF_ARGS=--release``, 07:26 to 10:23 on 2026-12-23) ran every stage in one command. Times are the
+files' modification times in its build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - release 1.3's stages, synthesis to GDS
+     - done at 09:02; GDS ``1a2fa9e0…`` and DEF ``44e9d615…``, as release 1.3's release run
+   * - ``make eco-start``
+     - 09:12: ``handoff-checksums: 12 files compared, 0 differ: PASS`` against the list in ``runs/release_1.3.rst``
+   * - edit (``eco/edit.tcl``)
+     - 40 s, 3.2 GiB: the same 7 cells at the same places, the same 23 fillers removed, 4 fillers added
+   * - routing (``eco/route.tcl``)
+     - one session, 10 min 22 s, 16.2 GiB, no DRT-1231 stop, ``STAGE eco_function drc_markers 0``; change's GDS at
+       09:23
+   * - ``make eco-rerouted``
+     - ``REROUTED nets_compared 88627 differing 11 listed 11 other 0``
+   * - sign-off run of ``signoff/ubr_eco.toml`` with ``--release``
+     - report written at 09:48: ``SIGNOFF PASS ubr_eco: 31 passed; not applicable: antenna, rebuilt, levels``
+   * - views, picture, path and hold reports, port paths, mask layers, project checks
+     - done at 10:23, exit 0
+
+The sign-off command's check lines in the release run, in the order printed:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 33 s
+   PASS  structure    6 of 6 items passed, 46 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  crossings    2 of 2 items passed, 98 s
+   PASS  bench        15 of 15 items passed, 140 s
+   PASS  equiv        6 of 6 items passed, 148 s
+   PASS  design       14 of 14 items passed, 181 s
+   PASS  placement    4 of 4 items passed, 255 s
+   PASS  frozen       6 of 6 items passed, 285 s
+   PASS  coverage     3 of 3 items passed, 297 s
+   PASS  grid         7 of 7 items passed, 404 s
+   PASS  lvs          7 of 7 items passed, 464 s
+   PASS  parasitics   3 of 3 items passed, 466 s
+   PASS  electrical   13 of 13 items passed, 466 s
+   PASS  slack        36 of 36 items passed, 469 s
+   PASS  corners      11 of 11 items passed, 469 s
+   PASS  power        3 of 3 items passed, 620 s
+   PASS  macros       11 of 11 items passed, 651 s
+   PASS  rtl          7 of 7 items passed, 771 s
+   PASS  exceptions   3 of 3 items passed, 775 s
+   PASS  constrained  19 of 19 items passed, 775 s
+   PASS  clocks       10 of 10 items passed, 776 s
+   PASS  sdc          20 of 20 items passed, 776 s
+   PASS  gatesim      24 of 24 items passed, 832 s
+   PASS  ir           2 of 2 items passed, 1052 s
+   PASS  drc          3 of 3 items passed, 1239 s
+   PASS  routing      6 of 6 items passed, 1252 s
+   PASS  mutants      2 of 2 items passed, 1289 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 148 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS ubr_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+Against the record run, the release run's sign-off report differs only where it should: ``lock`` passed (0 of 59
+locked files missing or changed, 0 pending rows off the locked list) where the record run's clone had nothing to
+compare, and ``record`` compared all 16 recorded figures with ``runs/signoff.csv`` and found each equal to its
+recorded value (setup slack 0.005339 ns, hold slack 0.005105 ns, power 81.298 mW, 85,225 synthesized cells, 55,222
+timed endpoints, wire 551,900 um among them). Of the 91 figures in the report, all but the RTL simulation's run time
+(2.60 s against 3.56 s) equal the record run's. The four cell goals passed: 7 cells added (at most 8), 0 moved, 0
+resized, 0 removed. ``frozen`` passed 6 of 6, ``equiv`` 6 of 6, ``rtl`` 7 of 7, ``bench`` 15 of 15, ``gatesim``
+24 of 24, ``faults`` 2 of 2 (the bench fault by the ``e_ready`` assertion in ``workload``, the integrator fault by
+wrong symbols in ``stall``), ``mutants`` 28 of 30 and 18 of 20 in control with release 1.3's survivors, coverage
+99.6% of lines and 97.7% of branches.
+
+The 12 hand-off files equal the record run's, the two SPEF files by content without their ``*DATE`` line
+(``scripts/handoff_checksums.py --compare`` with the record run's list: ``12 files compared, 0 differ: PASS``); the
+GDS is ``095a0c18…`` and the DEF ``41399790…``. ``make final-image`` drew ``routed_1.4.png`` byte for byte as
+committed. ``make mask-diff`` gave the same 17 of 39 layers, and ``make eco-port-paths`` the same twelve slacks (setup
+at SS from +100.87 ps on ``e_rpt_valid`` from its register, hold at FF from +73.16 ps on ``w_ready``).
+
+Each timing view is written in a session with one corner loaded. The FF view's clock to output is below the SS
+view's at every load, as it must be for hold at the top to be judged: at the smallest load 481.3 against 829.8 ps for
+``e_sym_valid`` and 392.2 against 689.9 ps for ``w_ready`` (cell_rise tables of ``ubr_FF.lib`` and ``ubr_SS.lib``,
+read in the record run's views, which equal the release run's by checksum).
+
+Every project check passed on the change's hand-off database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result in the release run
+   * - ``check-margins``
+     - PASS, the nine lines under Project checks, with the same figures
+   * - ``check-views-sdc``
+     - PASS: 183 ports in each of the four views, 182 with timed paths, largest difference 0.0009 ps
+   * - ``check-scan``
+     - PASS: 16 chains of 837 to 838 flip-flops, 13,404 flip-flops, every one compared after 839 shift cycles
+   * - ``check-reset-x``
+     - PASS: 4,000 cycles after release with ``e_ready`` at 1 and at 0, no unknown control output or gate enable
+   * - ``check-latency``
+     - PASS: staging read to east port 19 cycles for all 8,048 symbols; carrier loop 8 cycles over 8,040 pairs
+   * - ``check-utilization``, ``check-slvt``, ``check-floorplan``
+     - PASS: 55.47% with taps (limit 58.0%); 2,755 SLVT of 88,136 cells (3.13%)
+   * - ``check-clock-loads``
+     - PASS: 1,728 repeaters and 282 clock gates, every one loaded
+   * - ``check-power-sources``, ``handoff-checksums``
+     - PASS: 190 feed points on each rail; the 12 hand-off files listed
+
 
 Not exercised
 -------------
