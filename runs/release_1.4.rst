@@ -385,7 +385,8 @@ hand-off list carries no database.
 Continuous integration now runs the function checks of both configurations one after the other, beside the flow
 part. A local ``.ci/run`` of ccf726b from a fresh clone with an empty home folder passed in 1,237 s, while the record
 run's checks and another full build ran on the same machine; both configurations passed lock, design, bench,
-coverage, mutants and faults.
+coverage, mutants and faults. After the release run, a local ``.ci/run`` of 0974bbc (the release's documents on 45af0d6) from a
+fresh clone with an empty home folder and nothing else running passed in 680 s, with the same checks passing.
 
 Release run
 -----------
