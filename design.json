@@ -48,8 +48,8 @@
       "+test=rate655",
       "+test=stall",
       "+test=stall +seed=2",
-      "+test=reset",
-      "+test=config",
+      "+test=reset +then=reset_one_edge,reset_frozen",
+      "+test=config +power_up_edges=1",
       "+test=entry",
       "+test=errors",
       "+test=offsets",
