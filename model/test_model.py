@@ -2,8 +2,10 @@ import math
 import shutil
 import subprocess
 import sys
+from dataclasses import replace
 from pathlib import Path
 
+import numpy as np
 import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -11,6 +13,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import gen_cases  # noqa: E402
 import gen_sine_table  # noqa: E402
 import ubr_model  # noqa: E402
+from channel import burst_symbols, channel_samples  # noqa: E402
 from gen_cases import PROFILES, BurstPlan, Case, Cursor, Modem, Stream  # noqa: E402
 from ubr import formats as fmt  # noqa: E402
 from ubr.burst import correlate, farrow, fractional_step_back, slice_symbol, start_state, track  # noqa: E402
@@ -205,6 +208,73 @@ def test_start_state_phase_and_position():
     assert abs((start.theta - 20000 + 32768) % 65536 - 32768) < 600
     assert start.freq == 40 * 256
     assert start.gain == entry.gain * 256
+
+
+# start within half a sample of symbol 0
+
+START_SPECS = {f"profile {index}": spec for index, spec in PROFILES.items() if 16 <= spec.profile.pre_len <= 32}
+START_SPECS["late start example"] = gen_cases.LATE_START_SPEC
+START_ERRORS = (0.0, 0.2, -0.2, 0.1, -0.1)
+
+
+def start_arrivals():
+    # dense near sample 0 and between samples 7 and 7.5, coarse elsewhere
+    low = [k / 40 for k in range(21)]
+    late = [7 + k / 100 for k in range(51)]
+    rest = [k / 4 for k in range(3, 33) if not 7 <= k / 4 <= 7.5]
+    return low + late + rest
+
+
+def start_miss(spec, timing, stored_error, seed):
+    # P0 less symbol 0 in samples, for a clean burst whose entry holds the fraction of symbol 0 plus an error
+    profile = spec.profile
+    rng = np.random.default_rng(seed)
+    symbols = burst_symbols(profile, profile.pre_len + 16, rng)
+    samples = channel_samples(symbols, 3 * profile.window_beats(), spec.amplitude, timing,
+                              phase=float(rng.uniform(0, 65536)))
+    stored = int(math.floor((timing + stored_error) % 1 * 4096 + 0.5)) % 4096
+    start = start_state(samples, profile, Entry(timing=stored))
+    return start.position / 4096 - timing
+
+
+@pytest.mark.parametrize("name", sorted(START_SPECS))
+def test_start_within_half_a_sample(name):
+    spec = START_SPECS[name]
+    missed = []
+    for index, timing in enumerate(start_arrivals()):
+        error = START_ERRORS[index % len(START_ERRORS)]
+        miss = start_miss(spec, timing, error, seed=1000 + index)
+        if abs(miss) > 0.5:
+            missed.append(f"{timing:.3f} stored {error:+.1f} starts {miss:+.3f}")
+    assert not missed, f"{len(missed)} starts more than half a sample off: " + ", ".join(missed[:8])
+
+
+def arrival_chain(seed, first=0.0, last=8.0, count=160):
+    # one modem's clean 16-QAM bursts, each 0.15 to 0.25 sample later than the one before, the entry holding what
+    # the burst before wrote back
+    spec = PROFILES[2]
+    entry = Modem(entry=5, profile=2).entry_value(timing=int(math.floor(first % 1 * 4096 + 0.5)))
+    rng = np.random.default_rng(seed)
+    timing = first
+    rows = []
+    while timing <= last:
+        symbols = burst_symbols(spec.profile, count, rng)
+        sample_count = 3 * -(-int(math.ceil(timing + 2 * count + 6)) // 3)
+        samples = channel_samples(symbols, sample_count, spec.amplitude, timing, phase=float(rng.uniform(0, 65536)))
+        start = start_state(samples[:3 * spec.profile.window_beats()], spec.profile, entry)
+        result = track(samples, count, spec.profile, spec.gains, entry, start)
+        rows.append((timing, entry.timing, start.position / 4096 - timing, result.t_new))
+        entry = Entry(entry.taps, result.t_new, result.f_new, result.g_new)
+        timing += float(rng.uniform(0.15, 0.25))
+    return rows
+
+
+@pytest.mark.parametrize("seed", range(63, 69))
+def test_start_along_an_arrival_chain(seed):
+    rows = arrival_chain(seed)
+    assert len(rows) >= 30
+    missed = [f"{timing:.3f} stored {stored} starts {miss:+.3f}" for timing, stored, miss, _ in rows if abs(miss) > 0.5]
+    assert not missed, f"{len(missed)} of {len(rows)} bursts start more than half a sample off: " + ", ".join(missed)
 
 
 def test_timing_correction_lands_three_symbols_later():
@@ -529,6 +599,8 @@ def test_case_files_are_current(cases):
         assert (folder / "west.hex").read_text() == "".join(f"{word:016x}\n" for word in case.stream.words), name
         assert ubr_model.read_hex(folder / "sym.hex") == case.model.symbol_words(), name
         assert ubr_model.read_hex(folder / "rpt.hex") == case.model.report_words(), name
+        assert (folder / "sent.hex").read_text() == gen_cases.GENERATED_HEX + "".join(
+            f"{word:05x}\n" for word in case.sent_words()), name
         meta = ubr_model.read_hex(folder / "meta.hex")
         assert meta == [len(case.stream.words), len(case.model.symbol_words()), len(case.model.report_words()),
                         case.reset_point], name
@@ -543,6 +615,8 @@ def test_case_files_replay_through_the_model():
         assert model.symbol_words() == ubr_model.read_hex(folder / "sym.hex"), folder.name
         assert model.report_words() == ubr_model.read_hex(folder / "rpt.hex"), folder.name
         assert not model.unfinished() and not model.order_hazards(), folder.name
+        sent = [int(line, 16) for line in (folder / "sent.hex").read_text().splitlines() if not line.startswith("//")]
+        assert [word & 0xFFC0 for word in sent] == [word & 0xFFC0 for word in model.symbol_words()], folder.name
 
 
 def test_every_case_decides_its_transmitted_symbols(cases):
@@ -554,6 +628,34 @@ def test_every_case_decides_its_transmitted_symbols(cases):
     assert sum(burst.count for burst in cases["workload"].model.bursts) > 7500
     assert len(cases["acquisition"].model.bursts) == 10
     assert [plan.tag for plan in cases["acquisition"].plans if plan.edge] == [0xD9]
+
+
+def test_checked_decisions_are_the_symbols_sent(cases):
+    wrong = [(name, burst.tag, len(missed), len(checked)) for name, case in cases.items()
+             for burst, _, checked, missed, _ in case.checked_wrong() if missed]
+    assert not wrong, "bursts with checked decisions that are not the symbols sent (case, tag, wrong, checked): " \
+        + ", ".join(f"({name}, {tag:02x}, {count}, {total})" for name, tag, count, total in wrong)
+
+
+def test_start_checks_separate_the_candidates(cases):
+    # from the stored offset's own candidate every checked decision is the symbol sent, and from a candidate one
+    # sample early or late some are not
+    case = cases["offsets"]
+    checks = [(burst, plan, checked, check) for burst, plan, checked, check in case.sent if check]
+    assert len(checks) == sum(1 for plan in case.plans if plan.start_check) >= 50
+    for burst, plan, checked, check in checks[::6]:
+        entry = Entry.from_bits(burst.read_bits)
+        start = start_state(burst.first_samples, burst.profile, entry)
+        wrong = []
+        for side in (-1, 0, 1):
+            position = check.arrival + check.stored + side * 4096
+            result = track(burst.samples, burst.count, burst.profile, burst.gains, entry,
+                           replace(start, position=position))
+            wrong.append(sum(1 for n in checked if result.decisions[n] != plan.symbols[n]))
+        assert wrong[1] == 0 and wrong[0] > 0 and wrong[2] > 0, (burst.tag, wrong)
+        assert (wrong[0], wrong[2]) == check.neighbours
+        assert set(range(burst.profile.pre_len, burst.count)) <= checked
+    assert min(check.window for _, _, _, check in checks) >= 4
 
 
 def concurrent(model):
@@ -646,6 +748,43 @@ def test_offsets_case(cases):
     assert Entry.from_bits(edge.read_bits).timing in gen_cases.step_back_edge(edge_plan)
     assert edge.result.start.magnitudes[edge.result.start.peak + 1] & 2
     assert by_tag[0xC8].result.start.peak == 7 and by_tag[0xC8].result.start.step_back == 0
+
+    # the late start example
+    example = by_tag[0x20]
+    assert example.profile == gen_cases.LATE_START_SPEC.profile and example.profile.pattern == 0x804F011E617917A7
+    assert (example.profile.modulation, example.profile.pre_len, example.profile.pre_level_code) == (4, 24, 3)
+    assert example.gains == Gains(7, 9, 10, 14, 4) and example.count == 200 and len(example.samples) == 420
+    sums = correlate(example.first_samples, example.profile)
+    assert [abs(real) + abs(imag) for real, imag in sums] == [1770, 2736, 1500, 994, 3768, 5622, 8596, 12334, 12450]
+    read = Entry.from_bits(example.read_bits)
+    assert (read.timing, read.freq, read.gain) == (1843, 0, 241)
+    assert read.taps == ((0, 0), (511, 0)) + ((0, 0),) * 4
+
+    # clean bursts between samples 7 and 7.5
+    plans = {plan.tag: plan for plan in cases["offsets"].plans}
+    late = [plans[burst.tag] for burst in model.bursts if plans[burst.tag].start_check
+            and 7.0 <= plans[burst.tag].timing <= 7.5]
+    for modulation in (fmt.MOD_16QAM, fmt.MOD_64QAM):
+        timings = [plan.timing for plan in late if plan.spec.profile.modulation == modulation]
+        assert min(timings) <= 7.1 and sum(1 for timing in timings if 7.42 <= timing <= 7.49) >= 3
+
+    # chains: each burst reads what the one before wrote back, and arrives 0.15 to 0.25 sample later
+    chains = {}
+    for burst in model.bursts:
+        if 640 <= burst.entry < 650:
+            chains.setdefault(burst.entry, []).append(burst)
+    assert len(chains) == 3
+    for bursts in chains.values():
+        assert len(bursts) >= 10
+        for before, after in zip(bursts, bursts[1:]):
+            read = Entry.from_bits(after.read_bits)
+            assert (read.timing, read.freq, read.gain) == (before.result.t_new, before.result.f_new,
+                                                           before.result.g_new)
+            assert 0.15 <= plans[after.tag].timing - plans[before.tag].timing <= 0.25
+            assert after.opened_at > before.closed_at
+    spans = sorted((plans[bursts[0].tag].timing, plans[bursts[-1].tag].timing) for bursts in chains.values())
+    assert spans[0][0] == 0.0 and spans[0][1] >= 2.0 and spans[1][0] <= 3.5 <= 4.5 <= spans[1][1]
+    assert spans[2][1] >= 7.8
 
 
 def test_stall_case_gain_change_while_open(cases):

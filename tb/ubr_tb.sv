@@ -63,6 +63,9 @@ module ubr_tb;
   logic [64:0] rpt_expected [RPT_MAX];
   logic [32:0] meta [4];
 
+  // symbols sent, word for word with sym_expected, bit 16 marking a checked decision
+  logic [17:0] sent_expected [SYM_MAX];
+
   int beat_total;
   int sym_total;
   int rpt_total;
@@ -86,6 +89,16 @@ module ubr_tb;
   int burst_symbols [256];
   logic [7:0] levels_i [256];
   logic [7:0] levels_q [256];
+
+  // checked decisions of the open burst of each tag, and of the run
+  int sent_data [256];
+  int sent_data_wrong [256];
+  int sent_preamble [256];
+  int sent_preamble_wrong [256];
+  int sent_flagged;
+  int sent_decisions;
+  int sent_bursts;
+  int sent_bursts_wrong;
 
   // bursts cut by the mid-traffic reset
   logic tag_expected [256];
@@ -407,10 +420,12 @@ module ubr_tb;
     check_file({folder, "/west.hex"});
     check_file({folder, "/sym.hex"});
     check_file({folder, "/rpt.hex"});
+    check_file({folder, "/sent.hex"});
     for (int i = 0; i < 4; i++) meta[i] = {1'b1, 32'h0};
     for (int i = 0; i < WEST_MAX; i++) west_beats[i] = {1'b1, 64'h0};
     for (int i = 0; i < SYM_MAX; i++) sym_expected[i] = {1'b1, 16'h0};
     for (int i = 0; i < RPT_MAX; i++) rpt_expected[i] = {1'b1, 64'h0};
+    for (int i = 0; i < SYM_MAX; i++) sent_expected[i] = {1'b1, 17'h0};
     $readmemh({folder, "/meta.hex"}, meta);
     for (int i = 0; i < 4; i++) begin
       if (meta[i][32]) begin
@@ -428,12 +443,24 @@ module ubr_tb;
     if (beat_total > 0) $readmemh({folder, "/west.hex"}, west_beats);
     if (sym_total > 0) $readmemh({folder, "/sym.hex"}, sym_expected);
     if (rpt_total > 0) $readmemh({folder, "/rpt.hex"}, rpt_expected);
+    if (sym_total > 0) $readmemh({folder, "/sent.hex"}, sent_expected);
     check_length("west.hex", beat_total, WEST_MAX, beat_total > 0 && west_beats[beat_total - 1][64],
                  beat_total == WEST_MAX || west_beats[beat_total][64]);
     check_length("sym.hex", sym_total, SYM_MAX, sym_total > 0 && sym_expected[sym_total - 1][16],
                  sym_total == SYM_MAX || sym_expected[sym_total][16]);
     check_length("rpt.hex", rpt_total, RPT_MAX, rpt_total > 0 && rpt_expected[rpt_total - 1][64],
                  rpt_total == RPT_MAX || rpt_expected[rpt_total][64]);
+    check_length("sent.hex", sym_total, SYM_MAX, sym_total > 0 && sent_expected[sym_total - 1][17],
+                 sym_total == SYM_MAX || sent_expected[sym_total][17]);
+    sent_flagged = 0;
+    for (int i = 0; i < sym_total; i++) begin
+      if (sent_expected[i][15:6] != sym_expected[i][15:6]) begin
+        $display("word %0d of sent.hex gives tag and flags %04h, sym.hex %04h", i + 1, sent_expected[i][15:0],
+                 sym_expected[i][15:0]);
+        finish_fail();
+      end
+      if (sent_expected[i][16]) sent_flagged++;
+    end
     if (reset_point != NO_ENTRY && reset_point > beat_total) begin
       $display("reset point %0d lies past the %0d beats", reset_point, beat_total);
       finish_fail();
@@ -526,6 +553,10 @@ module ubr_tb;
       burst_symbols[t] = 0;
       levels_i[t] = 8'h0;
       levels_q[t] = 8'h0;
+      sent_data[t] = 0;
+      sent_data_wrong[t] = 0;
+      sent_preamble[t] = 0;
+      sent_preamble_wrong[t] = 0;
     end
   endtask
 
@@ -621,6 +652,9 @@ module ubr_tb;
     for (int c = 0; c < 16; c++) error_codes[c] = 0;
     discarded_sym = 0;
     discarded_rpt = 0;
+    sent_decisions = 0;
+    sent_bursts = 0;
+    sent_bursts_wrong = 0;
     bursts_started = 0;
     ready_low_cycles = 0;
     ready_falls = 0;
@@ -871,6 +905,31 @@ module ubr_tb;
     west_first = 1'b0;
   endtask
 
+  // decisions against the symbols sent, which show a start more than half a sample from symbol 0
+  task automatic check_sent(int tag, logic [15:0] word, logic [15:0] sent);
+    if (sent[7]) begin
+      sent_preamble[tag]++;
+      if (word[5:0] != sent[5:0]) sent_preamble_wrong[tag]++;
+    end else begin
+      sent_data[tag]++;
+      if (word[5:0] != sent[5:0]) sent_data_wrong[tag]++;
+    end
+  endtask
+
+  task automatic close_sent(int tag);
+    if (sent_data[tag] + sent_preamble[tag] > 0) sent_bursts++;
+    sent_decisions += sent_data[tag] + sent_preamble[tag];
+    if (sent_data_wrong[tag] + sent_preamble_wrong[tag] > 0) begin
+      sent_bursts_wrong++;
+      fail($sformatf("tag %02h: %0d of %0d data and %0d of %0d preamble decisions checked are not the symbols sent",
+                     tag, sent_data_wrong[tag], sent_data[tag], sent_preamble_wrong[tag], sent_preamble[tag]));
+    end
+    sent_data[tag] = 0;
+    sent_data_wrong[tag] = 0;
+    sent_preamble[tag] = 0;
+    sent_preamble_wrong[tag] = 0;
+  endtask
+
   // symbol and report checks
   task automatic check_symbol(logic [15:0] word);
     int tag;
@@ -896,6 +955,7 @@ module ubr_tb;
         fail($sformatf("tag %02h: symbol %0d of the burst is %04h, expected %04h (sym.hex line %0d)", tag,
                        burst_symbols[tag], word, sym_expected[index][15:0], index + 1));
       end
+      if (sent_expected[index][16]) check_sent(tag, word, sent_expected[index][15:0]);
       sym_head[tag] = sym_next[index];
     end
     burst_symbols[tag]++;
@@ -907,6 +967,7 @@ module ubr_tb;
         fail($sformatf("tag %02h: burst ended after %0d symbols, expected %0d", tag, burst_symbols[tag],
                        sym_burst_length[index]));
       end
+      close_sent(tag);
       last_seen[tag]++;
       burst_symbols[tag] = 0;
       if (window_end < 0) begin
@@ -1446,6 +1507,12 @@ module ubr_tb;
     if (error_index != error_total) fail($sformatf("%0d error reports never arrived", error_total - error_index));
     if (e_sym_valid || e_rpt_valid) fail("an output is still offered at the end");
     if (wptr != beat_total) fail($sformatf("only %0d of %0d beats accepted", wptr, beat_total));
+    if (sent_decisions != sent_flagged) begin
+      fail($sformatf("%0d decisions checked against the symbols sent, sent.hex marks %0d", sent_decisions,
+                     sent_flagged));
+    end
+    $display("symbols sent: %0d decisions checked in %0d bursts, %0d bursts with a wrong one", sent_decisions,
+             sent_bursts, sent_bursts_wrong);
   endtask
 
   // clock
