@@ -12,7 +12,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from channel import burst_symbols, channel_samples  # noqa: E402
 from ubr import formats as fmt  # noqa: E402
-from ubr.burst import (DEFAULT_EQ_TAPS, ONE_SAMPLE, correlate, fractional_step_back, peak_index,  # noqa: E402
+from ubr.burst import (DEFAULT_EQ_TAPS, ONE_SAMPLE, correlate, fractional_step_back, metric, peak_index,  # noqa: E402
                        start_state, track)
 from ubr.formats import Descriptor, Entry, Gains, Profile  # noqa: E402
 from ubr.numerics import cordic_phase  # noqa: E402
@@ -518,12 +518,11 @@ def burst_for(modem, tag, count, rng, offset=None, profile=None, **options):
 
 def preamble_metrics(values, profile):
     sums = correlate(values[:3 * profile.window_beats()], profile)
-    return sums, [abs(real) + abs(imag) for real, imag in sums]
+    return sums, [metric(real, imag) for real, imag in sums]
 
 
 def tied_peaks(low, high, seed):
-    # equal metrics at offsets low and high, with |Re C| odd at low and even at high. Every metric is even, so only a
-    # tie lets the lowest-offset rule and the last bit of |Re C| decide the peak.
+    # equal metrics at offsets low and high, so that only the lowest-offset rule decides the peak
     def shape(plan, values):
         profile = plan.spec.profile
         values = list(values)
@@ -532,8 +531,7 @@ def tied_peaks(low, high, seed):
         def cost(trial):
             sums, magnitudes = preamble_metrics(trial, profile)
             others = max(magnitudes[k] for k in range(len(magnitudes)) if k not in (low, high))
-            return (abs(magnitudes[low] - magnitudes[high]) + 2 * (sums[low][0] % 2 == 0)
-                    + 2 * (sums[high][0] % 2 == 1) + 2 * max(0, others - magnitudes[low] + 1))
+            return abs(magnitudes[low] - magnitudes[high]) + 2 * max(0, others - magnitudes[low] + 1)
 
         current = cost(values)
         for _ in range(20000):
@@ -977,8 +975,7 @@ def case_offsets():
                 "samples 0, 3 and 6, each burst reading the offsets that the one before wrote back.",
                 stream, plans + late_plans + chain_plans,
                 notes=["The tied burst has its preamble samples moved by single steps until the metrics at offsets 3 "
-                       "and 4 are equal, with an odd real part of the correlation at offset 3 and an even one at "
-                       "offset 4, so the peak is the lower offset. The step-back burst is at 4 samples, and its "
+                       "and 4 are equal, so the peak is the lower offset. The step-back burst is at 4 samples, and its "
                        "stored offset is about half a sample from its true one, so it starts half a sample late "
                        "and the timing loop pulls it in.",
                        "The clean bursts have no noise and no frequency offset, and their entries have the exact "

@@ -85,6 +85,7 @@ module ubr_context (
   logic signed [16:0] d_q;
   logic signed [17:0] cc;
   logic signed [16:0] d;
+  logic signed [16:0] slope;
   logic signed [30:0] d_scaled;
   logic         step_back;
   logic [3:0]   start_index;
@@ -183,7 +184,18 @@ module ubr_context (
   assign t_offset = tbl_data[131:120];
   assign f_offset = tbl_data[147:132];
   assign cc = 18'(2 * {2'b00, pre_m_peak}) - 18'({2'b00, pre_m_plus}) - 18'({2'b00, pre_m_minus});
-  assign d = 17'({1'b0, pre_m_plus}) - 17'({1'b0, pre_m_minus});
+  assign slope = 17'({1'b0, pre_m_plus}) - 17'({1'b0, pre_m_minus});
+
+  // the estimate stays within the searched range
+  always_comb begin
+    d = slope;
+    if (pre_peak == 4'd8 && !slope[16]) begin
+      d = 17'd0;
+    end
+    if (pre_peak == 4'd0 && slope[16]) begin
+      d = 17'd0;
+    end
+  end
 
   // (2t - 4096) * Cc against 4096 * D, halved, one multiplier bit per cycle;
   // f * (Lp - 1) runs alongside on the low five steps, modulo 2^17 as theta needs.
@@ -230,9 +242,9 @@ module ubr_context (
     end
   end
 
-  // j = -1 when the peak's left neighbour is nearer, P_0 and theta_0
+  // j = -1 when the candidate below is nearer, P_0 and theta_0; below offset 0 the start is sample 0
   assign d_scaled = 31'(d_q) <<< 11;
-  assign step_back = (pre_peak != 4'd0) & (product > d_scaled);
+  assign step_back = product > d_scaled;
   assign start_index = pre_peak - {3'd0, step_back};
   assign phase_rounded = 16'((phase_product_q + 17'd1) >> 1);
 
@@ -244,7 +256,7 @@ module ubr_context (
   );
 
   always_ff @(posedge result_gclk) begin
-    start_pos_q <= {start_index, t_offset};
+    start_pos_q <= (pre_peak == 4'd0 && step_back) ? 16'd0 : {start_index, t_offset};
     start_theta_q <= pre_phase - phase_rounded;
   end
 

@@ -105,6 +105,13 @@ module ubr_preamble (
   logic [3:0]  pick_index_q;
   logic signed [16:0] pick_re_q;
   logic signed [16:0] pick_im_q;
+  logic        abs_valid_q;
+  logic [3:0]  abs_index_q;
+  logic [15:0] abs_re_q;
+  logic [15:0] abs_im_q;
+  logic [15:0] larger;
+  logic [15:0] smaller;
+  logic [15:0] blend;
   logic        mag_valid_q;
   logic [3:0]  mag_index_q;
   logic [15:0] mag_q;
@@ -116,6 +123,10 @@ module ubr_preamble (
   logic [3:0]  best_index_q;
   logic [15:0] best_value_q;
   logic        hand_over;
+  logic [17:0] end_base;
+  logic [17:0] end_curve;
+  logic [15:0] end_minus;
+  logic [15:0] end_plus;
   logic signed [16:0] peak_re;
   logic signed [16:0] peak_im;
 
@@ -178,7 +189,7 @@ module ubr_preamble (
           fe_state_q <= FE_SCAN;
         end
         FE_SCAN: begin
-          if (scan_index_q == 4'd10) begin
+          if (scan_index_q == 4'd11) begin
             fe_state_q <= FE_HAND;
           end
         end
@@ -397,8 +408,8 @@ module ubr_preamble (
     end
   end
 
-  // peak scan, one offset per cycle: the pick, |Re| + |Im|, then the compare, lowest
-  // offset on a tie; the neighbours of the running peak are kept as the scan passes them
+  // peak scan, one offset per cycle: the pick, |Re| and |Im|, the metric, then the compare,
+  // lowest offset on a tie; the neighbours of the running peak are kept as the scan passes them
   assign scan_re = acc_re[scan_index_q];
   assign scan_im = acc_im[scan_index_q];
 
@@ -406,13 +417,20 @@ module ubr_preamble (
   assign flip_re = pick_re_q ^ {17{pick_re_q[16]}};
   assign flip_im = pick_im_q ^ {17{pick_im_q[16]}};
 
+  // max(a, a - a/8 + b/2) keeps within 3% of |C| whatever its phase
+  assign larger = (abs_re_q >= abs_im_q) ? abs_re_q : abs_im_q;
+  assign smaller = (abs_re_q >= abs_im_q) ? abs_im_q : abs_re_q;
+  assign blend = larger - (larger >> 3) + (smaller >> 1);
+
   always_ff @(posedge control_gclk) begin
     if (rst) begin
       pick_valid_q <= 1'b0;
+      abs_valid_q <= 1'b0;
       mag_valid_q <= 1'b0;
     end else begin
       pick_valid_q <= (fe_state_q == FE_SCAN) & (scan_index_q < 4'd9);
-      mag_valid_q <= pick_valid_q;
+      abs_valid_q <= pick_valid_q;
+      mag_valid_q <= abs_valid_q;
     end
     if (fe_state_q == FE_SCAN) begin
       pick_index_q <= scan_index_q;
@@ -420,8 +438,13 @@ module ubr_preamble (
       pick_im_q <= scan_im;
     end
     if (pick_valid_q) begin
-      mag_index_q <= pick_index_q;
-      mag_q <= 16'(flip_re + flip_im + {16'd0, pick_re_q[16]} + {16'd0, pick_im_q[16]});
+      abs_index_q <= pick_index_q;
+      abs_re_q <= 16'(flip_re + {16'd0, pick_re_q[16]});
+      abs_im_q <= 16'(flip_im + {16'd0, pick_im_q[16]});
+    end
+    if (abs_valid_q) begin
+      mag_index_q <= abs_index_q;
+      mag_q <= (blend > larger) ? blend : larger;
     end
     if (mag_valid_q) begin
       previous_q <= mag_q;
@@ -437,6 +460,12 @@ module ubr_preamble (
     end
   end
 
+  // at an end of the range the missing neighbour is 2 M - M_other - 3M/4, from the pulse's curvature
+  assign end_curve = (18'(best_value_q) * 18'd3 + 18'd2) >> 2;
+  assign end_base = 18'(best_value_q) << 1;
+  assign end_minus = 16'(end_base - 18'(plus_q) - end_curve);
+  assign end_plus = 16'(end_base - 18'(minus_q) - end_curve);
+
   // hand-over to the cordic with the half-turn pre-rotation
   assign peak_re = acc_re[best_index_q];
   assign peak_im = acc_im[best_index_q];
@@ -451,9 +480,9 @@ module ubr_preamble (
   always_ff @(posedge hand_gclk) begin
     be_snapshot_q <= fe_snapshot_q;
     res_peak <= best_index_q;
-    res_m_minus <= (best_index_q == 4'd0) ? plus_q : minus_q;
+    res_m_minus <= (best_index_q == 4'd0) ? end_minus : minus_q;
     res_m_peak <= best_value_q;
-    res_m_plus <= (best_index_q == 4'd8) ? minus_q : plus_q;
+    res_m_plus <= (best_index_q == 4'd8) ? end_plus : plus_q;
   end
 
   // cordic, one step in two cycles: the shifts, then the sums

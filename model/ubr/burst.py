@@ -74,24 +74,40 @@ def peak_index(magnitudes):
 
 # start state
 
+def metric(total_re, total_im):
+    larger = max(abs(total_re), abs(total_im))
+    smaller = min(abs(total_re), abs(total_im))
+    return max(larger, larger - (larger >> 3) + (smaller >> 1))
+
+
+def end_neighbour(magnitudes, peak, other):
+    # the pulse's curvature stands in for the metric beyond the range
+    return 2 * magnitudes[peak] - other - rnd(3 * magnitudes[peak], 2)
+
+
 def fractional_step_back(magnitudes, peak, timing):
     last = len(magnitudes) - 1
-    below = magnitudes[peak - 1] if peak > 0 else magnitudes[peak + 1]
-    above = magnitudes[peak + 1] if peak < last else magnitudes[peak - 1]
+    below = magnitudes[peak - 1] if peak > 0 else end_neighbour(magnitudes, peak, magnitudes[peak + 1])
+    above = magnitudes[peak + 1] if peak < last else end_neighbour(magnitudes, peak, magnitudes[peak - 1])
     slope = above - below
     curvature = 2 * magnitudes[peak] - above - below
-    if peak > 0 and (2 * timing - ONE_SAMPLE) * curvature > ONE_SAMPLE * slope:
+    # the estimate stays within the searched range
+    if peak == last:
+        slope = min(slope, 0)
+    if peak == 0:
+        slope = max(slope, 0)
+    if (2 * timing - ONE_SAMPLE) * curvature > ONE_SAMPLE * slope:
         return -1
     return 0
 
 
 def start_state(first_segment, profile, entry):
     sums = correlate(first_segment, profile)
-    magnitudes = [abs(re) + abs(im) for re, im in sums]
+    magnitudes = [metric(re, im) for re, im in sums]
     peak = peak_index(magnitudes)
     phase = cordic_phase(*sums[peak])
     step = fractional_step_back(magnitudes, peak, entry.timing)
-    position = (peak + step) * ONE_SAMPLE + entry.timing
+    position = max(0, (peak + step) * ONE_SAMPLE + entry.timing)
     # the correlation phase belongs to the middle of the preamble ("A Study on a New Carrier Recovery Algorithm
     # for Coherent Burst-mode Communication Systems", section 2.C), so it is taken back to symbol 0
     theta = (phase - rnd(entry.freq * (profile.pre_len - 1), 1)) % PHASE_MOD
