@@ -305,8 +305,8 @@ are these (``make eco-port-paths``, the release run of 45af0d6).
 
 The decoder's ``e_ready`` must never wait for a valid before it is raised (interface document, Transfers). The
 block advances only while its registered ready is high, so a decoder that waits hangs it. The top module carries
-the assertion ``e_ready_not_waiting``, which fails when ``e_ready`` stays low for 1,024 consecutive cycles outside
-reset while ``e_sym_valid`` and ``e_rpt_valid`` are both low. Chip simulations should keep that assertion enabled.
+the assertion ``e_ready_not_waiting``, which fails when ``e_ready`` stays low for 1,024 consecutive cycles while
+``e_sym_valid`` and ``e_rpt_valid`` are both low. The count holds at 0 in reset and starts again after it. Chip simulations should keep that assertion enabled.
 The sign-off configuration plants a decoder model that raises ``e_ready`` only with a valid, and the bench must
 fail on it.
 

@@ -93,16 +93,18 @@ is held and the valid stays high until the transfer or until a reset takes it do
 
 ``e_ready`` must be driven independently of ``e_sym_valid`` and ``e_rpt_valid``. The decoder must never wait for
 either valid before it raises ``e_ready``, because the block advances its whole pipeline only while the registered
-``e_ready`` is high, so an empty output would never fill. The top module carries an assertion of this rule: it fails
-when ``e_ready`` stays low for 1,024 consecutive cycles while both valids are low. Chip integration should keep that
-assertion enabled in its own simulations. The assertion counts only cycles in which the internal reset is 0.
+``e_ready`` is high, so an empty output would never fill. The decoder must also never hold ``e_ready`` low for
+1,024 consecutive cycles while both valids are low. The top module carries an assertion of this rule: it fails when
+``e_ready`` stays low for 1,024 consecutive cycles while both valids are low. Chip integration should keep that
+assertion enabled in its own simulations. The assertion counts only cycles in which the internal reset is 0, and a
+reset starts the count again.
 
 ``e_ready`` is registered at the east edge. When ``e_ready`` is low at edge k, every pipeline, context and loop
 register of the block holds its value at edge k + 1 and after, until the edge after ``e_ready`` is seen high
 again. Symbol words and reports already offered stay offered. A two-entry output queue holds what the pipeline
 delivers in the cycle in which ``e_ready`` fell, so no output is lost or repeated. On the west side ``w_ready`` is
-driven from a register behind a two-entry input queue, so at most two beats are accepted after the block has
-stopped.
+driven from a register behind a two-entry input queue, so at most two beats are accepted from edge k until the
+block runs again.
 
 When eight bursts are tracking, their rings hold the samples that their next symbols need and ``e_ready`` is high,
 the block delivers one symbol word in every cycle.
@@ -203,8 +205,9 @@ Configuration header
      - Ignored.
 
 A profile packet has two data beats, a loop gain packet one and a modem entry packet three. A packet that is cut
-short by a packet start is discarded whole, and nothing is written. A data beat outside a configuration packet, and
-a sample beat outside a segment, are discarded.
+short by a packet start is discarded whole, and nothing is written. Data beats after a packet's last one are
+discarded. Bits of a data beat that no field names are ignored. A data beat outside a configuration packet, and a
+sample beat outside a segment, are discarded.
 
 Profile
 ~~~~~~~
@@ -375,6 +378,7 @@ Bursts
 ------
 
 A burst is open from its first descriptor until the end of the segment that its last-segment descriptor starts.
+A first descriptor that cuts short a burst's last segment is checked after that burst has closed.
 A tag is in use from the burst's first descriptor until the burst's done report has been transferred. Eight bursts
 can be in flight, one in each context.
 
@@ -501,5 +505,8 @@ reset until new traffic gives a symbol word or a report.
 
 After reset the parser is idle. It discards beats until a packet start. No symbol word or report of a burst that
 reset cut is offered after it, and its tag can open a new burst. A continuation descriptor names no open tag and
-gives an error report of code 3. A configuration packet that reset cut is lost. A configuration write that was
-queued for the table but not yet written when reset came is lost too.
+gives an error report of code 3. A configuration packet that reset cut is lost. Which of the configuration writes
+and write-backs in flight at edge L are made is free, and each is made whole or not at all. A packet whose last beat
+was accepted at edge L - 1 or earlier has been made if ``e_ready`` was high from that edge on and no other beat, table
+request or write-back was waiting. A profile or loop gain packet whose last beat was accepted at edge L is then made
+too, and a modem entry packet is not.

@@ -59,7 +59,8 @@ Number formats
      - Fraction of a turn.
    * - frequency integrator F
      - s24, 8 fraction bits
-     - Phase units per symbol. The stored frequency offset f is F with the fraction dropped (s16).
+     - Phase units per symbol. The stored frequency offset f is F rounded to whole units and saturated to s16
+       (Burst end).
    * - sample position P
      - signed, 12 fraction bits
      - In samples (half-symbols) from the burst's first sample.
@@ -99,8 +100,9 @@ half-symbol offsets k = 0 to 8 the correlator forms
 ``C_k = sum over n = 0 .. Lp-1 of conj(p_n) x[k + 2n]``
 
 that is ``Re += pI xI + pQ xQ`` and ``Im += pI xQ - pQ xI``, over the samples of the first segment. Samples beyond the
-first segment count as 0. The metric is ``M_k = |Re C_k| + |Im C_k|``, and the peak k* is the lowest k of largest
-M_k.
+first segment count as 0. With a and b the larger and the smaller of ``|Re C_k|`` and ``|Im C_k|``, the metric is
+``M_k = max(a, a - (a >> 3) + (b >> 1))``, which lies within 3% of ``|C_k|`` at every phase of C_k. The peak k* is the
+lowest k of largest M_k.
 
 The phase phi of C_{k*} comes from a CORDIC in vectoring mode. With (X, Y) = (Re, Im), a vector with X below 0 is
 first turned by half a turn (X and Y negated, phi = 32768, else phi = 0). Then, for i = 0 to 13, if Y is 0 or more,
@@ -111,12 +113,18 @@ Start state
 ~~~~~~~~~~~
 
 The entry gives the taps w, the timing offset t, the frequency offset f and the gain g. The fractional position of
-the peak is judged from its neighbours. With M- and M+ the metrics at k* - 1 and k* + 1 (at an end of the range, the
-one neighbour stands for both), ``D = M+ - M-`` and ``Cc = 2 M_{k*} - M+ - M-``. The parabola through the three
-metrics peaks at k* + D / 2Cc. The stored offset is a fraction modulo one sample, and the start is the candidate
-k* + t or k* - 1 + t nearest that estimate. Without a division this is
+the peak is judged from its neighbours. With M- and M+ the metrics at k* - 1 and k* + 1, ``D = M+ - M-`` and
+``Cc = 2 M_{k*} - M+ - M-``. The parabola through the three metrics peaks at k* + D / 2Cc. At an end of the range
+the missing neighbour is taken from the curvature of the pulse, as ``2 M_{k*} - M_n - rnd(3 M_{k*}, 2)`` with M_n
+the one neighbour, so that ``Cc = rnd(3 M_{k*}, 2)``. The estimate is kept within the range, so D is taken as at
+most 0 at k* = 8 and at least 0 at k* = 0. The stored offset is a fraction modulo one sample, and the start is the
+candidate k* + t or k* - 1 + t nearest the estimate, or sample 0 where that candidate lies before it. Without a
+division this is
 
-``j = -1`` if k* > 0 and ``(2t - 4096) Cc > 4096 D``, else ``j = 0``, and ``P_0 = (k* + j) 4096 + t``.
+``j = -1`` if ``(2t - 4096) Cc > 4096 D``, else ``j = 0``, and ``P_0 = max(0, (k* + j) 4096 + t)``.
+
+A clean burst whose preamble has 16 symbols or more then starts within half a sample of its symbol 0 wherever symbol
+0 lies from sample 0 to sample 8, with the stored offset exact or up to 0.2 sample from the arrival.
 
 The loops start at ``theta_0 = (phi - rnd(f (Lp - 1), 1)) mod 2^16`` (the correlation phase belongs to the middle of
 the preamble and is carried back to its first symbol), ``F_0 = 256 f``, ``G_0 = 256 g``, ``R_0 = 0``, an empty
@@ -179,7 +187,8 @@ modulation's range.
      -
    * - 32-QAM
      - 5, 5
-     - Cross: a corner decision (5, 5) moves the smaller component to 3, the quadrature one on a tie.
+     - Cross: a corner decision (+-5, +-5) moves the component of smaller ``|z|`` to +-3 with its sign, the quadrature
+       one when ``|zI| = |zQ|``.
    * - 64-QAM
      - 7, 7
      -
@@ -529,8 +538,9 @@ after it, counted per tag since the reset. A new burst of symbol words needs a f
 has used, a done report needs a burst that ended and has not been reported, and an error report needs a descriptor
 that no earlier error report has used. No control output may be unknown after reset, an offered word holds until it is
 taken, nothing is offered before the first beat, no new output appears once ``e_ready`` has been low for eight cycles,
-and at most two beats are accepted after the block has stopped. Its own ``e_ready`` must never stay low for 1,024
-cycles while both valids are low, and a watchdog fails a run that makes no transfer for 3,000 cycles.
+and at most two beats are accepted from the edge at which ``e_ready`` is first sampled low until the block runs
+again. Its own ``e_ready`` must never stay low for 1,024 cycles while both valids are low, and a watchdog fails a run
+that makes no transfer for 3,000 cycles.
 
 .. list-table::
    :header-rows: 1
