@@ -26,30 +26,15 @@ function:
 include flow/flow.mk
 include flow/checks.mk
 include flow/backend.mk
-include eco/eco.mk
 
-# the whole sign-off of release 1.4: every stage to release 1.3's gds, its
-# hand-off checked against release 1.3's record, the functional change on
-# it, the command with the change's configuration, then the change's views
-# and their sdc check, the stall and carrier loop path reports, the hold
-# reports, the new port paths, the changed mask layers and the project's
-# own checks with the margins, which run whatever the verdict; the target
-# fails if the command or a check does. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv.
+# the whole sign-off: every stage to gds, the command on the hand-off, then
+# the views and their sdc check, the stall and carrier loop path reports,
+# the hold reports, the hand-off checksums and the project's own checks
+# with the margins, which run whatever the verdict; the target fails if
+# the command or a check does. SIGNOFF_ARGS=--release applies the release
+# bars and compares runs/signoff.csv, which SIGNOFF_ARGS=--record renews.
 SIGNOFF_ARGS ?=
-signoff: eco-handoff check-power-sources
-	@status=0; \
-	signoff run $(ECO_CONFIG) -j $(NUM_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory $(ECO_HANDOFF_VARS) views final-image path-reports hold-reports handoff-checksums \
-	  mask-diff eco-port-paths eco-rerouted || status=1; \
-	$(MAKE) --no-print-directory $(ECO_HANDOFF_VARS) check-views-sdc || status=1; \
-	$(MAKE) --no-print-directory $(ECO_HANDOFF_VARS) checks CHECK_DB=$(ECO_DB) SCAN_CHECK_DB=$(ECO_DB) || status=1; \
-	exit $$status
-
-# release 1.3's sign-off on the final stage's hand-off, with the base
-# configuration
-.PHONY: signoff-base
-signoff-base: metal-eco check-power-sources
+signoff: metal-eco check-power-sources
 	@status=0; \
 	signoff run signoff/ubr.toml $(SIGNOFF_HANDOFF) -j $(NUM_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory views final-image path-reports hold-reports handoff-checksums \
@@ -69,7 +54,6 @@ test:
 
 ci-function: model
 	$(MAKE) --no-print-directory function NUM_THREADS=$(CI_FUNCTION_JOBS)
-	$(MAKE) --no-print-directory eco-function NUM_THREADS=$(CI_FUNCTION_JOBS)
 
 ci-flow:
 	$(MAKE) --no-print-directory flow-ci NUM_THREADS=$(CI_FLOW_THREADS)

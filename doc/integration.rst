@@ -8,12 +8,11 @@ Figures that come from a run name it, and the run is described in the project's 
 Views
 -----
 
-Every view is built from the hand-off layout. In release 1.4 (below) this is the changed layout in
-``build/eco/final/``, which holds the hand-off database, DEF and GDS, and the views are in ``build/eco/views/``.
-``make signoff`` builds all of them. It runs the view rules with these two folders in place of the final stage's
-``build/flow/final/`` and ``build/flow/views/``, checks the SDC files and writes the checksums of the hand-off files
-to ``build/eco/final/sha256.txt``. ``make final`` and ``make views`` alone build release 1.3's
-layout and views in the final stage's folders. The table names the files without their folder.
+Every view is built from the hand-off layout. The metal-only change list (``flow/metal_eco_changes.tsv``) is
+empty, so the hand-off folder is the final stage's ``build/flow/final/``, which holds the hand-off database, DEF and
+GDS, and the views are in ``build/flow/views/``. ``make signoff`` builds all of them, checks the SDC files and writes
+the checksums of the hand-off files to ``build/flow/final/sha256.txt``. Release 1.4 (below), built at its tag, had
+its hand-off in ``build/eco/final/`` and ``build/eco/views/``. The table names the files without their folder.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +23,7 @@ layout and views in the final stage's folders. The table names the files without
      - Built by
      - File
    * - GDS
-     - ``eco-layout`` (release 1.3: ``final``)
+     - ``final`` (release 1.4: ``eco-layout``)
      - KLayout with ``flow/stream.py``, from the hand-off DEF, without time stamps
      - ``ubr.gds``
    * - LEF
@@ -181,10 +180,9 @@ cells, and M1 to M6 with V1 to V5. V6, M7, the pins and labels, the gate, well, 
 are unchanged,
 and the chip must take those layers anew.
 
-The hand-off files are in ``build/eco/final/`` (``ubr.odb``, ``ubr.def``, ``ubr.gds`` and ``sha256.txt``) and
-``build/eco/views/``. Release 1.4's RTL is ``rtl/`` with ``eco/rtl.patch`` applied. ``make eco-sources`` writes the
-patched copy to ``build/eco/source/rtl/``, and a chip simulation at RTL must use that copy, because ``rtl/`` itself
-is release 1.3's. The next base-layer release folds the patch into ``rtl/``.
+Built at tag ``v1.4``, the hand-off files are in ``build/eco/final/`` (``ubr.odb``, ``ubr.def``, ``ubr.gds`` and
+``sha256.txt``) and ``build/eco/views/``, and release 1.4's RTL is the copy of ``rtl/`` with ``eco/rtl.patch``
+applied that ``make eco-sources`` writes to ``build/eco/source/rtl/``. ``rtl/`` now holds that change itself.
 
 Release 1.3
 ~~~~~~~~~~~

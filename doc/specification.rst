@@ -530,9 +530,9 @@ rules, and its case generator writes the bench's cases, each a west stream with 
 give. The self-checking testbench drives ``ubr`` as the upstream source and as the decoder. In every run it checks
 each symbol word and done report against the model, per tag and in order, and the error reports in stream order. It
 also checks the port rules of the interface document. In every reset that it applies, ``w_ready``, ``e_sym_valid`` and
-``e_rpt_valid`` must be 0 in every cycle from edge L to edge H + 1 (from edge L + 1 in release 1.3's bench), and
-``w_ready`` must rise at exactly edge H + 1. No transfer takes place from edge L + 1 to edge H + 1, and a beat offered
-from the first cycle after reset is accepted at edge H + 2. Each run counts the resets that it applies against the
+``e_rpt_valid`` must be 0 in every cycle from edge L to edge H + 1, and ``w_ready`` must rise at exactly edge H + 1.
+No transfer takes place from edge L + 1 to edge H + 1, and a beat offered from the first cycle after reset is
+accepted at edge H + 2. Each run counts the resets that it applies against the
 rises that it has checked and fails if the two differ. After every reset each word must come from traffic accepted
 after it, counted per tag since the reset. A new burst of symbol words needs a first descriptor that no earlier burst
 has used, a done report needs a burst that ended and has not been reported, and an error report needs a descriptor
@@ -613,67 +613,8 @@ input and requires it to fail for that reason.
 Releases
 --------
 
-Release 1.3 is the last base-layer release, built by the flow from ``rtl/``. Release 1.4 is a functional change on
-release 1.3's routed database, the reset gating of the port handshakes (Clocks, reset and modes). It adds no
-flip-flop. Its RTL is ``rtl/`` with ``eco/rtl.patch`` applied, and the next base-layer release folds that patch into
-``rtl/``.
-
-Making a change to a released layout
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``rtl/``, ``tb/`` and the flow stay as release 1.3 has them, so that make rebuilds release 1.3's final database.
-Every RTL and bench change is a patch in ``eco/`` that make applies to copies, and the change to the layout is a
-script that runs on release 1.3's final database.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
-
-   * - Make target
-     - Work
-   * - ``eco-sources``
-     - Copies ``rtl/`` and ``tb/`` to ``build/eco/source/`` and applies ``eco/rtl.patch`` and ``eco/tb.patch`` to the
-       copies.
-   * - ``eco-synth``
-     - Synthesizes the patched RTL with the base synthesis script and settings, for the checks of the synthesized
-       netlist.
-   * - ``eco-start``
-     - Rebuilds release 1.3's final database and requires its hand-off files to have the checksums that the run
-       record Release 1.3 lists (Hand-off files).
-   * - ``eco-layout``
-     - Runs ``eco/edit.tcl`` on that database, then ``eco/route.tcl`` in fresh sessions, and writes the database, DEF
-       and GDS to ``build/eco/final/``.
-   * - ``eco-gate``
-     - Times release 1.3's and the changed database in both modes at SS and FF and compares them endpoint by endpoint
-       against the margins that release 1.3 keeps.
-   * - ``eco-port-paths``
-     - Reports the worst setup at SS and hold at FF of the paths through each new gate.
-
-``eco/edit.tcl`` finds the port buffer of ``w_ready``, ``e_sym_valid`` and ``e_rpt_valid`` from the port, and places
-an AND2x2 gate beside it between the handshake's driver and the buffer. The other input of each gate comes from one
-INVx3 of ``rst_early`` for each die side, placed beside its tap on a net that carries ``rst_early`` through buffers
-only, so that the tapped net gains only a short stub. A new connection longer than 100 um gets a BUFx4 halfway
-along it, because the wire alone breaks the 320 ps slew limit at its far end. The new cells take the place of
-fillers, and the rows are filled again. The script stops if a cell other than a removed filler has moved or changed,
-if it adds a flip-flop, or if it adds more than eight cells. The changed nets get an incremental global route.
-Detailed routing runs in a fresh session from the edited database, and a stop on DRT-1231 starts another, up to
-three sessions.
-
-Only the net ``rst_early`` carries ``rst_early``, and it runs between the west reset register and the second reset
-register in the north-west of the die, because the east queues take ``rst_early | rst``, which is formed there. The
-east gates' inverse of ``rst_early`` therefore crosses the die, about 236 um from the tap to the east port buffers,
-with one repeater halfway. The ``e_rpt_valid`` driver stands 125 um from its port buffer and gets a repeater as well.
-The edit adds seven cells: three AND2x2 gates, two INVx3 inverters and two BUFx4 repeaters.
-
-The change has its own sign-off configuration, ``signoff/ubr_eco.toml``. It includes the same limits and power
-settings as the base configuration, reads the patched sources, and plants the same two faults, each in ``rtl/`` or
-``tb/`` with the copies made again. Its ``[frozen]`` table holds the ports, pins, pin order, outline, clock tree and
-placement to release 1.3's final database. The fillers that the new cells replace need no exception, because the
-placement item counts no filler. ``make
-signoff`` builds release 1.3's layout, checks its checksums, makes the change, runs the sign-off command
-with this configuration, builds the views from ``build/eco/final/`` into ``build/eco/views/`` and runs the project's
-checks on the changed database. CI runs the bench, coverage, mutants and faults of both configurations.
-
-The edit replaces 23 fillers and places 4 new ones. The router takes up the 11 nets that the edit names (four
-existing nets and seven new ones) in one session, with no marker left and no other net's wiring changed, as ``make
-eco-rerouted`` finds by comparing the two DEF files net by net.
+The flow builds the layout from ``rtl/``, which holds release 1.4's reset gating of the port handshakes (Clocks,
+reset and modes) and the start estimate of this specification. Release 1.4 was a functional change on release 1.3's
+routed database, made by the patches and scripts in ``eco/`` with the sign-off configuration
+``signoff/ubr_eco.toml``. Those files run at release 1.4's commit, where ``rtl/`` and the flow are release 1.3's.
+The make files no longer include them, and CI does not run them.
