@@ -101,9 +101,11 @@ stalled passes must give the symbols and reports of the unstalled one.
      - Adding the stored timing offset to a whole-sample peak starts a burst up to 0.4 symbol off when the modem's
        arrival moves by a fraction of a sample between bursts.
      - high
-     - The fractional peak position is judged from the peak's neighbours, and the burst starts at the position
-       with the stored fraction nearest that estimate.
-     - ``offsets`` (a second burst 0.2 sample later than the first), and the model's unit test of the rule.
+     - The fractional peak position is judged from the peak's neighbours with a metric within 3% of ``|C|``, an
+       end of the range takes its missing neighbour from the pulse's curvature and keeps the estimate inside the
+       range, and the burst starts at the position with the stored fraction nearest that estimate, or at sample 0.
+     - ``offsets`` (a second burst 0.2 sample later than the first), the model's unit test of the rule, and the
+       start checks against the symbols sent (symbol 0 at 7.0 to 7.5, a modem's chain moving 0.2 sample per burst).
    * - R4
      - A tag reused while its previous burst still has symbols to send mixes two bursts under one tag at the east
        port.

@@ -169,8 +169,8 @@ def test_slicer_32qam_corners():
 
 # start state
 
-def parabola(center):
-    return [max(0, 100000 - round(8000 * (k - center) ** 2)) for k in range(9)]
+def parabola(center, curvature=8000):
+    return [max(0, 100000 - round(curvature * (k - center) ** 2)) for k in range(9)]
 
 
 def test_fractional_peak_on_the_second_review_numbers():
@@ -183,9 +183,13 @@ def test_fractional_peak_on_the_second_review_numbers():
     assert second.index(max(second)) == 4
     assert fractional_step_back(second, 4, 1638) == -1
     assert fractional_step_back(second, 4, 400) == 0
-    assert fractional_step_back(parabola(0.3), 0, 3000) == 0
-    assert fractional_step_back(parabola(8.0), 8, 3000) == -1
-    assert fractional_step_back(parabola(8.0), 8, 1000) == 0
+    # at the ends the missing neighbour has the pulse's curvature, 3/4 of the peak's metric
+    assert fractional_step_back(parabola(0.3, 37500), 0, 3000) == 0
+    assert fractional_step_back(parabola(8.0, 37500), 8, 3000) == -1
+    assert fractional_step_back(parabola(8.0, 37500), 8, 1000) == 0
+    # an estimate beyond the range is taken at its end
+    assert fractional_step_back(parabola(8.4, 37500), 8, 2458) == -1
+    assert fractional_step_back(parabola(-0.4, 37500), 0, 1638) == 0
 
 
 def probe_burst(timing=3.3, freq=0.0, phase=0.0, count=60, profile=5, stored_freq=0, noise=0.0, seed=3):
@@ -740,9 +744,7 @@ def test_offsets_case(cases):
     assert second.result.start.peak == 4 and second.result.start.step_back == -1
     assert second.result.start.position == 3 * 4096 + first.result.t_new
     tied = by_tag[0xC6]
-    sums = correlate(tied.first_samples, tied.profile)
     assert tied.result.start.peak == 3 and tied.result.start.magnitudes[3] == tied.result.start.magnitudes[4]
-    assert sums[3][0] % 2 == 1 and sums[4][0] % 2 == 0
     edge = by_tag[0xC7]
     edge_plan = [plan for plan in cases["offsets"].plans if plan.tag == 0xC7][0]
     assert Entry.from_bits(edge.read_bits).timing in gen_cases.step_back_edge(edge_plan)
