@@ -1,9 +1,10 @@
 Closed and open items
 =====================
 
-The block is signed off in release 1.4 (``release_1.4.rst``), a functional change made on the routed layout of the
-base-layer release 1.3 (``release_1.3.rst``), which followed the metal-only release 1.2 (``release_1.2.rst``) and
-release 1.1 (``release_1.1.rst``). The specification, the interface, the review table and
+The layout that the flow builds from ``rtl/`` holds release 1.4's reset gating and the mended start estimate, and it
+is signed off but not released (``start_estimate.rst``). The latest release is 1.4 (``release_1.4.rst``), a
+functional change made on the routed layout of the base-layer release 1.3 (``release_1.3.rst``), which followed the
+metal-only release 1.2 (``release_1.2.rst``) and release 1.1 (``release_1.1.rst``). The specification, the interface, the review table and
 the integration notes are complete. So are the reference model and its generated cases, the RTL of every unit at full
 size, the self-checking bench with its twelve runs, mutants and coverage (run in CI), and the constraints of both
 modes. The flow runs from synthesis through scan, clock tree, routing, an ECO stage and fill to GDS and the hand-off
@@ -57,6 +58,16 @@ Three changes moved the figures that follow:
      - +0.2 ps (sign-off 7)
      - +23.8 ps
      - ``port_buffers.rst``, ``stall.rst``
+
+Start estimate
+~~~~~~~~~~~~~~
+
+A clean burst with a preamble of 16 symbols or more starts within half a sample of its symbol 0 wherever symbol 0
+lies from sample 0 to sample 8, with the stored fraction exact or up to 0.2 sample off. The model gave no start
+further off in 18,000 bursts, where the rule of 30a359b gave up to 309 in 3,000, and the model's unit tests over
+twelve profiles and six arrival chains pass. The bench checks 21 clean bursts with symbol 0 at 7.0 to 7.5 samples
+and three modems' arrival chains against the symbols sent, and 30a359b fails five of them
+(``start_estimate.rst``).
 
 Tests
 ~~~~~
@@ -116,16 +127,26 @@ their runs. The locked bench and cases are unchanged.
 Open
 ----
 
-Release 1.4's change
-~~~~~~~~~~~~~~~~~~~~
+Start estimate
+~~~~~~~~~~~~~~
 
-- The east gates take ``rst_early`` over a new 236 um wire with one BUFx4 repeater, since no net carries it near
-  the east port buffers. Slew and timing pass on it (release run of 45af0d6), but the wire is longer than a plain
-  ECO would want. The next base-layer release folds ``eco/rtl.patch`` into ``rtl/`` and synthesizes the gates in
-  place.
+- At an end of the search range the missing neighbour comes from the curvature of the 0.25 roll-off pulse at two
+  samples per symbol. A burst whose pulse the modem's pre-equalizer leaves distorted moves the estimate at offsets 0
+  and 8. Start accuracy was measured on clean bursts only, with no noise and no frequency offset.
+- The bench sees a start a sample off through its decisions. For 16-QAM such a start can leave as few as one wrong
+  checked decision, so the check has little to spare.
+- The case generator looks for a window of starts around each clean burst's symbol 0 whose decisions separate the
+  two candidates, and stops if a burst has none. The clean bursts draw from a generator of seed 19, for which every
+  burst has a window under the old and the mended rule. With each of seeds 20 to 24 a burst had none under one
+  rule or both.
+- The bench's check that it compared as many decisions with the symbols sent as ``sent.hex`` marks can fail only
+  on a faulty bench. It was seen to fail on a copy whose count leaves out the preamble decisions.
+
+Reset checks
+~~~~~~~~~~~~
+
 - The bench prints how many of its resets were one edge long but does not check that count against the runs' plan.
 - Control mutant 110 (a frozen clock gate's reset term) is caught by one reset of one case, ``reset_frozen``.
-- The new-session path after DRT-1231 has not run on this change, since no session stopped.
 - The ``reset`` run stops at its first pass on release 1.3's RTL, so ``reset_one_edge`` and ``reset_frozen`` were
   seen failing there only on a scratch copy of the bench.
 

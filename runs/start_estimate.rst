@@ -1,0 +1,130 @@
+Start estimate
+==============
+
+A burst starts at ``P_0 = (k* + j) 4096 + t``: the correlation peak k*, stepped back by one sample where the parabola
+through the peak's metric and its neighbours' puts the peak nearer k* - 1 + t, plus the stored fraction t
+(specification, Start state). Up to commit 30a359b two parts of that estimate could start a clean burst a sample
+off.
+
+At k* = 8 the one neighbour M7 stood for both neighbours, so D was 0, the estimate was exactly 8 and any t below 2048
+chose 8 + t however close M7 was to M8. A burst whose symbol 0 lay between samples 7 and 7.5 often peaked at 8, and
+started a sample late. With symbol 0 at 7.45, the 64-QAM burst of 200 symbols built from
+``numpy.random.default_rng(150)`` gave M0 to M8 = 1770, 2736, 1500, 994, 3768, 5622, 8596, 12334, 12450, a start at
+sample 8.45 and 86 of its 176 data decisions wrong.
+
+The metric ``|Re C| + |Im C|`` varies by up to 41% with the phase of C, and the phases of neighbouring offsets differ,
+so the parabola through three metrics could be skewed by a third of a sample. With the stored fraction 0.2 sample
+from the arrival, as a modem's arrival moves between its bursts, that was enough to pick the wrong candidate.
+
+The mend
+--------
+
+Commit 419cb74 changes the model, the RTL and the cases, and f9842ed the specification.
+
+* The metric is ``max(a, a - (a >> 3) + (b >> 1))`` of the larger and smaller of ``|Re C|`` and ``|Im C|``, which
+  lies between 0.970 and 1.008 times ``|C|`` over a full turn of phase. The RTL forms ``|Re|`` and ``|Im|`` in a
+  stage of their own ahead of the metric, so the peak scan takes one more cycle per burst.
+* At an end of the range the missing neighbour is ``2 M - M_n - rnd(3 M, 2)``, the curvature that the pulse gives at
+  the peak, and the slope D is kept at or below 0 at k* = 8 and at or above 0 at k* = 0, so that the estimate stays
+  inside the searched range. The preamble unit forms the neighbour, and the context clips D.
+* ``j = -1`` is allowed at k* = 0, where the start becomes sample 0.
+
+The first-segment length of error code 5, the carrier loop and the staging read to east port latency do not change.
+
+Model figures
+-------------
+
+``runs/start_estimate/stats.py`` draws clean bursts (no noise, no frequency offset) with a random modulation, a
+random preamble of 16 to 32 symbols and pattern, and a random carrier phase, places symbol 0 at a uniform position in
+the given range and counts the starts more than half a sample from it. Each row is 3,000 bursts with seed 5, run on
+the model of 30a359b (before) and of 419cb74 (after).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 16 16 16
+
+   * - Symbol 0 (sample)
+     - Stored fraction
+     - Before
+     - After
+     - Worst after
+   * - 0 to 8
+     - exact
+     - 14
+     - 0
+     - 0.000
+   * - 7.0 to 7.5
+     - exact
+     - 156
+     - 0
+     - 0.000
+   * - 0 to 8
+     - up to 0.2 sample off
+     - 46
+     - 0
+     - 0.200
+   * - 0 to 8
+     - 0.2 sample off
+     - 75
+     - 0
+     - 0.200
+   * - 7 to 8
+     - 0.2 sample off
+     - 303
+     - 0
+     - 0.200
+   * - 0 to 1
+     - 0.2 sample off
+     - 309
+     - 0
+     - 0.200
+
+The figures are of the model alone. The RTL gives the model's words in every case of the bench (below).
+
+Bench
+-----
+
+Commit 7cd4d74 adds the start checks to the offsets case before the mend: 21 clean 16-QAM and 64-QAM bursts with
+symbol 0 at 7.0 to 7.5 samples, the example above among them, and three modems whose clean 16-QAM bursts each arrive
+0.15 to 0.25 sample after the one before, from samples 0, 3 and 6, each reading the offsets that the one before wrote
+back. Every case writes ``sent.hex``, and the bench compares the marked decisions with the symbols sent besides
+comparing every word with the model's. For each clean burst the generator marks the symbols decided right from every
+start in a window of up to half a sample around symbol 0 and wrong from a start a sample either side.
+
+``signoff run signoff/ubr.toml --only lock,design,bench`` on 7cd4d74, whose RTL and model are still the old ones,
+failed the offsets run on five bursts and passed the other 14 items. After the mend, ``make function NUM_THREADS=4``
+on b1a371e passed lock, design, bench (15 of 15), coverage (99.6% of lines, 97.7% of branches), mutants (28 of 30,
+and 18 of 20 in control logic) and faults (2 of 2), and the model's 66 unit tests passed, where 19 failed on 7cd4d74.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 25 25
+
+   * - Tag
+     - Burst
+     - Checked wrong on 7cd4d74 (data, preamble)
+     - After the mend
+   * - 20
+     - 64-QAM, symbol 0 at 7.45 (the example)
+     - 86 of 176, 4 of 8
+     - 0
+   * - 25
+     - 64-QAM, symbol 0 at 7.42
+     - 51 of 136, 6 of 11
+     - 0
+   * - 2d
+     - 16-QAM, symbol 0 at 7.47
+     - 0 of 136, 1 of 19
+     - 0
+   * - 41
+     - chain from sample 0, 16-QAM
+     - 0 of 136, 1 of 21
+     - 0
+   * - 5f
+     - chain from sample 6, 16-QAM
+     - 0 of 136, 1 of 19
+     - 0
+
+The bench fails a run whose count of decisions compared with the symbols sent differs from the count that
+``sent.hex`` marks. No case file can make the two differ, so that check was seen to fail on a copy of the bench
+whose count leaves out the preamble decisions (9,320 counted against 10,283 marked in the offsets run).
