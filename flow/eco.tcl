@@ -177,7 +177,10 @@ set shift_hold [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slac
 set_case_analysis 0 [get_ports scan_en]
 puts [format "ECO before: setup %.1f ps, hold %.1f ps (func), %.1f ps (shift)" $setup $hold $shift_hold]
 
-if {$setup < 0 || $hold < 0 || $shift_hold < 0 || $slew_misses || [llength $open_ports]} {
+# a round also repairs a func slack under the release margin, since the route of the round before can take a
+# repaired endpoint back under it without making it negative
+set floor $::env(ECO_REPAIR_BELOW_PS)
+if {$setup < $floor || $hold < $floor || $shift_hold < 0 || $slew_misses || [llength $open_ports]} {
   global_route -start_incremental
   set index 0
   foreach bterm $open_ports {
