@@ -128,3 +128,102 @@ and 18 of 20 in control logic) and faults (2 of 2), and the model's 66 unit test
 The bench fails a run whose count of decisions compared with the symbols sent differs from the count that
 ``sent.hex`` marks. No case file can make the two differ, so that check was seen to fail on a copy of the bench
 whose count leaves out the preamble decisions (9,320 counted against 10,283 marked in the offsets run).
+
+Layout
+------
+
+The mend changes the preamble and context units, so the block was laid out again from ``rtl/``, which now also holds
+release 1.4's reset gating. Two runs on 2026-12-23 and 24, both at 8 threads, made and signed off the layout.
+
+* Layout run 1 started in a fresh clone with an empty ``build/`` from an earlier version of 419cb74 with the same
+  ``rtl/``, flow, constraints and scripts, ran ``make signoff-base NUM_THREADS=8`` (the target that 19c5d0f renames
+  ``make signoff``), and was moved to b1a371e before its sign-off step, so that the sign-off command judged the bench
+  and cases of b1a371e. From 22:27 to 01:00 (2 h 33 min, peak 15.6 GiB resident), it gave ``SIGNOFF PASS ubr: 30
+  passed; not applicable: frozen, antenna, rebuilt, levels``. Every project check passed but ``make check-margins``:
+  ``MARGIN func_hold_FF_ps 3.528 >= +5.0 FAILS``, and make exited 2.
+* The first ECO round had repaired hold to +10.0 ps at FF, and its route took one endpoint back to +3.5 ps. The
+  second round acted only on a negative slack, so it left it. Commit 110daff lets a round act on a ``func`` slack
+  under the release margin of 5 ps (``ECO_REPAIR_BELOW_PS``).
+* Layout run 2 ran ``make signoff NUM_THREADS=8`` in a fresh clone of 110daff whose ``build/`` was a copy of run 1's.
+  Make took every stage up to detailed route from that copy, since their inputs' content had not changed, and ran the
+  ECO stage, the final stage and the sign-off again, from 00:07 to 01:31 (1 h 24 min, peak 15.6 GiB, exit 0). The
+  first ECO round repeated run 1's. The second saw ``setup 5.9 ps, hold 3.5 ps (func)``, inserted 5 hold buffers and
+  routed them with no marker. It gave ``SIGNOFF PASS ubr: 30 passed; not applicable: frozen, antenna, rebuilt,
+  levels``, the record check 16 of 16, and every project check passed.
+
+The figures below are layout run 2's unless a column names run 1. Release 1.4's are from its release run of 45af0d6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.4
+     - Run 1 (b1a371e)
+     - Run 2 (110daff)
+   * - setup, ``func`` at SS
+     - +5.34 ps
+     - +5.91 ps
+     - +5.92 ps
+   * - hold, ``func`` at FF
+     - +5.11 ps
+     - +3.53 ps
+     - +8.80 ps
+   * - hold, ``func`` at SS
+     - +17.9 ps
+     - +27.3 ps
+     - +27.2 ps
+   * - setup, ``shift`` at SS
+     - +5.04 ns
+     - +5.05 ns
+     - +5.05 ns
+   * - synthesized, placed cells
+     - 85,225, 88,136
+     - 86,148, 88,041
+     - 86,148, 88,046
+   * - hold buffers
+     - 1,622
+     - 1,358
+     - 1,363
+   * - SLVT cells
+     - 2,755
+     - 2,493
+     - 2,493
+   * - power outside the macros
+     - 38.09 mW
+     - 37.63 mW
+     - 37.63 mW
+   * - clock pin slew at TT
+     - 55.3 ps
+     - 58.9 ps
+     - 58.9 ps
+   * - port registers from the mean arrival
+     - 24.9 ps
+     - 24.2 ps
+     - 24.2 ps
+   * - clock latency, skew at SS
+     - 444.6 ps, 61.0 ps
+     - 427.2 ps, 56.7 ps
+     - 427.2 ps, 56.7 ps
+   * - utilization, floorplan and routed
+     - 53.93%, 55.47%
+     - 54.12%, 55.54%
+     - 54.12%, 55.54%
+   * - wire, markers
+     - 552 mm, 0
+     - 552 mm, 0
+     - 552 mm, 0
+   * - worst rail drop
+     - 1.06%
+     - 1.06%
+     - 1.06%
+
+Run 2's hold buffers by class are 715 logic, 151 mixed, 392 scan crossing, 37 scan port and 68 SRAM. Its latency
+check gave ``staging read to east port: 19 to 19 cycles over 8048 symbols`` and ``carrier loop: 8 to 8 cycles``,
+its scan check ``16 chains of 840 to 841 flops, 13441 flops``, and its SDC view check a worst difference of 0.0009
+ps at 182 of 183 ports in each view. The hand-off checksums begin ``0d6e0574`` (GDS) and ``3068657c`` (DEF). The
+routed block is ``routed_start_estimate.png``, drawn by ``make final-image`` in run 2.
+
+Layout run 2 reused run 1's stages, so no single command has yet built this layout from an empty folder; ``make
+signoff`` at 110daff does every stage, and a release run from a fresh clone is still to come. The clock pin slew at
+TT is 58.9 ps against the limit of 60 ps, closer than release 1.4's 55.3 ps.
