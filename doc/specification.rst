@@ -123,8 +123,14 @@ division this is
 
 ``j = -1`` if ``(2t - 4096) Cc > 4096 D``, else ``j = 0``, and ``P_0 = max(0, (k* + j) 4096 + t)``.
 
-A clean burst whose preamble has 16 symbols or more then starts within half a sample of its symbol 0 wherever symbol
-0 lies from sample 0 to sample 8, with the stored offset exact or up to 0.2 sample from the arrival.
+A clean burst (no noise, frequency offset or echo) whose preamble has 16 symbols or more, at a level P no lower than
+the largest component level of its data (1 for QPSK, 3 for 8-QAM and 16-QAM, 5 for 32-QAM, 7 for 64-QAM) and within
+the samples' range, then starts within half a sample of its symbol 0 wherever symbol 0 lies from sample 0 to sample
+8, with the stored offset exact or up to 0.2 sample from the arrival. That is measured on the model, not proven. The
+correlation at an offset later than the true one takes in the first data symbols after the preamble, so a weaker
+preamble can be outweighed by a few large data symbols. Below that level, bursts of 8-QAM to 64-QAM were seen to
+start a sample off, and with P = 1 a 32-QAM or 64-QAM burst up to eight samples off, more often the shorter the
+preamble. A preamble that saturates the samples was also seen to start a sample off.
 
 The loops start at ``theta_0 = (phi - rnd(f (Lp - 1), 1)) mod 2^16`` (the correlation phase belongs to the middle of
 the preamble and is carried back to its first symbol), ``F_0 = 256 f``, ``G_0 = 256 g``, ``R_0 = 0``, an empty

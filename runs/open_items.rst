@@ -62,11 +62,13 @@ Three changes moved the figures that follow:
 Start estimate
 ~~~~~~~~~~~~~~
 
-A clean burst with a preamble of 16 symbols or more starts within half a sample of its symbol 0 wherever symbol 0
-lies from sample 0 to sample 8, with the stored fraction exact or up to 0.2 sample off. The model gave no start
-further off in 18,000 bursts, where the rule of 30a359b gave up to 309 in 3,000, and the model's unit tests over
-twelve profiles and six arrival chains pass. The bench checks 21 clean bursts with symbol 0 at 7.0 to 7.5 samples
-and three modems' arrival chains against the symbols sent, and 30a359b fails five of them
+A clean burst with a preamble of 16 symbols or more, at a level P no lower than its data's largest component level
+and within the samples' range, starts within half a sample of its symbol 0 wherever symbol 0 lies from sample 0 to
+sample 8, with the stored fraction exact or up to 0.2 sample off. The model gave no start further off in 18,000
+bursts at the cases' levels, where the rule of 30a359b gave up to 309 in 3,000, none in any row of 20,000 whose
+level meets the condition, and none in 200,000 for each modulation at its data's level with 16 preamble symbols; the
+model's unit tests over twelve profiles and six arrival chains pass. The bench checks 21 clean bursts with symbol 0
+at 7.0 to 7.5 samples and three modems' arrival chains against the symbols sent, and 30a359b fails five of them
 (``start_estimate.rst``).
 
 Tests
@@ -133,6 +135,14 @@ Start estimate
 - At an end of the search range the missing neighbour comes from the curvature of the 0.25 roll-off pulse at two
   samples per symbol. A burst whose pulse the modem's pre-equalizer leaves distorted moves the estimate at offsets 0
   and 8. Start accuracy was measured on clean bursts only, with no noise and no frequency offset.
+- A preamble weaker than its data's largest component level can be outweighed by the first data symbols: with P = 1
+  a 64-QAM burst of 16 preamble symbols started up to eight samples off in 843 of 20,000 draws, and with 16 symbols
+  8-QAM at P = 1, 32-QAM at P = 3 and 64-QAM at P = 3 started a sample off in 4, 1 and 2 of 200,000. Several of
+  the cases' profiles lie below their data's level (8-QAM at P = 1, 32-QAM at P = 3, 64-QAM at P = 5), where the
+  bench compares the RTL with the model but no start figure is stated. The figure at the data's level rests on
+  draws, not on a bound (``start_estimate.rst``, Preamble level).
+- A preamble whose components pass the samples' full scale can start a sample off: QPSK at P = 3, 1.05 times full
+  scale, did so in 4 of 20,000 draws with the stored fraction up to 0.2 off.
 - The bench sees a start a sample off through its decisions. For 16-QAM such a start can leave as few as one wrong
   checked decision, so the check has little to spare.
 - The case generator looks for a window of starts around each clean burst's symbol 0 whose decisions separate the

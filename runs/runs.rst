@@ -502,7 +502,7 @@ sign-offs 4 and 5, with the stages from placement 4 on), ``clock_spread.rst`` (c
 route in one pass, and in new sessions from release 1.3), ``signoff_6.rst``, ``signoff_7.rst``, ``port_buffers.rst`` (port buffers at their pins), ``check_drc.rst`` (OpenROAD's own DRC on the routed block),
 ``ci_time.rst`` (the two global placement runs above), ``reset_checks.rst`` (the reset checks, each on a faulted copy),
 ``release_1.0.rst``, ``release_1.1.rst`` (release 1.1's run, the runs judged for it and the record runs), ``release_1.2.rst`` (the metal-only change: its gate, record and release runs), ``release_1.3.rst`` (the tree step's fix, the margins, the hand-off checksums, record and release runs),
-``release_1.4.rst`` (the functional change: start, edit, routing, gate, bench checks, record and release runs), ``start_estimate.rst`` (the start estimate's cause, mend, model figures, bench checks and layout runs 1 and 2, with ``start_estimate/stats.py``) with ``release_1.2_gate_moved.tsv`` (every endpoint that the gate saw move by more than 1 ps, written by ``scripts/metal_eco_gate.py``), ``hold_classes.rst`` (hold buffers by class, runs 1 to 3 and the record runs), ``power_recovery.rst`` (the power
+``release_1.4.rst`` (the functional change: start, edit, routing, gate, bench checks, record and release runs), ``start_estimate.rst`` (the start estimate's cause, mend, model figures, preamble level, bench checks and layout runs 1 and 2, with ``start_estimate/stats.py``, ``levels.py`` and the tables it wrote) with ``release_1.2_gate_moved.tsv`` (every endpoint that the gate saw move by more than 1 ps, written by ``scripts/metal_eco_gate.py``), ``hold_classes.rst`` (hold buffers by class, runs 1 to 3 and the record runs), ``power_recovery.rst`` (the power
 levers and the tree variants, runs 1 and 2), ``power_estimate.rst`` (the workload power of a flow database) and
 ``rc_correlation.rst`` (the estimates before routing against release 1.0's extraction, and the three remedies for the ECO's hold buffers); ``stall.rst`` and ``carrier_loop.rst`` tell how the stall and the carrier loop
 closed, and ``open_items.rst`` lists what is closed and what stays open, with the record of each. Pictures: ``place.png`` (placement 2), ``groute_congestion.png``

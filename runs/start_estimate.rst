@@ -79,7 +79,72 @@ the model of 30a359b (before) and of 419cb74 (after).
      - 0
      - 0.200
 
-The figures are of the model alone. The RTL gives the model's words in every case of the bench (below).
+The figures are of the model alone. The RTL gives the model's words in every case of the bench (below). These rows
+draw each modulation at the level code of the cases' profiles 0 to 3 and 7 (0, 0, 1, 1 and 3 for QPSK to 64-QAM),
+so they never meet a 64-QAM or 32-QAM preamble at level P = 1.
+
+Preamble level
+--------------
+
+The correlation at an offset later than the true one reaches past the preamble into the first data symbols, which
+count as they are. A 64-QAM data component can be seven times a level-1 preamble component, so a few data symbols can
+outweigh a weak preamble and put the peak far from symbol 0. With ``numpy.random.default_rng(60)``, the 64-QAM profile
+of pattern 0x54c110e48b25a368, 16 preamble symbols at level code 0 (P = 1), symbol 0 at 0.44 (60 symbols from
+``burst_symbols``, 126 samples from ``channel_samples`` at amplitude 0.072 and phase 0) and a stored offset of 1802
+(the exact fraction) start at ``P_0`` = 34570, sample 8.44: eight samples late. This follows from the correlator that
+the requirements name, nine offsets over the preamble, and not from the metric or the end rule.
+
+``runs/start_estimate/levels.py`` (``python3 runs/start_estimate/levels.py . 20000 5 --jobs 7``) runs ``stats.py``
+with the modulation, the level code and the preamble length fixed a row at a time, 20,000 clean bursts a row with
+seed 5, symbol 0 uniform over samples 0 to 8, and its table is ``start_estimate/levels.txt``, on the model of 419cb74
+(only its unit tests changed since). A preamble stronger than at those level codes gets a smaller amplitude, so
+that the burst's largest symbol component is no larger than at those codes. The rows with a start more than half a
+sample off (all others have none):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 38 38
+
+   * - Modulation
+     - P
+     - Stored fraction exact, by preamble length
+     - Up to 0.2 sample off, by preamble length
+   * - 16-QAM
+     - 1
+     - none
+     - 4 at 16 symbols (worst 0.85 sample), 1 at 20
+   * - 32-QAM
+     - 1
+     - 32 at 16 (worst 8 samples), 1 at 20
+     - 69 at 16 (worst 8.1), 3 at 20
+   * - 64-QAM
+     - 1
+     - 693 at 16, 118 at 20, 12 at 24, 1 at 28 (worst 8), 1 at 32 (worst 1)
+     - 843 at 16, 182 at 20, 29 at 24, 6 at 28 (worst 8.2), 1 at 32 (worst 0.81)
+   * - 64-QAM
+     - 3
+     - none
+     - 1 at 16 (worst 0.80)
+
+Larger draws of 200,000 bursts at 16 preamble symbols with the stored fraction up to 0.2 sample off (``stats.py .
+0 8 uniform 200000 5 --modulation M --level V --length 16``) found a start a sample off in rows whose preamble is
+weaker than the data's largest component level: 8-QAM at P = 1, 4 (worst 0.87 sample); 32-QAM at P = 3, 1 (0.82);
+64-QAM at P = 3, 2 (0.81). At each modulation's data level they found none: QPSK at P = 1, 8-QAM and 16-QAM at
+P = 3, 32-QAM at P = 5 and 64-QAM at P = 7, 0 of 200,000 each. 64-QAM at P = 5 gave none, 32-QAM at P = 3 none with
+20 symbols or with the stored fraction exact, and 64-QAM at P = 3 none with 20 symbols or the stored fraction exact.
+The specification's start figure therefore names a preamble level no lower than the data's largest component level.
+These are draws, not a bound: a rare burst at a level that met the condition in these draws could still start off.
+
+Samples saturate at -512 and 511. In these rows some bursts of 8-QAM at P = 3 or more, of 16-QAM, of 32-QAM at P = 5
+or more and of 64-QAM reach the limit where the pulses add up (the starred cells of ``levels.txt``); at the data's
+level or above none of them started off.
+
+``levels.py --keep-amplitude`` keeps the cases' amplitude at every level, so that a strong preamble's components
+pass the samples' full scale: QPSK at P = 3, 5 and 7 (1.05, 1.75 and 2.45 times full scale at amplitude 0.35), and
+8-QAM and 16-QAM at P = 7 (1.05 times at 0.15). At 16 symbols, bursts of those rows started a sample off: QPSK
+at P = 3, 4 of 20,000 with the stored fraction up to 0.2 off; at P = 7, 30 with it exact and 67 with it up to 0.2
+off; 8-QAM and 16-QAM at P = 7, 3 each with it up to 0.2 off (``start_estimate/levels_saturating.txt``). Every other
+row gives the counts of ``levels.txt``. The specification therefore also names a preamble within the samples' range.
 
 Bench
 -----

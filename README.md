@@ -9,8 +9,9 @@ and one report per burst east to the Reed-Solomon decoder. It is one flat block 
 ![Routed block of 110daff: staging SRAMs on the west edge, table SRAMs in the north-east corner, M7 straps over all](runs/routed_start_estimate.png)
 
 `make signoff` builds the layout from `rtl/`, which holds release 1.4's reset gating of the port handshakes and the
-mended start estimate: a clean burst with a preamble of 16 symbols or more starts within half a sample of its symbol
-0 wherever symbol 0 lies from sample 0 to sample 8, with the stored timing fraction exact or up to 0.2 sample off.
+mended start estimate: a clean burst with a preamble of 16 symbols or more, at a level no lower than its data's
+largest, starts within half a sample of its symbol 0 wherever symbol 0 lies from sample 0 to sample 8, with the
+stored timing fraction exact or up to 0.2 sample off.
 That layout, at commit 110daff, is signed off and not yet released (`runs/start_estimate.rst`). The latest release is
 1.4, commit 45af0d6 (tag `v1.4`), a functional change made on release 1.3's layout.
 
@@ -23,7 +24,7 @@ flat, so its flat timing is the timing of this level.
 | Target | Specification | Measured |
 |---|---|---|
 | Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS ubr`, 30 passed; not applicable: frozen, antenna, rebuilt, levels; record 16 of 16 |
-| Start | a clean burst with 16 or more preamble symbols starts within half a sample of symbol 0 from sample 0 to 8, stored fraction exact or up to 0.2 sample off | 0 of 18,000 model bursts further off (up to 309 of 3,000 before the mend); the bench's 21 clean bursts and 3 arrival chains decide as sent, where the old RTL fails 5 |
+| Start | a clean burst with 16 or more preamble symbols at a level P no lower than its data's largest component level (1, 3, 3, 5 and 7 for QPSK to 64-QAM) and within the sample range starts within half a sample of symbol 0 from sample 0 to 8, stored fraction exact or up to 0.2 sample off | model: 0 further off in every such row of 20,000 bursts (one modulation, level and preamble length a row), and in 200,000 for each modulation at its data's level with 16 symbols; weaker preambles are outweighed by the data (64-QAM at P = 1, 16 symbols: 843 of 20,000 off, up to 8 samples); bench: 21 clean bursts and 3 arrival chains decide as sent, where the old RTL fails 5 |
 | Clock | 976.5625 ps in `func`, 10 ns in `shift`, slack not negative in every mode at every corner (5% derates, 30 ps setup and 10 ps hold uncertainty) | setup +5.9 ps (`func`, SS); hold +8.8 ps (FF), +27.2 ps (SS); `shift` setup +5.05 ns, hold +8.8 ps; 55,370 endpoints timed |
 | Release margins | `func` setup at SS and hold at FF at least +5 ps, `shift` hold not negative, at most 1,668 hold buffers, 38.86 mW outside the macros and 2,852 SLVT cells | all hold (`make check-margins`): +5.92 ps, +8.80 ps, +8.80 ps, 1,363, 37.63 mW, 2,493 |
 | Outline | die of at most 54,300 um2, about 1.1 tall to 1 wide, 54% utilization at the start | 222.156 x 244.350 um (54,284 um2); 54.12% at the floorplan, 55.54% routed |
@@ -63,7 +64,9 @@ placed with the rest of the block, and an ECO round that repairs a slack under t
   `runs/signoff.csv` still holds release 1.4's record. The integration notes give release 1.4's hand-off figures.
 - The `func` setup margin is thin: +5.92 ps at SS against +5 ps. The clock pin slew at TT is 58.9 ps against 60 ps.
 - Power outside the macros is 37.63 mW against the aim of 36.4 mW (`runs/power_recovery.rst`).
-- The start estimate was measured on clean bursts only, its end rule assumes the pulse's curvature, and the bench's
+- The start estimate was measured on clean bursts only, and its figure rests on model draws. A preamble weaker than
+  its data's largest level can be outweighed by the first data symbols (64-QAM at P = 1: up to 8 samples off), and
+  one that saturates the samples can start a sample off. Its end rule assumes the pulse's curvature, and the bench's
   start check has little to spare for 16-QAM (`runs/open_items.rst`, Start estimate).
 - The bench does not check its count of one-edge resets, and one reset of one case alone catches control mutant 110.
 - The DRT-1231 new-session path ran only on a scripted stop; no session has stopped on its own (`runs/eco_route.rst`).
