@@ -1,18 +1,18 @@
 name,figure,value
 ubr,bench_cycles,8852
 ubr,bench_symbols_per_kcycle,1000
-ubr,cell_area_um2,13009.4
+ubr,cell_area_um2,13046.5
 ubr,core_area_um2,53280.8
 ubr,die_area_um2,54283.8
 ubr,excepted_endpoints,0
 ubr,exceptions,2
-ubr,hold_slack_ns,0.005105
+ubr,hold_slack_ns,0.008798
 ubr,period_ns,0.976562
-ubr,power_mw,81.2976
-ubr,setup_slack_ns,0.005346
-ubr,synth_cells,85346
-ubr,timed_endpoints,55222
-ubr,wire_length_um,551634
+ubr,power_mw,80.843
+ubr,setup_slack_ns,0.005915
+ubr,synth_cells,86148
+ubr,timed_endpoints,55370
+ubr,wire_length_um,551604
 ubr_eco,bench_cycles,8852
 ubr_eco,bench_symbols_per_kcycle,1000
 ubr_eco,cell_area_um2,13010
