@@ -66,7 +66,7 @@ A clean burst with a preamble of 16 symbols or more, at a level P no lower than 
 and within the samples' range, starts within half a sample of its symbol 0 wherever symbol 0 lies from sample 0 to
 sample 8, with the stored fraction exact or up to 0.2 sample off. The model gave no start further off in 18,000
 bursts at the cases' levels, where the rule of 30a359b gave up to 309 in 3,000, none in any row of 20,000 whose
-level meets the condition, and none in 200,000 for each modulation at its data's level with 16 preamble symbols; the
+level meets the condition, and none in 200,000 for each modulation at its data's level with 16 preamble symbols. The
 model's unit tests over twelve profiles and six arrival chains pass. The bench checks 21 clean bursts with symbol 0
 at 7.0 to 7.5 samples and three modems' arrival chains against the symbols sent, and 30a359b fails five of them
 (``start_estimate.rst``).

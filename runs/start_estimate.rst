@@ -136,15 +136,19 @@ The specification's start figure therefore names a preamble level no lower than 
 These are draws, not a bound: a rare burst at a level that met the condition in these draws could still start off.
 
 Samples saturate at -512 and 511. In these rows some bursts of 8-QAM at P = 3 or more, of 16-QAM, of 32-QAM at P = 5
-or more and of 64-QAM reach the limit where the pulses add up (the starred cells of ``levels.txt``); at the data's
+or more and of 64-QAM reach the limit where the pulses add up (the starred cells of ``levels.txt``). At the data's
 level or above none of them started off.
 
 ``levels.py --keep-amplitude`` keeps the cases' amplitude at every level, so that a strong preamble's components
 pass the samples' full scale: QPSK at P = 3, 5 and 7 (1.05, 1.75 and 2.45 times full scale at amplitude 0.35), and
-8-QAM and 16-QAM at P = 7 (1.05 times at 0.15). At 16 symbols, bursts of those rows started a sample off: QPSK
-at P = 3, 4 of 20,000 with the stored fraction up to 0.2 off; at P = 7, 30 with it exact and 67 with it up to 0.2
-off; 8-QAM and 16-QAM at P = 7, 3 each with it up to 0.2 off (``start_estimate/levels_saturating.txt``). Every other
-row gives the counts of ``levels.txt``. The specification therefore also names a preamble within the samples' range.
+8-QAM and 16-QAM at P = 7 (1.05 times at 0.15). At 16 symbols, bursts of those rows started a sample off
+(``start_estimate/levels_saturating.txt``):
+
+* QPSK at P = 3, 4 of 20,000 with the stored fraction up to 0.2 off,
+* QPSK at P = 7, 30 with it exact and 67 with it up to 0.2 off,
+* 8-QAM and 16-QAM at P = 7, 3 each with it up to 0.2 off.
+
+Every other row gives the counts of ``levels.txt``. The specification therefore also names a preamble within the samples' range.
 
 Bench
 -----

@@ -1,11 +1,3 @@
-"""Start figures by modulation, preamble level and preamble length.
-
-Runs stats.py once for each row (symbol 0 uniform over samples 0 to 8) and prints one table for each kind of stored
-fraction: the starts more than half a sample off and the worst miss in samples. Stops on a row that fails or prints
-a line that it can't read.
-
-    python3 runs/start_estimate/levels.py ROOT COUNT SEED [--jobs N] [--keep-amplitude]
-"""
 import argparse
 import concurrent.futures
 import pathlib
@@ -19,7 +11,7 @@ STORED = ("exact", "uniform")
 LINE = re.compile(r": (\d+) of (\d+) start more than half a sample off, worst ([0-9.]+) sample; "
                   r"(\d+) with a sample at the 10-bit limit$")
 
-parser = argparse.ArgumentParser()
+parser = argparse.ArgumentParser(description="start figures by modulation, preamble level and length")
 parser.add_argument("root", help="a checkout whose model is judged")
 parser.add_argument("count", type=int, help="bursts a row")
 parser.add_argument("seed", type=int)

@@ -24,7 +24,7 @@ flat, so its flat timing is the timing of this level.
 | Target | Specification | Measured |
 |---|---|---|
 | Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS ubr`, 30 passed; not applicable: frozen, antenna, rebuilt, levels; record 16 of 16 |
-| Start | a clean burst with 16 or more preamble symbols at a level P no lower than its data's largest component level (1, 3, 3, 5 and 7 for QPSK to 64-QAM) and within the sample range starts within half a sample of symbol 0 from sample 0 to 8, stored fraction exact or up to 0.2 sample off | model: 0 further off in every such row of 20,000 bursts (one modulation, level and preamble length a row), and in 200,000 for each modulation at its data's level with 16 symbols; weaker preambles are outweighed by the data (64-QAM at P = 1, 16 symbols: 843 of 20,000 off, up to 8 samples); bench: 21 clean bursts and 3 arrival chains decide as sent, where the old RTL fails 5 |
+| Start | a clean burst with 16 or more preamble symbols at a level P no lower than its data's largest component level (1, 3, 3, 5 and 7 for QPSK to 64-QAM) and within the sample range starts within half a sample of symbol 0 from sample 0 to 8, stored fraction exact or up to 0.2 sample off | In the model, no burst further off in any such row of 20,000 (one modulation, level and preamble length a row), nor in 200,000 for each modulation at its data's level with 16 symbols. Weaker preambles are outweighed by the data (843 of 20,000 64-QAM bursts at P = 1 with 16 symbols start off, by up to 8 samples). The bench's 21 clean bursts and 3 arrival chains decide as sent, where the old RTL fails 5 |
 | Clock | 976.5625 ps in `func`, 10 ns in `shift`, slack not negative in every mode at every corner (5% derates, 30 ps setup and 10 ps hold uncertainty) | setup +5.9 ps (`func`, SS); hold +8.8 ps (FF), +27.2 ps (SS); `shift` setup +5.05 ns, hold +8.8 ps; 55,370 endpoints timed |
 | Release margins | `func` setup at SS and hold at FF at least +5 ps, `shift` hold not negative, at most 1,668 hold buffers, 38.86 mW outside the macros and 2,852 SLVT cells | all hold (`make check-margins`): +5.92 ps, +8.80 ps, +8.80 ps, 1,363, 37.63 mW, 2,493 |
 | Outline | die of at most 54,300 um2, about 1.1 tall to 1 wide, 54% utilization at the start | 222.156 x 244.350 um (54,284 um2); 54.12% at the floorplan, 55.54% routed |
