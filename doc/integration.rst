@@ -81,12 +81,10 @@ and both arrivals. The project's timing of the hand-off database (``flow/handoff
 before the SPEF and so can pick another register. In release 1.0 it picked ``u_ingress.cfg_buffer_q[10]$_DFF_P_``,
 whose arrivals at SS were 0.51 ps (late) and 1.00 ps (early) later.
 
-Both modes count from the same register at each corner, with the same arrivals. Release 1.4's hand-off database
-gave ``u_fetch.g_ctx[6].win_tail_q[7]$_DFF_P_`` at SS, 476.0161 ps late and 413.1088 ps early, and
-``u_ingress.g_config[15].gains_set_q[7]$_DFF_P_`` at FF, 278.2225 and 242.8959 ps (the release run of 45af0d6).
-Release 1.3's hand-off database gave these (the release run of e7518bf; release 1.0's were
-``u_staging.hold_q[34]$_DFF_P_`` at SS, 466.9586 and 404.2075 ps, and ``u_preamble.sr_valid_q[7]$_DFF_P_`` at FF,
-274.9713 and 239.8611 ps).
+Both modes count from the same register at each corner, with the same arrivals. Release 1.5's hand-off database gave
+these (the release run of e90ab3f). Release 1.4's gave ``u_fetch.g_ctx[6].win_tail_q[7]$_DFF_P_`` at SS, 476.0161 ps
+late and 413.1088 ps early, and ``u_ingress.g_config[15].gains_set_q[7]$_DFF_P_`` at FF, 278.2225 and 242.8959 ps
+(the release run of 45af0d6).
 
 .. list-table::
    :header-rows: 1
@@ -97,16 +95,16 @@ Release 1.3's hand-off database gave these (the release run of e7518bf; release 
      - Late arrival
      - Early arrival
    * - SS
-     - ``u_fetch.g_ctx[6].win_tail_q[7]$_DFF_P_``
-     - 476.0087 ps
-     - 413.1021 ps
+     - ``u_fetch.g_ctx[3].win_mid_q[5]$_DFF_P_``
+     - 457.6841 ps
+     - 396.7461 ps
    * - FF
-     - ``u_ingress.tag_q[3][1]$_DFF_P_``
-     - 277.9354 ps
-     - 243.1711 ps
+     - ``u_equalizer.g_ctx[1].history[17]$_DFF_P_``
+     - 269.5137 ps
+     - 235.3346 ps
 
-At SS in functional mode, for example, the west inputs carry 916.0087 ps (``-max``) and 413.1021 ps (``-min``),
-``e_ready`` carries 966.0087 ps, and the outputs carry -86.0087 ps and -413.1021 ps.
+At SS in functional mode, for example, the west inputs carry 897.6841 ps (``-max``) and 396.7461 ps (``-min``),
+``e_ready`` carries 947.6841 ps, and the outputs carry -67.6841 ps and -396.7461 ps.
 
 The kit's clock gate gives its falling clock arc the condition ``(ENA) + (!ENA * SE)``. With ``scan_en`` held at 1,
 OpenSTA then disables the other clock arcs of every ICG cell, and the clock reaches only the two reset registers,
@@ -132,12 +130,10 @@ two bad inputs, which it must reject:
 * the shift SS view written and checked with the kit's sequential Liberty as shipped, where 179 ports have no timed
   path.
 
-On release 1.4's hand-off database (the release run of 45af0d6) it compared 183 ports in each view, 182 of them with
-timed paths, and the largest differences were 0.0002, 0.0001, 0.0009 and 0.0009 ps (``func`` at SS and FF, then
-``shift``).
-On release 1.3's hand-off database (the release run of e7518bf) it gave the figures below. On release 1.0's final
-database the largest differences were 0.0001, 0.0001, 0.0009 and 0.0001 ps in the same order. The one port without a
-timed path in each view is ``scan_en``, which the case analysis holds.
+On release 1.5's hand-off database (the release run of e90ab3f) it gave the figures below. Release 1.4's largest
+differences were 0.0002, 0.0001, 0.0009 and 0.0009 ps in the same order (the release run of 45af0d6), and release
+1.0's 0.0001, 0.0001, 0.0009 and 0.0001 ps. The one port without a timed path in each view is ``scan_en``, which the
+case analysis holds.
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +146,7 @@ timed path in each view is ``scan_en``, which the case analysis holds.
    * - ``func``, SS
      - 183
      - 182
-     - 0.0001 ps
+     - 0.0002 ps
    * - ``func``, FF
      - 183
      - 182
@@ -158,11 +154,31 @@ timed path in each view is ``scan_en``, which the case analysis holds.
    * - ``shift``, SS
      - 183
      - 182
-     - 0.0001 ps
+     - 0.0009 ps
    * - ``shift``, FF
      - 183
      - 182
      - 0.0009 ps
+
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 is laid out anew from synthesis, so the chip must take every mask layer of its GDS anew. Its RTL holds
+the mended start estimate (specification, Start state), which changes what the block decides and reports for some
+bursts but no port or format, and release 1.4's reset gating of ``w_ready``, ``e_sym_valid`` and ``e_rpt_valid``,
+now synthesized and placed with the rest of the logic. The outline, the pin sides and layers, the formats of the
+timing views and the list of hand-off files are those of release 1.4. The pin placer sets each pin's position along
+its side after the first placement, so the positions can differ from release 1.4's and must be read from the LEF.
+The metal-only change list is empty, so the hand-off files are in ``build/flow/final/`` and ``build/flow/views/`` as
+the table above gives them.
+
+On release 1.5's hand-off database (the release run of e90ab3f) ``make check-clock-loads`` found a load on each of
+the 1,468 clock repeaters and 282 clock gates, which drive 13,441 register and 8 macro clock pins. The only cells on
+the clock nets without an output net are six dummy loads that the tree builder placed to balance their branches:
+``clkload0`` (INVx6, on ``clknet_3_0__leaf_clk``), ``clkload1`` (BUFx12, ``clknet_3_2__leaf_clk``), ``clkload2``
+(INVx4, ``clknet_3_5__leaf_clk``), ``clkload3`` (BUFx12, ``clknet_3_6__leaf_clk``), ``clkload4`` (CKINVDCx6p67,
+``clknet_leaf_70_clk``) and ``clkload5`` (INVx1, ``clknet_1_1__leaf_clk_regs``). They are part of the tree's timing
+and must stay.
 
 Release 1.4
 ~~~~~~~~~~~
@@ -182,7 +198,7 @@ and the chip must take those layers anew.
 
 Built at tag ``v1.4``, the hand-off files are in ``build/eco/final/`` (``ubr.odb``, ``ubr.def``, ``ubr.gds`` and
 ``sha256.txt``) and ``build/eco/views/``, and release 1.4's RTL is the copy of ``rtl/`` with ``eco/rtl.patch``
-applied that ``make eco-sources`` writes to ``build/eco/source/rtl/``. ``rtl/`` now holds that change itself.
+applied that ``make eco-sources`` writes to ``build/eco/source/rtl/``.
 
 Release 1.3
 ~~~~~~~~~~~
@@ -195,12 +211,7 @@ The clock tree buffers ``clkbuf_leaf_43_clk`` and ``delaybuf_55_clk``, which rel
 inputs tied off, are no longer in the layout. The tree step now removes every clock repeater that its own edits
 leave without a load. ``make check-clock-loads`` reads the clock network of the hand-off database and fails on a
 repeater or clock gate that drives nothing. On release 1.3's hand-off database (the release run of e7518bf) each of
-the 1,728 repeaters and 282 clock gates has a load, and they drive 13,404 register and 8 macro clock pins. The only
-cells on the clock nets without an output net are six dummy loads that the tree builder placed to balance their
-branches: ``clkload0`` (INVx4, on ``clknet_3_0__leaf_clk``), ``clkload1`` (INVx4, ``clknet_3_2__leaf_clk``),
-``clkload2`` (INVx4, ``clknet_3_5__leaf_clk``), ``clkload3`` (BUFx12, ``clknet_3_7__leaf_clk``), ``clkload4``
-(CKINVDCx6p67, ``clknet_leaf_70_clk``) and ``clkload5`` (INVx1, ``clknet_1_1__leaf_clk_regs``). They are part of the
-tree's timing and must stay.
+the 1,728 repeaters and 282 clock gates had a load, and they drove 13,404 register and 8 macro clock pins.
 
 The metal-only change list (``flow/metal_eco_changes.tsv``) is empty in release 1.3, so there is no metal-only stage.
 The hand-off folder, which make names ``HANDOFF_DIR``, is the final stage's ``build/flow/final/``. It holds the
@@ -234,10 +245,10 @@ carry that insertion as the ``min_clock_tree_path`` and ``max_clock_tree_path`` 
 tree must deliver ``clk`` to the pin earlier than to its own registers by the block's insertion, so that the block's
 registers are clocked with the chip's. Otherwise the hold checks at the block's inputs grow by the insertion.
 
-Release 1.4 keeps release 1.3's clock tree, and its views give the same clock figures to 0.1 ps (the release run
-of 45af0d6): mean insertion 444.6 ps at SS (406.7 to 467.7 ps), register spread 61.0 ps at SS, port registers
-within 24.9 ps of the mean at SS and 21.2 ps at FF, and a largest clock pin slew of 55.3 ps at TT. Release 1.3's
-views gave these clock figures (the release run of e7518bf).
+Release 1.5's hand-off database gave these clock figures (the release run of e90ab3f). The register insertion runs
+from 396.2 to 452.9 ps at SS and from 230.9 to 269.4 ps at FF, with a mean of 252.4 ps at FF. Release 1.4 kept
+release 1.3's tree and gave 444.6 ps, 61.0 ps, 24.9 ps at SS (21.2 ps at FF) and 55.3 ps (the release run of
+45af0d6).
 
 .. list-table::
    :header-rows: 1
@@ -245,23 +256,23 @@ views gave these clock figures (the release run of e7518bf).
 
    * - Figure
      - Value
-   * - Clock latency of the registers, as the sign-off command reports it
-     - 444.6 ps
+   * - Clock latency of the registers at SS, as the sign-off command reports it
+     - 427.2 ps
    * - Spread of register clock arrival at SS, as the sign-off command reports it
-     - 61.0 ps
+     - 56.7 ps
    * - Largest offset of a port register from the mean
-     - 24.9 ps at SS, 21.2 ps at FF
+     - 24.2 ps at SS, 18.2 ps at FF
    * - Largest clock pin slew at TT
-     - 55.3 ps
+     - 58.9 ps
 
 The clock tree aligns its gated branches on delay buffers after the tree builder (``runs/clock_spread.rst``); in
 sign-off 5, before that step, the spread was 95.3 ps and the port registers lay up to 43.5 ps from the mean. Release
 1.0 had 435.6 ps, 49.3 ps, 20.7 ps at SS (15.5 at FF) and 40.8 ps. Release 1.1 clocks each gate's registers in
 larger groups under fewer buffers, hangs the SRAM clocks with their advances and splits leaf nets above 40 ps of
 estimated slew. Release 1.3 builds its tree with the same step, which now also removes the repeaters that its own
-edits leave without a load. Release 1.1's clock network took 6.71 mW against release 1.0's 9.15 mW, and release
-1.3's takes 6.70 mW (the release run of e7518bf). The spread is wider than release 1.0's, and the port
-registers stay within the 48.8 ps limit.
+edits leave without a load. Release 1.1's clock network took 6.71 mW against release 1.0's 9.15 mW, release 1.3's
+6.70 mW (the release run of e7518bf) and release 1.5's 6.27 mW (the release run of e90ab3f). The spread is wider than
+release 1.0's, and the port registers stay within the 48.8 ps limit.
 
 Ports
 -----
@@ -273,9 +284,11 @@ pin before detailed placement (in release 1.0 the ``e_ready`` buffer stands 1.9 
 ``runs/port_buffers.rst``), so that the chip's driver sees a short stub. ``scan_en`` is held at 0 in functional mode and at 1 in shift mode, and
 is not timed as data in either mode.
 
-In release 1.4 the ``w_ready``, ``e_sym_valid`` and ``e_rpt_valid`` outputs each pass one AND2 gate ahead of their
-port buffer, with the same 390 ps budget. The worst slacks of the paths through the gates, from the handshake's register and from the west reset register,
-are these (``make eco-port-paths``, the release run of 45af0d6).
+In release 1.5 the reset gating of ``w_ready``, ``e_sym_valid`` and ``e_rpt_valid`` is synthesized with the rest
+of the logic, and the outputs are timed with the same 390 ps budget as every other output. In release 1.4 each of
+them passed one AND2 gate ahead of its port buffer, and the worst slacks of the paths through the gates, from the
+handshake's register and from the west reset register, were these (``make eco-port-paths``, the release run of
+45af0d6).
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +329,7 @@ drive it from a register on ``clk``. It passes two registers inside the block, t
 flip-flop of the block has an asynchronous reset. Reset clears the control state (queues, parser, contexts, table
 request queue and valid bits) and keeps the modem table, the profiles and the loop gains. The port behaviour is
 given in the interface document (Reset). Edge L is the first edge at which ``rst_n`` is sampled low, and edge H the
-first edge after it at which ``rst_n`` is sampled high. In release 1.4 the chip may hold ``rst_n`` low for any
+first edge after it at which ``rst_n`` is sampled high. From release 1.4 on, the chip may hold ``rst_n`` low for any
 number of edges, one included. ``w_ready``, ``e_sym_valid`` and ``e_rpt_valid`` are 0 from the cycle after edge L up
 to edge H + 1, so no transfer takes place on any port from edge L + 1 to edge H + 1. A transfer at edge L belongs to
 the traffic before the reset, which cuts its burst like any other burst in flight.
@@ -344,14 +357,15 @@ the traffic before the reset, which cuts its burst like any other burst in fligh
      - No beat is accepted while ``w_ready`` is 0.
      - The parser discards beats until a packet start. A configuration packet that reset cut is lost.
 
-Release 1.3 differs. Its three handshakes are 0 only from edge L + 1, so a beat offered in the cycle after edge L
-is accepted at edge L + 1 and discarded, a word can leave at edge L + 1 from a queue that reset clears at that edge,
+Release 1.3 differs. Its three handshakes are 0 only from edge L + 1, so a beat offered in the cycle after edge L is
+accepted at edge L + 1 and discarded, a word can leave at edge L + 1 from a queue that reset clears at that edge,
 and after a reset of one edge a beat accepted at edge H is discarded. A chip that keeps release 1.3 must hold
 ``rst_n`` low for at least two clock edges. In release 1.3's simulations ``rst_n`` was held low for 6 to 16 cycles,
 and one reset of one edge, simulated on a copy of the testbench, showed ``w_ready`` at 1 in the cycle before edge H.
 Release 1.4's bench applies resets of one edge (a power-up reset in ``config``, and every reset of the
-``reset_one_edge`` pass) besides the several-edge resets of the other runs, and every run passed on the patched RTL and on both
-netlists in the release run of 45af0d6.
+``reset_one_edge`` pass) besides the several-edge resets of the other runs, and every run passed on the patched RTL
+and on both netlists in the release run of 45af0d6. Release 1.5's bench applies the same resets, and every run
+passed on ``rtl/`` and on both netlists in the release run of e90ab3f.
 
 Scan
 ----
@@ -372,7 +386,9 @@ by its earliest. Each flip-flop shifts from the QN output of the one before, so 
 ``scan_out`` is inverted when the chain length is odd. In release 1.3 the chains hold 837 or 838 of the 13,404
 flip-flops, and the project's scan check shifted through every chain on the hand-off database (the release run of
 e7518bf). Release 1.0 ran each band west to east in columns, branch after branch, and entered and left a branch at
-any flip-flop. Release 1.4 adds no flip-flop and keeps the chains, and on its hand-off database the scan check shifted through every chain (the release run of 45af0d6).
+any flip-flop. Release 1.4 added no flip-flop and kept the chains, and on its hand-off database the scan check
+shifted through every chain (the release run of 45af0d6). In release 1.5 the chains hold 840 or 841 of the 13,441
+flip-flops, and the scan check shifted through every chain on the hand-off database (the release run of e90ab3f).
 
 Power
 -----
@@ -387,8 +403,9 @@ The feed points are written into the sign-off power configuration (``signoff/ubr
 ``scripts/power_sources.py`` (``make power-sources``) from the power grid database, and ``make signoff`` first
 checks that the committed points still match the grid. Release 1.3's sign-off (the release run of e7518bf) used 190
 VDD and 190 VSS feed points and read a worst drop of 1.06% (7.4 mV) on VDD, an estimate for the reason given below.
-Release 1.4's sign-off read the same worst drop, 1.06% (7.4 mV) on VDD (the release run of 45af0d6).
-A chip grid at other positions needs the analysis run again with its own crossings.
+Release 1.4's sign-off read the same worst drop, 1.06% (7.4 mV) on VDD (the release run of 45af0d6), and release
+1.5's read 1.06% (7.4 mV) on VDD and 0.94% (6.6 mV) on VSS with the same 190 and 190 points (the release run of
+e90ab3f). A chip grid at other positions needs the analysis run again with its own crossings.
 
 Routing
 -------
@@ -413,12 +430,12 @@ estimates.
      - the typical SRAM views
    * - The Liberty views at SS and FF, which load the same typical SRAM view
      - the typical SRAM views
-   * - Power, 81.3 mW over the workload run in release 1.4 (the release run of 45af0d6), 43.2 mW of it in the
-       macros, and 81.3 mW in release 1.3 (the release run of e7518bf), 43.2 mW of it in the macros
+   * - Power, 80.8 mW over the workload run in release 1.5 (the release run of e90ab3f), 43.2 mW of it in the macros,
+       81.3 mW in releases 1.4 and 1.3 (the release runs of 45af0d6 and e7518bf), 43.2 mW of it in the macros
        (83.6 mW in release 1.0)
      - the typical SRAM views and the stated macro power
-   * - Static IR drop, 1.06% on the worst rail in release 1.4 (the release run of 45af0d6), and 1.06% on the
-       worst rail in release 1.3 (the release run of e7518bf), as in release 1.0
+   * - Static IR drop, 1.06% on the worst rail in release 1.5 (the release run of e90ab3f), as in releases 1.4,
+       1.3 and 1.0 (the release runs of 45af0d6 and e7518bf)
      - the stated macro power of 3 mW per staging and 2 mW per table SRAM
 
 Sign-off took the SRAMs as black boxes by their LEF pins, since the GDS holds no layout for them.

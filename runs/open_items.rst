@@ -1,8 +1,8 @@
 Closed and open items
 =====================
 
-The layout that the flow builds from ``rtl/`` holds release 1.4's reset gating and the mended start estimate, and it
-is signed off but not released (``start_estimate.rst``). The latest release is 1.4 (``release_1.4.rst``), a
+The latest release is 1.5 (``release_1.5.rst``), the layout that the flow builds from ``rtl/`` with release 1.4's
+reset gating and the mended start estimate (``start_estimate.rst``). Release 1.4 (``release_1.4.rst``) was a
 functional change made on the routed layout of the base-layer release 1.3 (``release_1.3.rst``), which followed the
 metal-only release 1.2 (``release_1.2.rst``) and release 1.1 (``release_1.1.rst``). The specification, the interface, the review table and
 the integration notes are complete. So are the reference model and its generated cases, the RTL of every unit at full
@@ -163,7 +163,7 @@ Reset checks
 Power outside the macros
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Power outside the macros is 37.63 mW in the layout of 110daff and 38.09 mW in releases 1.4 and 1.3 (38.11 mW in release 1.1) against the aim of 36.4 mW, after
+Power outside the macros is 37.63 mW in release 1.5 and 38.09 mW in releases 1.4 and 1.3 (38.11 mW in release 1.1) against the aim of 36.4 mW, after
 three attempts (Missed aims in
 ``release_1.1.rst``, and ``power_recovery.rst``). The power recovery step adds hold buffers (46 in release 1.1) and
 gives no power on this workload. It stays in the flow for the SLVT count.
@@ -173,13 +173,13 @@ Scan and ECO hold buffers
 
 The scan class (329 in releases 1.4 and 1.3, 332 in release 1.1, against 300) and the ECO class (196, 175, against 100) of
 hold buffers stand above their aims, the release 1.1 figures after three attempts each. The causes and the attempts are given under Missed aims in ``release_1.1.rst``, with the detail
-in ``hold_classes.rst`` and ``rc_correlation.rst``. The layout of 110daff has 1,363 hold buffers, 392 of them on
+in ``hold_classes.rst`` and ``rc_correlation.rst``. Release 1.5 has 1,363 hold buffers, 392 of them on
 scan crossings and 37 on scan ports, and its classes by stage were not taken.
 
 Clock pin slew
 ~~~~~~~~~~~~~~
 
-The clock pin slew at TT is 58.9 ps in the layout of 110daff and 55.3 ps in releases 1.4 and 1.3 (55.2 ps in
+The clock pin slew at TT is 58.9 ps in release 1.5 and 55.3 ps in releases 1.4 and 1.3 (55.2 ps in
 release 1.2) against the limit of 60 ps. The limit binds at the gated leaves routed on M2 and
 M3, and the tree's leaf split sees only a placement estimate. The record run of 2a77980 failed this limit
 (``release_1.1.rst``).
@@ -206,8 +206,8 @@ Release 1.3 holds its ``func`` margins by 0.35 ps of setup at SS (+5.35 ps) and 
 against +8.4 and +7.0 ps in release 1.2. The second ECO round repairs only negative slack, so it leaves both as the
 first round's route gives them. A rebuild that moves them by a few tenths of a picosecond fails ``make
 check-margins`` (``release_1.3.rst``). Release 1.4's change keeps them at +5.34 ps and +5.11 ps (release run of
-45af0d6). From 110daff a round also acts on a ``func`` slack under 5 ps, and layout run 2 holds +5.92 ps of setup at
-SS and +8.80 ps of hold at FF, so setup stays the thin one (``start_estimate.rst``).
+45af0d6). From 110daff a round also acts on a ``func`` slack under 5 ps, and release 1.5 holds +5.92 ps of setup at SS
+and +8.80 ps of hold at FF, so setup stays the thin one (``release_1.5.rst``).
 
 ECO routing sessions
 ~~~~~~~~~~~~~~~~~~~~
@@ -221,7 +221,7 @@ marker left after a round and three sessions that all stop were run only against
 Cell count
 ~~~~~~~~~~
 
-The block is 70% above the planned 52,000 cells, with 88,046 placed in the layout of 110daff (86,148 synthesized), 88,136 in release 1.4, 88,129 in release 1.3, 88,151 in release 1.1, 92,000 in
+The block is 70% above the planned 52,000 cells, with 88,046 placed in release 1.5 (86,148 synthesized), 88,136 in release 1.4, 88,129 in release 1.3, 88,151 in release 1.1, 92,000 in
 release 1.0 and 85,346 synthesized. The state of eight contexts, the pipeline registers and the hold buffers account for it, and no function
 was cut. The choice of ``EQ_TAPS`` = 4 is in ``first_synthesis.rst``.
 

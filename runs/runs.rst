@@ -494,6 +494,26 @@ project's own extraction for detailed route 2 and ECO 1, the sign-off command's 
      - 0
      - 0 (router), 0 (deck)
      - 29,591
+   * - record run of e5325be (fresh clone, build a copy of layout run 2's, ``--record``)
+     - e5325be
+     - every stage up to GDS reused, complete sign-off run, SIGNOFF PASS (29 passed), ``signoff.csv`` written,
+       every project check passed
+     - +5.9
+     - 0
+     - +8.8 (FF), +27.2 (SS)
+     - 0
+     - 0 (router), 0 (deck)
+     - 29,591
+   * - release 1.5 (fresh clone, empty build, ``--release``)
+     - e90ab3f
+     - every stage from synthesis, the same final DEF, GDS and database as layout run 2, complete sign-off run,
+       SIGNOFF PASS (30 passed, lock among them), record compared (16 of 16), every project check passed
+     - +5.9
+     - 0
+     - +8.8 (FF), +27.2 (SS)
+     - 0
+     - 0 (router), 0 (deck)
+     - 29,591
 
 Records: ``first_synthesis.rst``, ``place_1.rst``, ``place_2.rst``, ``groute_1.rst``, ``cts_2.rst`` (placement 3 and
 both tries of clock tree 2), ``groute_2.rst``, ``droute.rst`` (detailed routes 1 and 2), ``eco_1.rst``,
@@ -502,11 +522,11 @@ sign-offs 4 and 5, with the stages from placement 4 on), ``clock_spread.rst`` (c
 route in one pass, and in new sessions from release 1.3), ``signoff_6.rst``, ``signoff_7.rst``, ``port_buffers.rst`` (port buffers at their pins), ``check_drc.rst`` (OpenROAD's own DRC on the routed block),
 ``ci_time.rst`` (the two global placement runs above), ``reset_checks.rst`` (the reset checks, each on a faulted copy),
 ``release_1.0.rst``, ``release_1.1.rst`` (release 1.1's run, the runs judged for it and the record runs), ``release_1.2.rst`` (the metal-only change: its gate, record and release runs), ``release_1.3.rst`` (the tree step's fix, the margins, the hand-off checksums, record and release runs),
-``release_1.4.rst`` (the functional change: start, edit, routing, gate, bench checks, record and release runs), ``start_estimate.rst`` (the start estimate's cause, mend, model figures, preamble level, bench checks and layout runs 1 and 2, with ``start_estimate/stats.py``, ``levels.py`` and the tables it wrote) with ``release_1.2_gate_moved.tsv`` (every endpoint that the gate saw move by more than 1 ps, written by ``scripts/metal_eco_gate.py``), ``hold_classes.rst`` (hold buffers by class, runs 1 to 3 and the record runs), ``power_recovery.rst`` (the power
+``release_1.4.rst`` (the functional change: start, edit, routing, gate, bench checks, record and release runs), ``release_1.5.rst`` (record and release runs of the layout from ``rtl/``), ``start_estimate.rst`` (the start estimate's cause, mend, model figures, preamble level, bench checks and layout runs 1 and 2, with ``start_estimate/stats.py``, ``levels.py`` and the tables it wrote) with ``release_1.2_gate_moved.tsv`` (every endpoint that the gate saw move by more than 1 ps, written by ``scripts/metal_eco_gate.py``), ``hold_classes.rst`` (hold buffers by class, runs 1 to 3 and the record runs), ``power_recovery.rst`` (the power
 levers and the tree variants, runs 1 and 2), ``power_estimate.rst`` (the workload power of a flow database) and
 ``rc_correlation.rst`` (the estimates before routing against release 1.0's extraction, and the three remedies for the ECO's hold buffers); ``stall.rst`` and ``carrier_loop.rst`` tell how the stall and the carrier loop
 closed, and ``open_items.rst`` lists what is closed and what stays open, with the record of each. Pictures: ``place.png`` (placement 2), ``groute_congestion.png``
 (global route 2) and ``routed.png`` (the routed block of release 1.0, drawn from its GDS by ``make final-image``).
-``routed_start_estimate.png`` is the routed block of 110daff (layout run 2). ``routed_1.4.png``, ``routed_1.3.png`` and ``routed_1.2.png`` are the routed blocks of releases 1.4, 1.3 and 1.2; release 1.4's release run drew the same file byte for byte. ``routed_1.1.png`` is the routed block of release 1.1; the record run of 96566bc drew the same file byte for byte. ``signoff.csv`` holds the main figures
+``routed_1.5.png`` is the routed block of release 1.5, drawn by layout run 2 and again, byte for byte, by the release run of e90ab3f. ``routed_1.4.png``, ``routed_1.3.png`` and ``routed_1.2.png`` are the routed blocks of releases 1.4, 1.3 and 1.2; release 1.4's release run drew the same file byte for byte. ``routed_1.1.png`` is the routed block of release 1.1; the record run of 96566bc drew the same file byte for byte. ``signoff.csv`` holds the main figures
 of that record run, written by the sign-off command's ``--record``, which the record check compares each later run
 with; until then it held sign-off 7's, within 2% of which release 1.0 lay.

@@ -291,8 +291,8 @@ Run 2's hold buffers by class are 715 logic, 151 mixed, 392 scan crossing, 37 sc
 check gave ``staging read to east port: 19 to 19 cycles over 8048 symbols`` and ``carrier loop: 8 to 8 cycles``,
 its scan check ``16 chains of 840 to 841 flops, 13441 flops``, and its SDC view check a worst difference of 0.0009
 ps at 182 of 183 ports in each view. The hand-off checksums begin ``0d6e0574`` (GDS) and ``3068657c`` (DEF). The
-routed block is ``routed_start_estimate.png``, drawn by ``make final-image`` in run 2.
+routed block is ``routed_1.5.png``, drawn by ``make final-image`` in run 2.
 
-Layout run 2 reused run 1's stages, so no single command has yet built this layout from an empty folder; ``make
-signoff`` at 110daff does every stage, and a release run from a fresh clone is still to come. The clock pin slew at
+Layout run 2 reused run 1's stages. The release run of release 1.5 (``release_1.5.rst``) then built the same
+layout from an empty folder in one command, with the same final DEF, GDS and database. The clock pin slew at
 TT is 58.9 ps against the limit of 60 ps, closer than release 1.4's 55.3 ps.

@@ -6,24 +6,23 @@ for each burst with a preamble-aided start and decision-directed loops, and send
 and one report per burst east to the Reed-Solomon decoder. It is one flat block in the ASAP7 kit, clocked at
 1.024 GHz, with four staging and four modem table SRAMs.
 
-![Routed block of 110daff: staging SRAMs on the west edge, table SRAMs in the north-east corner, M7 straps over all](runs/routed_start_estimate.png)
+![Routed block of release 1.5: staging SRAMs on the west edge, table SRAMs in the north-east corner, M7 straps over all](runs/routed_1.5.png)
 
-`make signoff` builds the layout from `rtl/`, which holds release 1.4's reset gating of the port handshakes and the
-mended start estimate: a clean burst with a preamble of 16 symbols or more, at a level no lower than its data's
-largest, starts within half a sample of its symbol 0 wherever symbol 0 lies from sample 0 to sample 8, with the
-stored timing fraction exact or up to 0.2 sample off.
-That layout, at commit 110daff, is signed off and not yet released (`runs/start_estimate.rst`). The latest release is
-1.4, commit 45af0d6 (tag `v1.4`), a functional change made on release 1.3's layout.
+The latest release is 1.5, commit e90ab3f (tag `v1.5`), signed off with `SIGNOFF PASS` and every project check
+passing in one run from an empty build folder (`runs/release_1.5.rst`). `make signoff` builds it from `rtl/`, which
+holds release 1.4's reset gating of the port handshakes and the mended start estimate: a clean burst with a preamble
+of 16 symbols or more, at a level no lower than its data's largest, starts within half a sample of its symbol 0
+wherever symbol 0 lies from sample 0 to sample 8, with the stored timing fraction exact or up to 0.2 sample off.
 
 ## Targets and results
 
-Figures come from layout run 2 of 110daff (`make signoff NUM_THREADS=8` on 2026-12-24, exit 0), whose build took the
-stages up to detailed route from layout run 1 of the same `rtl/` and flow (`runs/start_estimate.rst`). The block is
-flat, so its flat timing is the timing of this level.
+Figures come from the release run of e90ab3f (`make signoff NUM_THREADS=8 SIGNOFF_ARGS=--release` in a fresh clone
+with an empty `build/`, 2026-12-24, exit 0), and the start figures from the model draws of `runs/start_estimate.rst`.
+The block is flat, so its flat timing is the timing of this level.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS ubr`, 30 passed; not applicable: frozen, antenna, rebuilt, levels; record 16 of 16 |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS ubr` with the release bars, 30 passed, not applicable: frozen, antenna, rebuilt, levels. Record 16 of 16 |
 | Start | a clean burst with 16 or more preamble symbols at a level P no lower than its data's largest component level (1, 3, 3, 5 and 7 for QPSK to 64-QAM) and within the sample range starts within half a sample of symbol 0 from sample 0 to 8, stored fraction exact or up to 0.2 sample off | In the model, no burst further off in any such row of 20,000 (one modulation, level and preamble length a row), nor in 200,000 for each modulation at its data's level with 16 symbols. Weaker preambles are outweighed by the data (843 of 20,000 64-QAM bursts at P = 1 with 16 symbols start off, by up to 8 samples). The bench's 21 clean bursts and 3 arrival chains decide as sent, where the old RTL fails 5 |
 | Clock | 976.5625 ps in `func`, 10 ns in `shift`, slack not negative in every mode at every corner (5% derates, 30 ps setup and 10 ps hold uncertainty) | setup +5.9 ps (`func`, SS); hold +8.8 ps (FF), +27.2 ps (SS); `shift` setup +5.05 ns, hold +8.8 ps; 55,370 endpoints timed |
 | Release margins | `func` setup at SS and hold at FF at least +5 ps, `shift` hold not negative, at most 1,668 hold buffers, 38.86 mW outside the macros and 2,852 SLVT cells | all hold (`make check-margins`): +5.92 ps, +8.80 ps, +8.80 ps, 1,363, 37.63 mW, 2,493 |
@@ -42,26 +41,26 @@ flat, so its flat timing is the timing of this level.
 
 | Release | Commit | Change | Release run |
 |---|---|---|---|
+| 1.5 | e90ab3f (tag `v1.5`) | laid out anew from `rtl/`: the mended start estimate, release 1.4's reset gating synthesized with the rest, an ECO round that repairs under the 5 ps margin | `SIGNOFF PASS`, 30 passed, record equal, every project check passed, 2 h 54 min |
 | 1.4 | 45af0d6 (tag `v1.4`) | functional ECO on release 1.3's layout: no port handshake while the west reset register is set | `SIGNOFF PASS`, 31 passed with the frozen check, record equal, every project check passed, 2 h 57 min |
 | 1.3 | e7518bf (tag `v1.3`) | base layers: the tree step removes unloaded clock drivers; ECO rounds route in new sessions; repeatable hand-off files | `SIGNOFF PASS`, 30 passed, record within 2%, every project check passed, 2 h 35 min |
 | 1.2 | ea0e586 (tag `v1.2`) | metal only: two unloaded clock buffers tied off | `SIGNOFF PASS`, 31 passed with the frozen check, 2 h 37 min |
 | 1.1 | 4da1e39 (tag `v1.1`) | power and area recovery | `SIGNOFF PASS`, 30 passed, 2 h 0 min |
 | 1.0 | c34f27a (tag `v1.0`) | first release | `SIGNOFF PASS`, 30 passed, 3 h 23 min |
 
-Each release builds from its own tag, and its record is `runs/release_1.0.rst` to `runs/release_1.4.rst`. Two builds
+Each release builds from its own tag, and its record is `runs/release_1.0.rst` to `runs/release_1.5.rst`. Two builds
 of one commit at one thread count give the same hand-off files byte for byte, the SPEF apart from its `*DATE` line
-(`make handoff-checksums`). The layout of 110daff is laid out anew from synthesis, so a chip that takes it must take
-every mask layer of its GDS.
+(`make handoff-checksums`). Release 1.5 is laid out anew from synthesis, so a chip that takes it must take every
+mask layer of its GDS.
 
 ## Closed and open
 
 Closed items and every open item with its record are in `runs/open_items.rst`; `runs/runs.rst` lists each run that
-decided something, and `doc/design_review.rst` each review finding with the run that covers it. Closed at 110daff:
-the start estimate (`runs/start_estimate.rst`), release 1.4's change folded into `rtl/` so that the reset gates are
-placed with the rest of the block, and an ECO round that repairs a slack under the release margin. Open:
+decided something, and `doc/design_review.rst` each review finding with the run that covers it. Closed in release
+1.5 (e90ab3f): the start estimate (`runs/start_estimate.rst`), release 1.4's change folded into `rtl/` so that the
+reset gates are placed with the rest of the block, and an ECO round that repairs a slack under the release margin.
+The start figure's preamble condition is stated in the specification from the model draws of 192dd92. Open:
 
-- The layout of 110daff is not released: no release run from a fresh clone with an empty `build/` has built it, and
-  `runs/signoff.csv` still holds release 1.4's record. The integration notes give release 1.4's hand-off figures.
 - The `func` setup margin is thin: +5.92 ps at SS against +5 ps. The clock pin slew at TT is 58.9 ps against 60 ps.
 - Power outside the macros is 37.63 mW against the aim of 36.4 mW (`runs/power_recovery.rst`).
 - The start estimate was measured on clean bursts only, and its figure rests on model draws. A preamble weaker than
