@@ -191,7 +191,8 @@ CI aims at 20 minutes. The CI of the landing of 4da1e39 passed in 717 s, and the
 f01f518) in 925 s and 1,415 s. The time depends on the CI machine, so landings within the aim do not close the item.
 A local ``.ci/run`` of 07b82a2 from a fresh clone with an empty home folder, with nothing else running, passed in
 680 s, and global placement took 467 s of it. One of a26ed40 passed in 717 s. One of afcdc62, which runs one configuration's
-function checks where its predecessors ran two, passed in 858 s, with nothing else running.
+function checks where its predecessors ran two, passed in 858 s, with nothing else running, and one of 10b882f in
+923 s.
 
 The long pole is the flow through global placement. Of global placement's 16 minutes, 12 go into one rebuffering pass
 in its first timing-driven iteration, which removes the synthesis buffers. Removing them before placement took global
