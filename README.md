@@ -11,8 +11,9 @@ and one report per burst east to the Reed-Solomon decoder. It is one flat block 
 The latest release is 1.5, commit e90ab3f (tag `v1.5`), signed off with `SIGNOFF PASS` and every project check
 passing in one run from an empty build folder (`runs/release_1.5.rst`). `make signoff` builds it from `rtl/`, which
 holds release 1.4's reset gating of the port handshakes and the mended start estimate: a clean burst with a preamble
-of 16 symbols or more, at a level no lower than its data's largest, starts within half a sample of its symbol 0
-wherever symbol 0 lies from sample 0 to sample 8, with the stored timing fraction exact or up to 0.2 sample off.
+of 16 symbols or more, at a level no lower than its data's largest and within the samples' range, starts within half
+a sample of its symbol 0 wherever symbol 0 lies from sample 0 to sample 8, with the stored timing fraction exact or up
+to 0.2 sample off.
 
 ## Targets and results
 
